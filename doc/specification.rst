@@ -1,0 +1,796 @@
+Design specification
+====================
+
+SARANGI-CGRA estimates the channel and equalizes the received resource
+elements of our LTE/NR modem. The modem carries two of them, one for each
+receive carrier group. The engine takes the frequency-domain samples of the
+OFDM FFT upstream on a 128-bit stream, runs a sequence of kernels on them, and
+returns channel estimates and equalized samples on a second 128-bit stream.
+The host loads the kernels and starts a sequence through an AHB-Lite port.
+
+The design
+----------
+
+The engine is a linear array. The top level `sarangi_top` holds four
+identical lane partitions `lane_part`, instances `u_part0` to `u_part3` from
+west to east. The partition is hardened once and placed four times.
+
+Each partition contains:
+
+* `LANES` complex MAC lanes, each with a 16-entry complex register file
+* four stream banks of 256 x 64 bits for resource elements, pilots and
+  channel estimates, two complex samples a word
+* the address generators, the bank arbiter, the ingress buffer, and the
+  egress, shared-unit and neighbour-link interfaces
+
+The top contains the context sequencer with its 256 x 128 context memory, two
+shared units for reciprocal and reciprocal square root with a 256 x 32 seed
+table each, the ingress routing and egress queues, the AHB-Lite slave on the
+fabric clock, and the reset synchronizers.
+
+A kernel is one context word (Interface specification, Context words). All
+lanes of the selected partitions run the same operation, each on a slice of
+the banks. The sequencer sends the next word only when all parts of the
+current one are finished.
+
+.. list-table:: Sizes with `LANES` = 2
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - lanes
+     - 4 partitions x 2 = 8
+   * - complex MACs
+     - 8 a cycle, 8 x 10^9 a second at 1.0 GHz
+   * - reciprocals and reciprocal square roots
+     - 2 a cycle, one a lane every 4 cycles
+   * - bank memory
+     - 4 x 256 words x 64 bits = 2,048 samples a partition
+   * - SRAMs
+     - 4 x 4 bank macros + 1 context macro + 2 seed macros = 19
+   * - cells (estimate before synthesis)
+     - 4 x 26,000 + 16,000 = 120,000
+   * - stream beat
+     - 128 bits, four complex samples
+
+Samples are 16-bit I and Q. As in the FFT upstream, the fixed-point format
+(sign, integer and fraction bits) is a choice made per kernel and not a
+property of the hardware (A FFT/IFFT Soft IP Generator for OFDM Communication
+System, Section 2). We carry no format with the data. A kernel states it
+through its writeback shift. The rotations by j, -1 and -j are swaps of I and
+Q with negations, which is how that FFT multiplies by -j (same paper, Section
+3.2.2). The lanes spend no multiplier on them.
+
+`LANES` is 2 in the release. The RTL also builds with 1 and 3. Three lanes are
+excluded while the pool has two shared units, because twelve lanes sharing two
+grants a cycle get one reciprocal every six cycles, and a partition would grow
+to about 5,300 flip-flops. The first synthesis records the cell count with 1
+and with 2 lanes. If 2 lanes land far from 26,000 cells a partition, we
+correct the planned size and neither pad nor cut logic.
+
+Lane partition
+--------------
+
+Lanes
+~~~~~
+
+A lane is a complex MAC with 16-bit I and Q operands. It has four 16 x 16
+multipliers and two 40-bit accumulators (I and Q). Conjugate, rotation,
+absolute square, shift and saturation are done in the lane. The lane pipeline
+does not stall. Whatever keeps an element's operands from being ready turns into
+a bubble (valid low) at the operand register:
+
+* a bank read of the lane lost its grant
+* a source or destination register is pending
+* the result queue could overflow
+* a `RECIP` or `RSQRT` element has no shared-unit credit
+
+MAC pipeline
+~~~~~~~~~~~~
+
+Each stage is one `core_clk` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - stage
+     - work
+     - registered at the end
+   * - read
+     - bank macro access, 4:1 bank select, word buffer, operand mux (stream or register file)
+     - operand register
+   * - product 1
+     - conjugates, rotation, operand B forced for `MOVE` and `ABS2`, four products split into short parts
+     - partial products
+   * - product 2
+     - carry-propagate adds, I and Q of 33 bits
+     - product register
+   * - accumulate
+     - load on the first element of a group, else a 40-bit add, wrapping
+     - accumulators
+   * - writeback 1
+     - arithmetic right shift by `shift`, guard and sticky bits
+     - kept bits, guard, sticky, `rnd_even`
+   * - writeback 2
+     - saturation to 16 bits, truncation
+     - result register
+
+Address generation and bank arbitration take the cycle before the read stage
+and end at the macro's address and enable pins. The read stage is held to one
+cycle by the interface between the banks and the lanes. Its slack rests on the
+macros' timing models, which exist for the typical corner only, and any slack
+we quote for it is an estimate.
+
+The conjugates and the rotation are applied at the start of product 1, after
+the operand register, as swaps and saturating negations. A negated -32,768
+must give 32,767 (Interface specification, Lane operations). The negation's
+carry chain stands in front of the arrays, and the products are split on the
+multiplier's byte boundary so that product 1 holds only short products and
+product 2 does the long additions. `MOVE` forces operand B to (1, 0) and
+`ABS2` forces it to the conjugate of A. All operations then use the same
+products.
+
+`RECIP` and `RSQRT` leave the MAC path after the operand register. The lane
+finds the leading one of `x`, normalizes it to `M` and `E` and loads the issue
+register by the partition's south edge. The shared-unit timing is given under
+Shared units below.
+
+Register file and pending bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file has 16 entries of 32 bits, two read ports (operands A and B)
+and two write ports (lane result and shared-unit result). It is not reset.
+
+Each entry has a pending bit. The bit is set when an element that writes the
+entry enters the operand register. That is the element that closes a group
+with `dst` = 1, or any `RECIP` or `RSQRT` element. The write clears it. A
+later element that reads or writes a pending entry waits as a bubble. The
+check includes the bit that the element ahead sets in the same cycle. An
+element does not wait for its destination, because its read comes before
+its write.
+
+A second writer of an entry waits for the first. An entry therefore has at
+most one write outstanding, and the two write ports cannot meet on one entry
+in one cycle. The partition raises `ctx_done` only with no bit pending.
+
+Writeback
+~~~~~~~~~
+
+Writeback 1 shifts each accumulator right by `shift` and registers the kept
+bits, the guard bit (the highest bit shifted out), the sticky bit (the OR of
+the bits below it) and `rnd_even` from the context word. Writeback 2
+saturates to 16 bits and truncates.
+
+Today nothing reads guard, sticky or `rnd_even`. A later change will make
+writeback 2 round half to even when `rnd_even` is set. It will be made as an
+ECO on the routed partition, with the outline, the pins and the top left
+untouched. So that the ECO finds what it needs:
+
+* the three registers are marked to be kept through synthesis and stand in
+  the scan chains, which also keeps the top's path to `ctx_word[127]` timed
+  (the first synthesis netlist will show that they survive)
+* writeback 2 keeps at least 200 ps of setup slack at SS for the rounding
+  increment and its carry into the saturation check
+* the flow reports the writeback 2 paths as a separate group, and the margin
+  can be read at each stage of the flow
+
+The slack will come from the routed partition's timing at SS.
+
+Operand streams and word buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream of a lane (operands A and B) has an address generator and a word
+buffer that keeps the last word read, both samples. An element whose sample
+is already in the buffer needs no bank read. A stream therefore costs:
+
+* one read for the whole operation at stride 0
+* one read every two elements at stride 1
+* one read per element at stride 2 or more
+
+All streams of one lane operation advance together. If any of their reads
+loses its grant, all address generators of that lane hold, and the operands
+stay aligned. Two streams of one lane in the same bank are read on
+successive cycles into their buffers.
+
+The four banks give four accesses a cycle. With `LANES` = 2, unit strides and
+one result per element, the two lanes make one read a cycle for A, one for B
+and one word write a cycle for the results. With A, B and the results in three
+banks, the fourth is left for ingress and egress. This is the layout that the
+MAC rate target assumes. The lane slices of one partition lie `lane_off` words
+apart (at most 31), so both lanes' A streams normally share a bank, and the
+round-robin among lanes makes them read on alternate cycles.
+
+Stream banks
+~~~~~~~~~~~~
+
+The banks are four `fakeram_256x64` macros behind the wrapper `sram_256x64`.
+Read data is valid only in the cycle
+after a read with chip enable, and a write returns the old word. The kit's
+simulation model ORs the write data into the word. The wrapper brings a model
+of ours, which overwrites.
+
+Bank arbiter
+~~~~~~~~~~~~
+
+Each bank has an arbiter and serves one access a cycle. The fixed order
+of requesters is the one in Interface specification, Bank accesses and
+ordering. Lane operand reads rotate among the lanes. Result writes and link
+receive writes share a level but do not meet, because lanes are idle during
+link operations and a context ends only after its results are written. A read
+and a write of one word in one cycle cannot happen, because the port serves
+one requester.
+
+Result pairing and queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have no write mask, so results are written as whole words. Each
+lane pairs two successive results in a pair register and writes the word to
+its result queue. A lone last result is written with zero in the odd sample.
+Result strides count words.
+
+The queue holds six words. The lane reserves an entry when it issues the
+element that completes a word, and the entry is freed when the word is
+written. The lane holds while all six are reserved, and a word cannot reach
+a full queue. The six stages from the operand register to the result register
+hold at most three words, and the other entries absorb the wait for a grant.
+A long loss to ingress holds the lane instead of losing a result. Queued
+writes rank above lane reads.
+
+Ingress buffer
+~~~~~~~~~~~~~~
+
+The ingress buffer holds eight beats, one per credit that the top holds for
+this partition. Each beat is written as two words, which lie in the same bank
+because they differ only in bit 0 of the word address. A beat therefore takes
+two bank cycles, and the ingress partition absorbs at most one beat every two
+cycles over a long burst. The buffer takes bursts at one beat a cycle. The
+partition pulses `sin_credit` when the second word of a beat is written.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+The partition reads the two words of an egress beat from one bank, also in
+two cycles, and sends the beat when it holds a credit. It starts with four,
+one per entry of its queue at the top, and gets one back with each
+`sout_credit` pulse. It sends its beats once for each place it holds in
+`out_order`, in that order.
+
+Neighbour links
+~~~~~~~~~~~~~~~
+
+For `LINK_EAST` and `LINK_WEST` the sender reads its words at link send
+priority and drives them on its link output registers. The `ready` input from
+the neighbour feeds a two-entry skid buffer. The link then moves a word a cycle
+with all outputs taken from flip-flops. The receiver writes the words at
+receive priority. It knows from its copy of the context word whether its
+neighbour sends and how many words to expect, and it raises `ctx_done` only
+after the last one is written.
+
+Top level
+---------
+
+Context sequencer
+~~~~~~~~~~~~~~~~~
+
+The sequencer steps through the context memory, a `fakeram_256x128` behind
+the wrapper `sram_256x128`, from `SEQ.first` to `SEQ.last`. Each word is
+broadcast on `ctx_word` through two register stages. The first stands by the
+memory in the west column. The second is in the register station under each
+partition. All four partitions therefore get the word in the same cycle, and a
+link receiver is set up when its sender starts.
+
+A context ends when all of the following hold:
+
+* all four partitions have pulsed `ctx_done`
+* all ingress beats of the context have been taken at `in_data` (the ingress
+  partition counts its writes before it pulses `ctx_done`)
+* all egress beats of the context have left on `out_data`, and the queues
+  hold none of its beats
+
+The last two conditions keep an ingress beat of one context from going to
+the next context's partition, and an egress beat of the next context from
+overtaking one still queued. The sequencer then fetches the next word. It
+counts `CYCLES` and sets `STATUS.done` at the end of the sequence.
+
+Shared units
+~~~~~~~~~~~~
+
+The two units form one pool. Each has a seed table in a `fakeram7_256x32`
+behind the wrapper `sram_256x32` and one Newton step. Both sit at the east
+end, the macros in the east column and the logic in the strip's east end.
+Their arithmetic is given in Interface specification, Shared units.
+
+Without contention a request reaches the register file 12 cycles after the
+lane's issue register, for any lane. The edges count `core_clk` cycles from
+the issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - edge
+     - place
+     - stage
+   * - 0
+     - partition
+     - issue register (`M`, `E`, destination, `invalid`)
+   * - 1
+     - top
+     - head of the lane's request queue by the units
+   * - 2
+     - unit
+     - round-robin grant and operand register, seed address to the macro
+   * - 3
+     - unit
+     - the macro captures the address
+   * - 4, 5
+     - unit
+     - first product, two stages
+   * - 6, 7
+     - unit
+     - second product
+   * - 8, 9
+     - unit
+     - third product for `RSQRT`, a matching delay for `RECIP`
+   * - 10
+     - unit
+     - result `R` and exponent `q` registered and driven on the response bus
+   * - 11
+     - partition
+     - response input register
+   * - 12
+     - partition
+     - `Y` shifted and saturated, register file write
+
+The limit is 14 cycles, so two cycles are spare. They may be spent only as
+transport registers, the same number for all lanes. The farthest lane, in
+`u_part0`, is about 400 um of top wire from the units. At an estimated 100 ps
+for 170 um of repeated line at SS, that is about 235 ps. The hops from edge 0
+to 1 and from 10 to 11 should then fit in one cycle each, and both spare
+cycles stay unspent. Flat timing will show whether they do. If a hop misses,
+a spare cycle becomes a register in the station under each partition alike.
+The path from edge 2 through the seed macro rests on its typical-only model,
+so its slack will be an estimate.
+
+Under contention the latency grows by the wait in the request queue. The
+pending bits keep the lanes correct, not a fixed schedule. The recip run will
+assert the 14-cycle bound on each uncontended request.
+
+Request pool and host slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a four-entry request queue at the units and four credits in the
+partition. A queue returns a credit on `su_credit` when a request leaves it.
+A round-robin arbiter serves nine requesters, the eight queue heads and the
+host's seed access. It grants up to two a cycle, one to each unit, and a lane
+at most once. A lane then gets at most one response a cycle. The host access
+addresses one unit's table and competes only for that unit's slot. In the
+cycle that it is granted, that unit takes no lane request, and the unit's
+fixed-latency pipeline sees a bubble instead of a collision on the macro
+port.
+
+The responses return on two buses, one for each unit, which all partitions
+watch. Each carries the global lane number (four bits, enough for twelve
+lanes) and the destination register. A partition takes the responses whose
+lane number belongs to one of its lanes.
+
+Ingress routing
+~~~~~~~~~~~~~~~
+
+The ingress input register stands by the ingress pins. The top holds eight
+credits for each partition and a count of the beats that the running context
+still expects. `in_ready` is taken from a register and forced low during a
+core reset. It is high for the next cycle only if a beat is still expected and
+the partition named by `in_part` will still hold a credit. The beats are
+broadcast on one 128-bit bus with a valid for each partition, and the named
+partition takes them.
+
+Egress queues and order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has a queue by the egress pins, four beats deep, one per
+credit. A drain pointer walks `out_order` from its first entry to entry
+`out_parts` and takes `out_beats` beats from each listed queue before it moves
+on. A queue returns a credit to its partition on `sout_credit` for each beat
+that leaves. A slow first partition stalls `out_data` but not the others,
+which fill their queues and wait. The data of the four queues takes 2,048
+flip-flops.
+
+AHB-Lite slave and clock crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave runs on `fab_clk` at the west end, next to the AHB-Lite pins.
+It answers IDLE and BUSY transfers and the error cases by itself. Any other
+transfer crosses to `core_clk` by a four-phase handshake:
+
+#. The fabric side captures address and direction in the address phase and
+   the write data in the data phase, in holding registers, and raises `req`.
+#. The core side sees `req` through a two-flop synchronizer and makes the
+   access. A register access takes one cycle. A context memory access waits
+   for a sequencer fetch in the same cycle. A seed access waits for its grant
+   slot.
+#. The core side captures the read data and an error flag in holding
+   registers and raises `ack`.
+#. The fabric side sees `ack` through a two-flop synchronizer, ends the
+   transfer with OKAY or ERROR and drops `req`. The core side then drops
+   `ack`.
+
+The holding registers stay steady while `req` or `ack` is high. The data
+buses therefore cross without synchronizers. The number of wait states
+follows from the two synchronizers each way. The ahb run will give it.
+
+Two flags protect the handshake across a reset of one domain:
+
+* The fabric side does not withdraw a raised `req`. A synchronized copy of the
+  core reset tells it when to answer ERROR by itself, and it does so only for
+  a transfer that it has not sent. When the core side leaves reset and finds
+  `req` high, it raises `ack` with the error flag and makes no access.
+* A fabric reset raises a flush flag towards the core side. The core side
+  returns it only when its handshake is idle. The fabric side accepts no new
+  transfer until the flag has been returned and cleared. An old `ack` cannot
+  complete a new transfer.
+
+`irq` is `STATUS.done` AND `IRQ_EN` formed in the core domain, passed through
+a two-flop synchronizer and driven from a `fab_clk` register.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has one synchronizer, asserting asynchronously and releasing on
+the second flip-flop. In `scan_mode` it is bypassed. The kit's scan
+flip-flops have no asynchronous reset. All other flip-flops have a synchronous
+reset or none. The synchronized core reset reaches the partitions' `rst_n`
+through a register in each station, and the four partitions leave reset in
+the same cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - clock
+     - use
+   * - `core_clk`
+     - 1.0 GHz, the partitions and all of the top except the AHB-Lite slave
+   * - `fab_clk`
+     - 400 MHz, asynchronous to `core_clk`, the AHB-Lite slave and `irq`
+
+There are two modes. In `func` the clocks run at their rates with
+`scan_mode` and `scan_en` low. In `shift` both clocks run at 100 MHz. The SDC
+clocks carry the names of their ports. At the partition the clock port is
+`clk` and its SDC clock is named `core_clk`.
+
+Each path between the two clocks goes through a two-flop synchronizer or
+starts at a holding register that the handshake keeps steady. The constraints
+bound these paths and the reset inputs with a maximum delay instead of
+cutting them.
+
+Each domain can be reset alone. The port behaviour, including the AHB-Lite
+transfers cut by a reset and the first transfer after it, is given in
+Interface specification, Resets. In short:
+
+* A core reset alone stops the sequencer, empties the streams and the queues,
+  and returns the core registers and the partitions to their reset state. The
+  fabric side stays up and answers as described above.
+* A fabric reset alone returns the slave to idle with `ahb_hreadyout` high
+  and `irq` low. The core, its sequence and its streams run on.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with its long edge south, facing the
+baseband fabric. All top-level ports sit on that edge.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We derive it from the planned cell area and the macros.
+
+* The cells take 4,000 um2 after clock tree and repair. For 26,000 cells this
+  is an average of 0.15 um2 a cell.
+* Each `fakeram_256x64` is 16.72 x 42 um (702 um2), and the four take
+  2,809 um2.
+* At 54% utilization the core is (4,000 + 2,809) / 0.54 = 12,609 um2, which
+  we round to 12,600 um2.
+
+The width follows from the 2:1 die. With a partition of width `w` and height
+`12,600 / w`, the die is 25 + 4w + 3 x 12 + 15 um wide (west column,
+partitions, channels, east column) and 50 + 12,600 / w um tall (strip,
+partition). Setting the width to twice the height gives
+``w^2 - 6w - 6300 = 0`` and w = 82.4 um. We take 84 x 150 um, which fits the
+macro columns (2 x 16.72 = 33.44 um across, 2 x 42 = 84 um tall) with 50.56 um
+between them for the lanes. Below the macros a band 66 um tall across the full
+width holds the rest of the lanes and the south interface. The cells fill
+about 41% of the area left beside the macros (4,000 / 9,791 um2).
+
+Inside the partition the four macros stand in two columns of two at the north
+of the west and east edges. The kit's macros have their signal pins on the
+west edge, on M4. The west column is placed MY and the east column R0, and
+both face the lanes between them. Macros keep R0, MX, MY or R180 and take no
+quarter turn, because M4 is horizontal and pins on a north or south edge could
+not be reached.
+
+Top outline
+~~~~~~~~~~~
+
+The strip along the south edge is 50 um tall and runs the full width. It
+carries the ingress broadcast, the egress gather, the context broadcast, the
+lane requests and the response buses, and a register station under each
+partition. We count the wires that cross its middle, between `u_part1` and
+`u_part2`, from the port widths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - group
+     - wires
+   * - ingress to `u_part2` and `u_part3` (data, two valids, two credits)
+     - 128 + 2 + 2 = 132
+   * - egress of `u_part0` and `u_part1` to their queues
+     - 2 x 128 + 2 + 2 = 260
+   * - context broadcast and two `ctx_done`
+     - 129 + 2 = 131
+   * - requests of four lanes (28 bits each) and their credits
+     - 4 x 28 + 4 = 116
+   * - two response buses (31 bits each)
+     - 62
+   * - host seed access (address, data both ways, control)
+     - about 75
+   * - scan chains of `u_part0` and `u_part1`
+     - 20
+   * - total
+     - about 800
+
+These wires run on M4 and M6. From the kit's pitches (M4 48 nm, M6 64 nm), a
+50 um strip offers 50 / 0.048 = 1,041 tracks on M4 and 50 / 0.064 = 781 on
+M6, 1,822 in all. The 800 wires take 44% of them, which leaves the rest for
+the M6 straps, the station pins and detours. A 30 um strip would offer 1,093
+tracks, of which the wires would take 73%. No macro stands in the strip,
+because a macro blocks M1 to M4 over its whole height.
+
+The columns stand on the strip at either end of the partition row. The west
+column is 25 um wide. It holds the context macro (16.72 x 84 um, placed MY so
+that its pins face east) and the sequencer. The AHB-Lite slave sits below it
+in the strip's west end, next to the AHB-Lite pins. The east column is 15 um
+wide and holds the two seed macros (8.36 x 42 um each), stacked and placed R0
+so that their pins face west towards the units in the strip's east end.
+
+The die then measures 25 + 4 x 84 + 3 x 12 + 15 = 412 um across and
+50 + 150 = 200 um up. We take 420 x 210 um, exactly 2:1, which leaves 4 um
+between each end partition and its column and 10 um of height for the halo
+above the strip and the north margin. The first estimate of the outlines is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - x (um)
+     - size (um)
+   * - die
+     - 0
+     - 420 x 210
+   * - west column
+     - 0
+     - 25 wide
+   * - `u_part0` to `u_part3`
+     - 29, 125, 221, 317
+     - 84 x 150 each
+   * - channels
+     - 113, 209, 305
+     - 12 wide
+   * - east column
+     - 405
+     - 15 wide
+   * - strip
+     - 0
+     - 420 x 50
+
+The channels are plain, with routing and repeaters only. The floorplan script
+snaps the outlines to the 0.054 x 0.27 um placement site.
+
+The outline is corrected after the first synthesis. The corrected cell areas
+and outlines replace the figures of this section and enter the limits of each
+level in signoff/ at RTL freeze, and the record of the first synthesis run in
+runs/ gives the areas that they come from.
+
+Pins
+~~~~
+
+The top-level pins run along the south edge, west to east, in these groups:
+AHB-Lite, `irq`, ingress, clocks and resets, egress, scan. The exact order is
+fixed at RTL freeze (Interface specification, Top-level ports). There are
+113 + 1 + 130 + 4 + 130 + 52 = 430 pins on 420 um. They are spaced so that
+the clock group lands at the middle of the edge, over the root of the clock
+trunk.
+
+The partition's south edge carries all ports except the links. Its groups,
+west to east, follow the data flow:
+
+#. context (`ctx_*`), which arrives from the west column
+#. stream in (`sin_*`), from the ingress pins west of the middle
+#. clock, reset and strap (`clk`, `rst_n`, `part_id`), at the middle
+#. stream out (`sout_*`), to the egress queues east of the middle
+#. shared units (`su_*`), to and from the east end
+#. scan (`scan_*`), towards the scan pins at the east end of the die
+
+These are 130 + 130 + 4 + 130 + 120 + 11 = 525 pins on 84 um. On alternate M5
+tracks (96 nm apart) they take about 50 um. The link pins sit on the west and
+east edges below the macros, 132 on each edge on M4. Bit `i` of `east_out_*`
+lies at the height of bit `i` of `west_in_*`, and the reverse. A link wire
+then crosses the channel straight. The floorplan check holds the pin sides,
+the macro orientations and the absence of macros in the strip.
+
+Clock structure
+---------------
+
+The partition's clock tree is built inside the partition. The upper macros'
+clock pins are about 175 um from the partition clock pin (25 um across and 150
+um up). We estimate about 100 ps at SS for a repeated line over that distance,
+and about 170 ps to a gated flip-flop once the port buffer and a clock gate
+are added, before any branching. We plan on an insertion delay of about 300 ps
+at SS. The routed partition will give the measured figure.
+
+The top's tree starts with a balanced trunk from the `core_clk` pin at the
+middle of the south edge to four taps in the strip under the partition clock
+pins (x = 71, 167, 263 and 359 um). The trunk reaches the taps ahead of the
+top's own registers by the routed partition's measured insertion, so that a
+partition's registers and the top's registers see the clock together. It is
+built from the same buffer types as the partition's tree, so that the early
+arrival follows the partition's insertion across corners. Flat timing checks
+it at SS and at FF.
+
+The macros' clock pins hang on the register tree of their level, not on a
+separate tree. The bank read stage is a full cycle from the macro's clock to
+the operand register, and a separately balanced macro tree would add skew to
+it.
+
+Power
+-----
+
+Each level has a grid:
+
+* The partition has M1 and M2 rails along the rows, M5 and M6 straps, and its
+  power pins on M6. The straps run over the macros, which block only M1 to M4.
+* The top has rails and M5 and M6 straps in its areas outside the partitions, M7 straps over the
+  whole die including the partitions, and an M8 and M9 mesh. M8 and M9 carry
+  only power.
+
+The top is fed from a bump array with one VDD and one VSS bump in every
+50 x 50 um. Each bump is a set of points on the M9 straps under a 16 um pad.
+The die holds 8 x 4 = 32 such squares and 32 bumps of each supply.
+
+The static IR drop limit is 3% a rail. The drops of the two levels add. We
+give 1% to the partition and 2% to the top (6.3 mV and 12.6 mV at the 0.63 V
+of the slow corner). For the analysis each macro draws a fixed power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - power
+     - count
+     - total
+   * - `fakeram_256x64`
+     - 3 mW
+     - 16
+     - 48 mW
+   * - `fakeram_256x128`
+     - 5 mW
+     - 1
+     - 5 mW
+   * - `fakeram7_256x32`
+     - 2 mW
+     - 2
+     - 4 mW
+
+A partition's macros draw 12 mW and the top's three macros 9 mW. The logic
+power comes from the activity of the workload run. The static IR analysis of
+each level at sign-off will give the drop.
+
+Test
+----
+
+The design has full scan. A chain holds fewer than 1,200 flip-flops.
+
+* A partition has about 4,500 flip-flops. Four chains would hold 1,125 each,
+  75 below the limit on a count that is still an estimate. We take five at
+  about 900. That leaves room for a third more flip-flops.
+* Each partition chain ends on a separate top-level port pair, 20 in all.
+* The chains of the top level are split by clock domain, four on `core_clk` and one
+  on `fab_clk`. The two clocks do not share a chain.
+* No chain ends on the first stage of a synchronizer.
+* The reset synchronizers are the only flip-flops outside the chains. They
+  are bypassed in `scan_mode`.
+* Each clock gate is the wrapper `clock_gate`, an ICG whose test enable is
+  `scan_en`. Register files, accumulators and pipeline stages with enables are
+  gated through it.
+
+This gives 25 chains (`SCAN_CHAINS` in `sarangi_pkg`). The chains are stitched
+after synthesis, and the RTL ties `scan_out` low. The first synthesis will
+give the flip-flop counts, and the floorplan check will hold the chain
+lengths.
+
+Targets
+-------
+
+No run has been made yet. Each target names the run that will give its
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 24 10
+
+   * - target
+     - value
+     - given by
+     - result
+   * - `core_clk`
+     - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
+     - sign-off of each level, flat timing
+     - not run
+   * - `fab_clk`
+     - 400 MHz, asynchronous to `core_clk`
+     - sign-off of the top
+     - not run
+   * - shift mode
+     - both clocks at 100 MHz, scan ports 3.0 ns input and output
+     - sign-off of each level
+     - not run
+   * - clock uncertainty
+     - setup 30 ps, hold 10 ps
+     - sign-off of each level
+     - not run
+   * - ingress port delay
+     - input 400 ps, output 450 ps
+     - sign-off of the top
+     - not run
+   * - egress port delay
+     - input 400 ps, output 450 ps
+     - sign-off of the top
+     - not run
+   * - AHB-Lite and `irq` port delay
+     - 1,100 ps input and output
+     - sign-off of the top
+     - not run
+   * - partition utilization
+     - 54%
+     - floorplan check
+     - not run
+   * - channels between partitions
+     - at most 12 um, plain
+     - floorplan check
+     - not run
+   * - routing layers
+     - partition M1 to M6, top M1 to M7, M8 and M9 power only
+     - floorplan check
+     - not run
+   * - SLVT share
+     - at most 28% of the cells of each level and of the whole
+     - sign-off of each level
+     - not run
+   * - static IR drop
+     - 3% a rail, 1% partition and 2% top
+     - sign-off of each level
+     - not run
+   * - MAC rate
+     - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
+     - workload run
+     - not run
+   * - reciprocal rate
+     - results per lane, at least 95% of one every four cycles
+     - recip run
+     - not run
+
+The design adds three margins:
+
+* the shared-unit latency stays at 12 cycles without contention, within the
+  14-cycle limit (recip run)
+* writeback 2 keeps 200 ps of setup slack at SS (routed partition)
+* scan chains stay under 1,200 flip-flops (floorplan check)
