@@ -44,7 +44,7 @@ package sarangi_pkg;
   // SIZES
   localparam int PARTS            = 4;
   localparam int LANES            = 2;    // release value; lane_part takes 1 to 3
-  localparam int PART_SCAN_CHAINS = 5;
+  localparam int PART_SCAN_CHAINS = 6;
   localparam int TOP_CORE_CHAINS  = 4;
   localparam int TOP_FAB_CHAINS   = 1;
   localparam int SCAN_CHAINS      = PARTS * PART_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_FAB_CHAINS;
