@@ -45,7 +45,7 @@ package sarangi_pkg;
   localparam int PARTS            = 4;
   localparam int LANES            = 2;    // release value; lane_part takes 1 to 3
   localparam int PART_SCAN_CHAINS = 6;
-  localparam int TOP_CORE_CHAINS  = 4;
+  localparam int TOP_CORE_CHAINS  = 6;
   localparam int TOP_FAB_CHAINS   = 1;
   localparam int SCAN_CHAINS      = PARTS * PART_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_FAB_CHAINS;
   localparam int SU_UNITS         = 2;

@@ -1,0 +1,18 @@
+// Two-flop synchronizer for one control bit from another clock domain.
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
