@@ -1,0 +1,43 @@
+NUM_THREADS ?= 4
+
+# COMMANDS
+SYNTH := gatesyn
+PNR   := laypnr -threads $(NUM_THREADS) -exit
+SIM   := poppy sim
+EQUIV := tools/equiv.sh
+
+# SOURCES
+# Each level's RTL is the file list of its design JSON, so the list stands in one place.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_lane_part   := $(call design_files,lane_part)
+RTL_sarangi_top := $(call design_files,sarangi_top)
+
+# SYNTHESIS
+build/lane_part/synth.v build/lane_part/synth.sdc &: designs/lane_part.json constraints/lane_part.sdc tools/synth.tcl $(RTL_lane_part)
+	mkdir -p build/lane_part
+	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
+	  || { tail -n 30 build/lane_part/synth.log; exit 1; }
+	grep -A 9 '^cells' build/lane_part/synth.log
+
+build/sarangi_top/synth.v build/sarangi_top/synth.sdc &: designs/sarangi_top.json constraints/sarangi_top.sdc tools/synth.tcl $(RTL_sarangi_top)
+	mkdir -p build/sarangi_top
+	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl sarangi_top $(RTL_sarangi_top) > build/sarangi_top/synth.log 2>&1 \
+	  || { tail -n 30 build/sarangi_top/synth.log; exit 1; }
+	grep -A 9 '^cells' build/sarangi_top/synth.log
+
+.PHONY: synth
+synth: build/lane_part/synth.v build/sarangi_top/synth.v
+
+# EQUIVALENCE
+# The netlist defaults to synthesis; the flow points these at its last netlist.
+EQUIV_NETLIST_lane_part   ?= build/lane_part/synth.v
+EQUIV_NETLIST_sarangi_top ?= build/sarangi_top/synth.v
+
+.PHONY: equiv equiv-lane_part equiv-sarangi_top
+equiv: equiv-lane_part equiv-sarangi_top
+
+equiv-lane_part: $(EQUIV_NETLIST_lane_part) build/lane_part/synth.v
+	EQUIV_THREADS=$(NUM_THREADS) $(EQUIV) lane_part $(EQUIV_NETLIST_lane_part) $(RTL_lane_part)
+
+equiv-sarangi_top: $(EQUIV_NETLIST_sarangi_top) build/sarangi_top/synth.v
+	EQUIV_THREADS=$(NUM_THREADS) $(EQUIV) sarangi_top $(EQUIV_NETLIST_sarangi_top) $(RTL_sarangi_top)
