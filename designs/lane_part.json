@@ -39,6 +39,7 @@
       "rtl/common/sram_256x32.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/top/ahb_slave.sv",
+      "rtl/top/carry_save_tree.sv",
       "rtl/top/context_sequencer.sv",
       "rtl/top/core_regs.sv",
       "rtl/top/egress_gather.sv",

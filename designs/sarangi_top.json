@@ -22,6 +22,7 @@
     "rtl/part/link_sender.sv",
     "rtl/part/part_control.sv",
     "rtl/top/ahb_slave.sv",
+    "rtl/top/carry_save_tree.sv",
     "rtl/top/context_sequencer.sv",
     "rtl/top/core_regs.sv",
     "rtl/top/egress_gather.sv",

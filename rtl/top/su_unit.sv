@@ -28,6 +28,9 @@ module su_unit (
 );
 
   localparam logic [16:0] RSQRT_LIMIT = 17'd98304;
+  localparam int FIRST_KEPT = 6;            // carry-save rows of each product at its first edge
+  localparam int SECOND_KEPT = 4;
+  localparam int THIRD_KEPT = 4;
 
   // Fields that travel with a lane request
   typedef struct packed {
@@ -63,17 +66,23 @@ module su_unit (
   logic [15:0] seed7;
   logic [16:0] mant4;
   logic [15:0] a1;
-  logic [17:0] rows1 [8];
+  logic [31:0] rows1_in [16];
+  logic [31:0] rows1_out [FIRST_KEPT];
+  logic [31:0] rows1 [FIRST_KEPT];
   logic [16:0] a2;
   logic [15:0] b2;
   logic [15:0] addend5;
-  logic [20:0] rows2 [4];
+  logic [32:0] rows2_in [17];
+  logic [32:0] rows2_out [SECOND_KEPT];
+  logic [32:0] rows2 [SECOND_KEPT];
   logic [17:0] value7;
+  logic [16:0] root_t;
+  logic [17:0] seed_negated;
+  logic [32:0] rows3_in [19];
+  logic [32:0] rows3_out [THIRD_KEPT];
+  logic [32:0] rows3 [THIRD_KEPT];
   logic        clamp8;
-  logic [17:0] triple8;                     // 3 * S, so that 98304 * S is a shift
-  logic [20:0] rows3 [4];
   logic [17:0] value8;
-  logic [33:0] sum3;
   logic [17:0] value9;
   logic [15:0] result;
   logic [4:0]  exponent;
@@ -82,7 +91,7 @@ module su_unit (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] product1;
   logic [32:0] product2;
-  logic [33:0] product3;
+  logic [32:0] product3;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign side_in.lane = issue_lane;
@@ -148,13 +157,27 @@ module su_unit (
 
   // EDGES 4 AND 5: FIRST PRODUCT
   // RECIP forms M * S and RSQRT forms S * S, both kept as bits 31:16. The seed arrives late
-  // from the macro, so edge 4 takes eight rows of two bits and edge 5 adds them.
+  // from the macro, so edge 4 takes the partial products only as far as a few carry-save
+  // rows, and edge 5 adds them.
   assign seed3 = side3.op ? word[31:16] : word[15:0];
   assign a1 = side3.op ? word[31:16] : mant3;
 
+  always_comb begin
+    for (int r = 0; r < 16; r++)
+      rows1_in[r] = seed3[r] ? 32'(a1) << r : '0;
+  end
+
+  carry_save_tree #(
+    .ROWS  (16),
+    .WIDTH (32),
+    .KEPT  (FIRST_KEPT)
+  ) u_first_tree (
+    .rows (rows1_in),
+    .kept (rows1_out)
+  );
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++)
-      rows1[r] <= a1 * seed3[2*r +: 2];
+    rows1 <= rows1_out;
     seed4 <= seed3;
     side4 <= side3;
     if (side3.op && side3.exp[0])
@@ -165,12 +188,12 @@ module su_unit (
 
   always_comb begin
     product1 = '0;
-    for (int r = 0; r < 8; r++)
-      product1 = product1 + ({14'd0, rows1[r]} << (2 * r));
+    for (int r = 0; r < FIRST_KEPT; r++)
+      product1 = product1 + rows1[r];
   end
 
   // RSQRT forms t = (M2 * a) >> 16 next. RECIP needs S * (65536 - t), and with t below
-  // 65536 that is S * ~t + S, so edge 5 inverts t and the low half of the product adds S.
+  // 65536 that is S * ~t + S, so edge 5 inverts t and the second product adds S.
   always_ff @(posedge clk) begin
     if (side4.op) begin
       a2 <= mant4;
@@ -186,15 +209,32 @@ module su_unit (
   end
 
   // EDGES 6 AND 7: SECOND PRODUCT
+  always_comb begin
+    for (int r = 0; r < 16; r++)
+      rows2_in[r] = b2[r] ? 33'(a2) << r : '0;
+    rows2_in[16] = 33'(addend5);
+  end
+
+  carry_save_tree #(
+    .ROWS  (17),
+    .WIDTH (33),
+    .KEPT  (SECOND_KEPT)
+  ) u_second_tree (
+    .rows (rows2_in),
+    .kept (rows2_out)
+  );
+
   always_ff @(posedge clk) begin
-    rows2[0] <= a2 * b2[3:0] + {5'd0, addend5};
-    for (int r = 1; r < 4; r++)
-      rows2[r] <= a2 * b2[4*r +: 4];
+    rows2 <= rows2_out;
     seed6 <= seed5;
     side6 <= side5;
   end
 
-  assign product2 = {12'd0, rows2[0]} + {8'd0, rows2[1], 4'd0} + {4'd0, rows2[2], 8'd0} + {rows2[3], 12'd0};
+  always_comb begin
+    product2 = '0;
+    for (int r = 0; r < SECOND_KEPT; r++)
+      product2 = product2 + rows2[r];
+  end
 
   // RECIP keeps R = product >> 15, RSQRT keeps t = product >> 16.
   always_ff @(posedge clk) begin
@@ -207,19 +247,41 @@ module su_unit (
   end
 
   // EDGES 8 AND 9: THIRD PRODUCT
-  // RSQRT needs S * max(0, 98304 - t), formed as 3 * S * 32768 - S * t unless t is past
-  // the limit. RECIP passes its result through.
+  // RSQRT needs S * (98304 - t) unless t is past the limit. With the 17-bit ~t that is
+  // S * ~t + S - 32768 * S, and the sum is exact modulo 2^33, which holds every product
+  // below the limit. The negated seed enters the tree one level late, which hides its
+  // carry chain. RECIP passes its result through.
+  assign root_t = value7[16:0];
+  assign seed_negated = -{2'b00, seed7};
+
+  always_comb begin
+    for (int r = 0; r < 17; r++)
+      rows3_in[r] = root_t[r] ? '0 : 33'(seed7) << r;
+    rows3_in[17] = 33'(seed7);
+    rows3_in[18] = {seed_negated, 15'd0};
+  end
+
+  carry_save_tree #(
+    .ROWS  (19),
+    .WIDTH (33),
+    .KEPT  (THIRD_KEPT)
+  ) u_third_tree (
+    .rows (rows3_in),
+    .kept (rows3_out)
+  );
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      rows3[r] <= value7[16:0] * seed7[4*r +: 4];
-    clamp8 <= value7[16:0] > RSQRT_LIMIT;
-    triple8 <= {1'b0, seed7, 1'b0} + {2'b00, seed7};
+    rows3 <= rows3_out;
+    clamp8 <= root_t > RSQRT_LIMIT;
     value8 <= value7;
     side8 <= side7;
   end
 
-  assign sum3 = {13'd0, rows3[0]} + {9'd0, rows3[1], 4'd0} + {5'd0, rows3[2], 8'd0} + {1'b0, rows3[3], 12'd0};
-  assign product3 = {triple8, 15'd0} - sum3;
+  always_comb begin
+    product3 = '0;
+    for (int r = 0; r < THIRD_KEPT; r++)
+      product3 = product3 + rows3[r];
+  end
 
   always_ff @(posedge clk) begin
     if (!side8.op)
