@@ -1,0 +1,45 @@
+# LIBRARIES
+set threshold_flavors {R L}
+set macro_masters {fakeram_256x64}
+set block_masters {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DFFASRHQN*}
+
+# FLOORPLAN
+set core_utilization 54.0
+set repair_growth 1.10      ;# clock tree and repair, on top of the scan netlist
+set core_aspect 1.9         ;# height over width
+set core_margin 1.08
+set sram_master fakeram_256x64
+set sram_halo {2.16 1.08}   ;# x toward the lanes, y below the columns
+
+set tap_distance 25.0        ;# kit rule is 30 um to the nearest tap
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_groups {
+  {sin_*}
+  {clk rst_n part_id* ctx_* su_* scan_*}
+  {sout_*}
+}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# POWER
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.51}
+set power_pin_layer M6
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+source flow/common/package.tcl
+set scan_domains [list clk [package_value PART_SCAN_CHAINS]]
+set scan_first_port 0
+set scan_chain_limit 1200
+set reset_sync_cells {}
+set sync_first_stage_cells {}
