@@ -13,13 +13,15 @@ RTL_lane_part   := $(call design_files,lane_part)
 RTL_sarangi_top := $(call design_files,sarangi_top)
 
 # SYNTHESIS
-build/lane_part/synth.v build/lane_part/synth.sdc &: designs/lane_part.json constraints/lane_part.sdc tools/synth.tcl $(RTL_lane_part)
+$(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc tools/synth.tcl $(RTL_lane_part)))
+build/lane_part/synth.v build/lane_part/synth.sdc &: $(call stamp,synth-lane_part)
 	mkdir -p build/lane_part
 	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
 	  || { tail -n 30 build/lane_part/synth.log; exit 1; }
 	grep -A 9 '^cells' build/lane_part/synth.log
 
-build/sarangi_top/synth.v build/sarangi_top/synth.sdc &: designs/sarangi_top.json constraints/sarangi_top.sdc tools/synth.tcl $(RTL_sarangi_top)
+$(eval $(call content_stamp,synth-sarangi_top,designs/sarangi_top.json constraints/sarangi_top.sdc tools/synth.tcl $(RTL_sarangi_top)))
+build/sarangi_top/synth.v build/sarangi_top/synth.sdc &: $(call stamp,synth-sarangi_top)
 	mkdir -p build/sarangi_top
 	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl sarangi_top $(RTL_sarangi_top) > build/sarangi_top/synth.log 2>&1 \
 	  || { tail -n 30 build/sarangi_top/synth.log; exit 1; }
@@ -36,7 +38,7 @@ EQUIV_NETLIST_sarangi_top ?= build/sarangi_top/synth.v
 .PHONY: equiv equiv-lane_part equiv-sarangi_top
 equiv: equiv-lane_part equiv-sarangi_top
 
-equiv-lane_part: $(EQUIV_NETLIST_lane_part) build/lane_part/synth.v
+equiv-lane_part: $(EQUIV_NETLIST_lane_part) build/lane_part/synth.v tools/equiv.sh
 	EQUIV_THREADS=$(NUM_THREADS) $(EQUIV) lane_part $(EQUIV_NETLIST_lane_part) $(RTL_lane_part)
 
 equiv-sarangi_top: $(EQUIV_NETLIST_sarangi_top) build/sarangi_top/synth.v
