@@ -10,6 +10,21 @@ export NUM_THREADS FLOW_HOME
 .PHONY: all
 all: detail_place abstract
 
+# CONTENT STAMPS
+# Every checkout lays the sources anew while build/ is kept, so a result depends
+# on a hash of its sources, which changes only with their content.
+# content_stamp NAME FILES
+define content_stamp
+$(BUILD)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+stamp = $(BUILD)/stamps/$(1).sha
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 PART := lane_part
@@ -34,7 +49,8 @@ endef
 
 # stage_rule LEVEL STAGE INPUT EXTRA
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(3) $(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON) $(4)
+$(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON))
+$(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log)
 endef
 
@@ -50,14 +66,16 @@ $(foreach level,$(LEVELS),\
 
 # PARTITION VIEWS
 # Each corner's timing model is written in a session of its own.
-$(PART_VIEWS) &: $(BUILD)/$(PART)/6_detail_place.odb flow/common/7_abstract.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,abstract,flow/common/7_abstract.tcl $(FLOW_COMMON)))
+
+$(PART_VIEWS) &: $(BUILD)/$(PART)/6_detail_place.odb $(call stamp,abstract)
 	$(call run_stage,$(PART),flow/common/7_abstract.tcl,$(BUILD)/$(PART)/7_abstract_slow.log,CORNER=slow)
 
-$(BUILD)/$(PART)/$(PART)_fast.lib: $(BUILD)/$(PART)/6_detail_place.odb flow/common/7_abstract.tcl $(FLOW_COMMON)
-	$(call run_stage,$(PART),flow/common/7_abstract.tcl,$(BUILD)/$(PART)/7_abstract_fast.log,CORNER=fast)
+$(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/6_detail_place.odb $(call stamp,abstract)
+	$(call run_stage,$(PART),flow/common/7_abstract.tcl,$(BUILD)/$(PART)/7_abstract_$*.log,CORNER=$*)
 
 .PHONY: abstract
-abstract: $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib
+abstract: $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib $(BUILD)/$(PART)/$(PART)_typical.lib
 
 # STAGE TARGETS
 stage_targets = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1).odb)
@@ -75,14 +93,32 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
 
 # FLOORPLAN CHECK
+CHECK_STAGE ?= 6_detail_place
+
 .PHONY: check_floorplan
-check_floorplan: $(call stage_targets,6_detail_place)
-	@for level in $(LEVELS); do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD) CHECK_DB=$(BUILD)/$$level/6_detail_place.odb \
-	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$$level/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(CHECK|Error)' $(BUILD)/$$level/check_floorplan.log; \
-	  [ $$status -eq 0 ] || { echo "$$level: floorplan check failed"; exit 1; }; \
-	done
+check_floorplan: $(foreach level,$(LEVELS),check_floorplan-$(level))
+
+$(eval $(call content_stamp,check_floorplan,scripts/check_floorplan.tcl))
+$(eval $(call content_stamp,check_stage,flow/common/check_stage.tcl))
+
+check_floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb $(call stamp,check_floorplan)
+	@LEVEL=$* BUILD_DIR=$(BUILD) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$*/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(CHECK|Error)' $(BUILD)/$*/check_floorplan.log; \
+	[ $$status -eq 0 ] || { echo "$*: floorplan check failed"; exit 1; }
+
+# STAGE CHECK
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+.PHONY: check_stage
+check_stage: $(foreach level,$(LEVELS),check_stage-$(level))
+
+check_stage-%: $(BUILD)/%/$(CHECK_STAGE).odb $(call stamp,check_stage)
+	@LEVEL=$* BUILD_DIR=$(BUILD) CHECK_STAGE=$(CHECK_STAGE) \
+	  $(PNR) flow/common/check_stage.tcl > $(BUILD)/$*/check_stage.log 2>&1; \
+	status=$$?; grep -E '^(CHECK|Error)' $(BUILD)/$*/check_stage.log; \
+	[ $$status -eq 0 ] || { echo "$*: stage check failed"; exit 1; }
+	@! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/$*/check_stage.log
 
 # PICTURES
 .PHONY: pictures

@@ -47,4 +47,5 @@ proc open_checkpoint {stage} {
 proc save_checkpoint {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
+  write_verilog $::build/$stage.v
 }
