@@ -185,8 +185,11 @@ module ahb_slave (
       irq_q <= irq_sync;
   end
 
-  // Reset must release the bus at once, before the synchronous reset acts.
-  assign hreadyout = ready_q || !rst_n;
+  // Reset must release the bus at once, before the synchronous reset acts. The
+  // port's reset ends two edges before the synchronized one, so an address
+  // phase offered in between is held with wait states until the slave is out
+  // of reset and takes it.
+  assign hreadyout = rst_n ? ready_q : !(hsel && htrans[1]);
   assign hresp = resp_q && rst_n;
   assign irq = irq_q && rst_n;
 
