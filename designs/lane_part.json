@@ -58,7 +58,17 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=recip",
+      "+test=conflict",
+      "+test=eltwise",
+      "+test=egress_order",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=links",
+      "+test=saturate",
+      "+test=ahb",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

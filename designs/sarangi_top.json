@@ -69,7 +69,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=recip",
+      "+test=conflict",
+      "+test=eltwise",
+      "+test=egress_order",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=links",
+      "+test=saturate",
+      "+test=ahb",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

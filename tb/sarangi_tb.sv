@@ -1,0 +1,1882 @@
+`timescale 1ns / 1ps
+
+module sarangi_tb;
+
+  import sarangi_pkg::*;
+  import sarangi_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [31:0] REG_ID     = 32'h0000;
+  localparam bit [31:0] REG_CTRL   = 32'h0004;
+  localparam bit [31:0] REG_STATUS = 32'h0008;
+  localparam bit [31:0] REG_SEQ    = 32'h000C;
+  localparam bit [31:0] REG_IRQ_EN = 32'h0010;
+  localparam bit [31:0] REG_CYCLES = 32'h0014;
+  localparam bit [31:0] CTX_BASE   = 32'h1000;
+  localparam bit [31:0] SEED_BASE  = 32'h2000;
+  localparam bit [31:0] ID_VALUE   = 32'h5347_0001;
+
+  localparam bit [1:0] HTRANS_IDLE   = 2'd0;
+  localparam bit [1:0] HTRANS_BUSY   = 2'd1;
+  localparam bit [1:0] HTRANS_NONSEQ = 2'd2;
+  localparam bit [1:0] HTRANS_SEQ    = 2'd3;
+
+  localparam int AHB_WAIT_LIMIT = 400;     // fab_clk cycles in one data phase
+  localparam real FAB_PERIOD_NS = 2.5;
+  localparam real FAB_PHASE_NS  = 0.37;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic fab_clk;
+  logic core_rst_n;
+  logic fab_rst_n;
+  real  core_period_ns;
+
+  initial begin
+    core_period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #(FAB_PHASE_NS);
+    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
+  end
+
+  // PORTS
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [127:0] out_data;
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  sarangi_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ({SCAN_CHAINS{1'b0}}),
+    .scan_out      (scan_out)
+  );
+
+  // The only slave on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  // BENCH STATE
+  sarangi_model model;
+  prng          data_gen;
+  prng          in_gen;
+  prng          out_gen;
+  string        test_name;
+  int           errors;
+  longint       core_cycle;
+  int           core_live_count;
+  int           fab_live_count;
+  bit           core_live;
+  bit           fab_live;
+  bit           seq_active;
+  int           ahb_max_waits;
+  int           ahb_transfers;
+
+  function automatic void check(bit ok, string text);
+    if (!ok) begin
+      errors++;
+      $error("[%0.2f ns, core cycle %0d] %s: %s", $realtime, core_cycle, test_name, text);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_rst_n !== 1'b1)
+      core_live_count <= 0;
+    else if (core_live_count < 8)
+      core_live_count <= core_live_count + 1;
+  end
+
+  assign core_live = (core_rst_n === 1'b1 && core_live_count >= 6);
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n !== 1'b1)
+      fab_live_count <= 0;
+    else if (fab_live_count < 8)
+      fab_live_count <= fab_live_count + 1;
+  end
+
+  assign fab_live = (fab_rst_n === 1'b1 && fab_live_count >= 6);
+
+  // INGRESS DRIVER
+  bit [127:0] in_queue [$];
+  int         in_taken;
+  int         in_pause_at;
+  int         in_pause_cycles;
+  int         in_pause_left;
+  int         in_gap_pct;
+
+  always @(posedge core_clk) begin
+    bit taken;
+    taken = (in_valid === 1'b1 && in_ready === 1'b1);
+    if (taken) begin
+      if (in_queue.size() > 0)
+        void'(in_queue.pop_front());
+      in_taken++;
+      if (in_taken == in_pause_at)
+        in_pause_left = in_pause_cycles;
+    end
+    if (in_pause_left > 0)
+      in_pause_left--;
+
+    if (in_valid === 1'b1 && !taken && in_queue.size() > 0) begin
+      in_valid <= 1'b1;
+      in_data  <= in_queue[0];
+    end else if (in_queue.size() > 0 && in_pause_left == 0 && in_gen.below(100) >= in_gap_pct) begin
+      in_valid <= 1'b1;
+      in_data  <= in_queue[0];
+    end else begin
+      in_valid <= 1'b0;
+      in_data  <= '0;
+    end
+  end
+
+  // EGRESS MONITOR
+  int         out_stall_pct;
+  bit         out_hold;
+  int         out_seen;
+  bit         out_waiting;
+  bit [127:0] out_waiting_data;
+  int         core_reset_edges;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    if (core_reset_edges >= 2) begin
+      check(in_ready === 1'b0, "in_ready is not low during core reset");
+      check(out_valid === 1'b0, "out_valid is not low during core reset");
+    end
+
+    if (core_live) begin
+      check(!$isunknown(in_ready), "in_ready is unknown");
+      check(!$isunknown(out_valid), "out_valid is unknown");
+      if (!seq_active) begin
+        check(in_ready !== 1'b1, "in_ready is high while no sequence runs");
+        check(out_valid !== 1'b1, "out_valid is high while no sequence runs");
+      end
+
+      if (out_waiting)
+        check(out_valid === 1'b1 && out_data === out_waiting_data,
+              "out_valid or out_data changed while out_ready was low");
+
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        out_seen++;
+        if (model.egress.size() == 0) begin
+          check(0, $sformatf("egress beat %h arrives when none is expected", out_data));
+        end else begin
+          beat_t expected;
+          expected = model.egress.pop_front();
+          check(out_data === expected.data,
+                $sformatf("egress sequence %0d context %0d partition %0d beat %0d: expected %h, got %h",
+                          expected.sequence_index, expected.context_index, expected.part, expected.beat,
+                          expected.data, out_data));
+        end
+      end
+      out_waiting = (out_valid === 1'b1 && out_ready !== 1'b1);
+      out_waiting_data = out_data;
+    end else begin
+      out_waiting = 0;
+    end
+
+    out_ready <= !out_hold && (out_gen.below(100) >= out_stall_pct);
+  end
+
+  // FABRIC OUTPUTS
+  int fab_reset_edges;
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n !== 1'b1)
+      fab_reset_edges++;
+    else
+      fab_reset_edges = 0;
+    if (fab_reset_edges >= 2) begin
+      check(ahb_hreadyout === 1'b1, "ahb_hreadyout is not high during fabric reset");
+      check(irq === 1'b0, "irq is not low during fabric reset");
+    end
+    if (fab_live) begin
+      check(!$isunknown(ahb_hreadyout), "ahb_hreadyout is unknown");
+      check(!$isunknown(ahb_hresp), "ahb_hresp is unknown");
+      check(!$isunknown(irq), "irq is unknown");
+    end
+  end
+
+  // The test layer is a class, so that its tasks are not copied into every call site.
+  // Its bus values reach the pins at the falling edge of fab_clk through a module process,
+  // because one of the simulators does not re-evaluate logic fed by a variable that a class writes.
+  bit         bus_sel;
+  bit [31:0]  bus_addr;
+  bit [1:0]   bus_trans;
+  bit         bus_write;
+  bit [2:0]   bus_size;
+  bit [31:0]  bus_wdata;
+
+  always @(negedge fab_clk) begin
+    ahb_hsel   <= bus_sel;
+    ahb_haddr  <= bus_addr;
+    ahb_htrans <= bus_trans;
+    ahb_hwrite <= bus_write;
+    ahb_hsize  <= bus_size;
+    ahb_hwdata <= bus_wdata;
+    ahb_hburst <= 3'd0;
+    ahb_hprot  <= 4'b0011;
+  end
+
+  class bench;
+
+    // AHB MASTER
+    // Bus values set here reach the pins at the next falling edge of fab_clk. The master samples
+    // 0.1 ns after that edge, where the slave's outputs hold the values that count at the next
+    // rising edge, so neither side races the other.
+    task automatic fab_step();
+      @(negedge fab_clk);
+      #(0.1);
+    endtask
+
+    task automatic ahb_idle();
+      bus_sel   = 1'b0;
+      bus_trans = HTRANS_IDLE;
+      bus_write = 1'b0;
+      bus_size  = 3'd2;
+    endtask
+
+    task automatic ahb_transfer(input bit write, input bit [31:0] address, input bit [31:0] wdata,
+                                input bit [2:0] size, input bit [1:0] trans,
+                                output bit [31:0] rdata, output bit error, output int waits,
+                                output bit aborted);
+      int guard;
+      bit ready;
+      bit first_error;
+      rdata = '0;
+      error = 0;
+      waits = 0;
+      aborted = 0;
+      first_error = 0;
+
+      bus_sel   = 1'b1;
+      bus_addr  = address;
+      bus_trans = trans;
+      bus_write = write;
+      bus_size  = size;
+
+      // address phase, until an edge with HREADY high
+      guard = 0;
+      do begin
+        fab_step();
+        if (fab_rst_n !== 1'b1) begin
+          aborted = 1;
+          ahb_idle();
+          return;
+        end
+        ready = (ahb_hreadyout === 1'b1);
+        guard++;
+      end while (!ready && guard < AHB_WAIT_LIMIT);
+      check(guard < AHB_WAIT_LIMIT, $sformatf("address phase at %h never accepted", address));
+
+      // data phase
+      ahb_idle();
+      bus_wdata = write ? wdata : 32'h0;
+      forever begin
+        bit resp;
+        fab_step();
+        if (fab_rst_n !== 1'b1) begin
+          aborted = 1;
+          ahb_idle();
+          return;
+        end
+        ready = (ahb_hreadyout === 1'b1);
+        resp = (ahb_hresp === 1'b1);
+        rdata = ahb_hrdata;
+        check(!$isunknown(ahb_hresp), $sformatf("hresp unknown in the transfer at %h", address));
+        if (ready) begin
+          error = resp;
+          break;
+        end
+        if (resp)
+          first_error = 1;
+        waits++;
+        if (waits >= AHB_WAIT_LIMIT) begin
+          check(0, $sformatf("transfer at %h gets no answer in %0d fab_clk cycles", address, waits));
+          break;
+        end
+      end
+      if (error)
+        check(first_error, $sformatf("ERROR at %h without its first cycle", address));
+      else
+        check(!first_error, $sformatf("ERROR first cycle at %h ends as OKAY", address));
+      if (!write && !error && trans[1])
+        check(!$isunknown(rdata), $sformatf("read data from %h is unknown", address));
+      if (trans[1]) begin
+        ahb_transfers++;
+        if (waits > ahb_max_waits)
+          ahb_max_waits = waits;
+      end
+    endtask
+
+    task automatic ahb_write(bit [31:0] address, bit [31:0] data);
+      bit [31:0] unused;
+      bit error, aborted;
+      int waits;
+      ahb_transfer(1, address, data, 3'd2, HTRANS_NONSEQ, unused, error, waits, aborted);
+      check(!error && !aborted, $sformatf("write of %h to %h gets ERROR", data, address));
+    endtask
+
+    task automatic ahb_read(bit [31:0] address, output bit [31:0] data);
+      bit error, aborted;
+      int waits;
+      ahb_transfer(0, address, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+      check(!error && !aborted, $sformatf("read of %h gets ERROR", address));
+    endtask
+
+    task automatic ahb_expect(bit [31:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+      bit [31:0] data;
+      ahb_read(address, data);
+      check((data & mask) === (expected & mask),
+            $sformatf("%s at %h: expected %h, got %h (mask %h)", what, address, expected, data, mask));
+    endtask
+
+    task automatic fab_cycles(int n);
+      repeat (n) fab_step();
+    endtask
+
+    task automatic core_cycles(int n);
+      repeat (n) @(posedge core_clk);
+      fab_step();
+    endtask
+
+    // CONTEXT MEMORY AND SEEDS
+    task automatic ctx_store(int index, bit [127:0] word);
+      for (int part = 0; part < 4; part++) begin
+        bit [31:0] data;
+        data = word[32 * part +: 32];
+        if (model.ctx_known[index][part] && model.ctx_mem[index][32 * part +: 32] == data)
+          continue;
+        ahb_write(CTX_BASE + 16 * index + 4 * part, data);
+        model.host_ctx_write(index, part, data);
+      end
+    endtask
+
+    task automatic seed_store(int unit, int index, bit [31:0] data);
+      ahb_write(SEED_BASE + 32'h400 * unit + 4 * index, data);
+      model.host_seed_write(unit, index, data);
+    endtask
+
+    task automatic seed_load(bit used [SEED_WORDS]);
+      for (int i = 0; i < SEED_WORDS; i++)
+        if (used[i])
+          for (int unit = 0; unit < SU_UNITS; unit++)
+            if (!model.seed_known[unit][i] || model.seed[unit][i] != seed_formula(i))
+              seed_store(unit, i, seed_formula(i));
+    endtask
+
+    // A copy of the model runs the contexts first to find the seed words that they read.
+    task automatic seeds_for(ctx_t list [$], bit [127:0] beats [$] = {});
+      sarangi_model probe;
+      probe = new model;
+      probe.collect_seeds = 1;
+      foreach (probe.seed_used[i])
+        probe.seed_used[i] = 0;
+      foreach (list[n])
+        probe.apply(ctx_pack(list[n]), beats, -1, n);
+      seed_load(probe.seed_used);
+    endtask
+
+    // SEQUENCES
+    int last_cycles;
+    longint last_window;
+
+    task automatic wait_done(int limit_fab_cycles);
+      bit [31:0] status;
+      int spent;
+      spent = 0;
+      forever begin
+        ahb_read(REG_STATUS, status);
+        if (status[1] && !status[0])
+          break;
+        fab_cycles(4);
+        spent += 12;
+        if (spent > limit_fab_cycles) begin
+          check(0, $sformatf("sequence not done after %0d fab_clk cycles (STATUS %h)", spent, status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic start_sequence(int first, int last, bit [127:0] beats [$]);
+      bit [127:0] model_beats [$];
+      model_beats = beats;
+      void'(model.run_sequence(first, last, model_beats));
+      foreach (beats[i])
+        in_queue.push_back(beats[i]);
+      ahb_write(REG_SEQ, {16'h0, last[7:0], first[7:0]});
+      seq_active = 1;
+      ahb_write(REG_CTRL, 32'h1);
+    endtask
+
+    task automatic finish_sequence(int limit_fab_cycles);
+      bit [31:0] cycles;
+      wait_done(limit_fab_cycles);
+      check(model.egress.size() == 0,
+            $sformatf("sequence done with %0d egress beats still expected", model.egress.size()));
+      check(in_queue.size() == 0,
+            $sformatf("sequence done with %0d ingress beats not taken", in_queue.size()));
+      seq_active = 0;
+      ahb_write(REG_CTRL, 32'h2);
+      ahb_read(REG_CYCLES, cycles);
+      last_cycles = cycles;
+      ahb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after clearing done");
+    endtask
+
+    task automatic run_sequence(int first, int last, bit [127:0] beats [$], int limit_fab_cycles = 40000);
+      longint started;
+      started = core_cycle;
+      start_sequence(first, last, beats);
+      finish_sequence(limit_fab_cycles);
+      last_window = core_cycle - started;
+      check(longint'(last_cycles) <= last_window,
+            $sformatf("CYCLES %0d exceeds the %0d core cycles the bench saw", last_cycles, last_window));
+    endtask
+
+    task automatic run_contexts(ctx_t list [$], bit [127:0] beats [$], int first = 0,
+                                int limit_fab_cycles = 40000);
+      foreach (list[n])
+        ctx_store((first + n) % CTX_WORDS, ctx_pack(list[n]));
+      run_sequence(first, (first + list.size() - 1) % CTX_WORDS, beats, limit_fab_cycles);
+    endtask
+
+    // CONTEXT BUILDERS
+    function automatic ctx_t ctx_ingress(int part, int first_word, int beats);
+      ctx_t c;
+      c = ctx_none();
+      c.in_part  = part;
+      c.in_beats = beats;
+      c.in_base  = first_word / 4;
+      return c;
+    endfunction
+
+    function automatic ctx_t ctx_egress(bit [7:0] order, int parts, int first_word, int beats);
+      ctx_t c;
+      c = ctx_none();
+      c.out_order = order;
+      c.out_parts = parts - 1;
+      c.out_beats = beats;
+      c.out_base  = first_word / 4;
+      return c;
+    endfunction
+
+    // Words go in through ingress contexts of at most 62 beats. first_word must be a multiple of four.
+    task automatic add_load(int part, int first_word, bit [63:0] words [$], ref ctx_t list [$],
+                            ref bit [127:0] beats [$]);
+      int done;
+      done = 0;
+      if (words.size() % 2)
+        words.push_back(data_gen.word());
+      while (done < words.size()) begin
+        int n;
+        n = words.size() - done;
+        if (n > 124)
+          n = 124;
+        list.push_back(ctx_ingress(part, (first_word + done) % WORDS, n / 2));
+        for (int i = 0; i < n; i += 2)
+          beats.push_back({words[done + i + 1], words[done + i]});
+        done += n;
+      end
+    endtask
+
+    function automatic void random_words(int n, ref bit [63:0] words [$]);
+      words.delete();
+      for (int i = 0; i < n; i++)
+        words.push_back(data_gen.word());
+    endfunction
+
+    // Loads run as sequences of their own, so that a load never shares a context with a kernel.
+    task automatic load_random(bit [3:0] parts, int first_word, int n);
+      ctx_t list [$];
+      bit [127:0] beats [$];
+      bit [63:0] words [$];
+      for (int p = 0; p < PARTS; p++)
+        if (parts[p]) begin
+          random_words(n, words);
+          add_load(p, first_word, words, list, beats);
+        end
+      run_contexts(list, beats, 0);
+    endtask
+
+    task automatic load_words(int part, int first_word, bit [63:0] words [$]);
+      ctx_t list [$];
+      bit [127:0] beats [$];
+      add_load(part, first_word, words, list, beats);
+      run_contexts(list, beats, 0);
+    endtask
+
+    // Every listed partition sends words [first_word, first_word + n) in one sequence.
+    task automatic check_words(bit [3:0] parts, int first_word, int n);
+      ctx_t list [$];
+      bit [127:0] none [$];
+      bit [7:0] order;
+      int count;
+      order = 0;
+      count = 0;
+      for (int p = 0; p < PARTS; p++)
+        if (parts[p]) begin
+          order[2 * count +: 2] = p;
+          count++;
+        end
+      for (int done = 0; done < n; done += 126) begin
+        int beats;
+        beats = (n - done > 126) ? 63 : (n - done + 1) / 2;
+        list.push_back(ctx_egress(order, count, first_word + done, beats));
+      end
+      run_contexts(list, none, 0);
+    endtask
+
+    // Registers r0..r15 of every lane of the listed partitions go to words [first_word, first_word + 16).
+    task automatic check_registers(bit [3:0] parts, int first_word);
+      ctx_t list [$];
+      bit [127:0] none [$];
+      ctx_t c;
+      c = ctx_none();
+      c.op        = OP_MOVE;
+      c.src_a     = 1;
+      c.reg_step  = 1;
+      c.count     = 16;
+      c.r_base    = first_word;
+      c.lane_off  = 8;
+      c.part_mask = parts;
+      list.push_back(c);
+      run_contexts(list, none, 0);
+      check_words(parts, first_word, 16);
+    endtask
+
+    // Registers r0..r15 of every lane take the samples of words [first_word, first_word + 16).
+    task automatic fill_registers(bit [3:0] parts, int first_word);
+      ctx_t list [$];
+      bit [127:0] none [$];
+      ctx_t c;
+      c = ctx_none();
+      c.op        = OP_MOVE;
+      c.dst       = 1;
+      c.reg_step  = 1;
+      c.count     = 16;
+      c.a_base    = first_word;
+      c.a_stride  = 1;
+      c.lane_off  = 8;
+      c.part_mask = parts;
+      list.push_back(c);
+      run_contexts(list, none, 0);
+    endtask
+
+    function automatic bit [31:0] sample(int re, int im);
+      return {im[15:0], re[15:0]};
+    endfunction
+
+    function automatic int pick(int values [$]);
+      return values[data_gen.below(values.size())];
+    endfunction
+
+    // RESETS
+    task automatic reset_all();
+      core_rst_n = 1'b0;
+      fab_rst_n = 1'b0;
+      ahb_idle();
+      bus_addr  = '0;
+      bus_wdata = '0;
+      repeat (12) @(posedge core_clk);
+      #(0.13);
+      core_rst_n = 1'b1;
+      @(posedge fab_clk);
+      #(0.21);
+      fab_rst_n = 1'b1;
+      fab_cycles(10);
+    endtask
+
+    // Core reset drops every beat inside the design and leaves the banks and registers uncertain.
+    task automatic pulse_core_reset(int core_edges);
+      #(0.29);
+      core_rst_n = 1'b0;
+      in_queue.delete();
+      seq_active = 0;
+      model.forget_all();
+      repeat (core_edges) @(posedge core_clk);
+      @(posedge fab_clk);
+      #(0.31);
+      core_rst_n = 1'b1;
+    endtask
+
+    // TESTS
+    function automatic real percent(longint work, longint cycles);
+      if (cycles <= 0)
+        return 0.0;
+      return 100.0 * real'(work) / real'(cycles);
+    endfunction
+
+    function automatic bit [127:0] random_beat();
+      return {data_gen.next(), data_gen.next(), data_gen.next(), data_gen.next()};
+    endfunction
+
+    function automatic void random_beats(int n, ref bit [127:0] beats [$]);
+      for (int i = 0; i < n; i++)
+        beats.push_back(random_beat());
+    endfunction
+
+    // WORKLOAD
+    task automatic test_workload();
+      ctx_t kernel;
+      ctx_t list [$];
+      bit [127:0] beats [$];
+      longint macs;
+
+      for (int p = 0; p < PARTS; p++)
+        load_random(4'b1 << p, 0, 776);
+
+      // y times conj(p) over 1,000 samples a lane, 32 products a result
+      kernel = ctx_none();
+      kernel.op        = OP_MUL;
+      kernel.conj_b    = 1;
+      kernel.shift     = 21;
+      kernel.count     = 1000;
+      kernel.group     = 31;
+      kernel.a_base    = 0;
+      kernel.a_stride  = 1;
+      kernel.b_base    = 256;
+      kernel.b_stride  = 1;
+      kernel.r_base    = 904;
+      kernel.lane_off  = 16;
+      kernel.part_mask = 4'hf;
+
+      macs = model.macs;
+      list.push_back(kernel);
+      run_contexts(list, beats, 16);
+      macs = model.macs - macs;
+      check(last_cycles >= int'(kernel.count),
+            $sformatf("CYCLES %0d is below the %0d elements of one lane", last_cycles, kernel.count));
+      $display("FIGURE mac_rate_pct %0.2f", percent(macs, longint'(ALL_LANES) * last_cycles));
+      $display("FIGURE cycles %0d", last_cycles);
+      check_words(4'hf, 904, 32);
+
+      // the same kernel four times, ingress into each partition in turn
+      list.delete();
+      beats.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        ctx_t c;
+        c = kernel;
+        c.in_part  = p;
+        c.in_beats = 63;
+        c.in_base  = 776 / 4;
+        list.push_back(c);
+        random_beats(63, beats);
+      end
+      macs = model.macs;
+      run_contexts(list, beats, 16);
+      macs = model.macs - macs;
+      check(last_cycles >= PARTS * int'(kernel.count),
+            $sformatf("CYCLES %0d is below the %0d elements of one lane", last_cycles, PARTS * kernel.count));
+      $display("FIGURE mac_rate_ingress_pct %0.2f", percent(macs, longint'(ALL_LANES) * last_cycles));
+      check_words(4'hf, 776, 126);
+      check_words(4'hf, 904, 32);
+    endtask
+
+    // RECIPROCALS
+    function automatic bit [31:0] recip_input();
+      int kind;
+      int im;
+      im = data_gen.next();
+      kind = data_gen.below(8);
+      case (kind)
+        0: return sample(0, im);
+        1: return sample(-1 - data_gen.below(32768), im);
+        2: return sample(1 + data_gen.below(15), im);
+        3: return sample(32767 - data_gen.below(4), im);
+        default: return sample(1 + (data_gen.below(32767) >> data_gen.below(15)), im);
+      endcase
+    endfunction
+
+    task automatic test_recip();
+      bit [63:0] words [$];
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] none [$];
+      longint results;
+      int shifts [4];
+
+      // words 0..31: x in [8192, 32767] for the rate kernels; words 32..95: x of every kind
+      for (int p = 0; p < PARTS; p++) begin
+        words.delete();
+        for (int i = 0; i < 32; i++)
+          words.push_back({sample(8192 + data_gen.below(24576), data_gen.next()),
+                           sample(8192 + data_gen.below(24576), data_gen.next())});
+        for (int i = 0; i < 64; i++)
+          words.push_back({recip_input(), recip_input()});
+        load_words(p, 0, words);
+      end
+
+      // RECIP rate, each register replaced by its own reciprocal every 16 elements
+      fill_registers(4'hf, 0);
+      c = ctx_none();
+      c.op        = OP_RECIP;
+      c.src_a     = 1;
+      c.reg_step  = 1;
+      c.count     = 1000;
+      c.shift     = 28;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      seeds_for(list, none);
+      results = model.unit_results;
+      run_contexts(list, none, 16);
+      results = model.unit_results - results;
+      check(2 * last_cycles >= results,
+            $sformatf("CYCLES %0d is below %0d results at two a cycle", last_cycles, results));
+      $display("FIGURE recip_rate_pct %0.2f", percent(4 * results, longint'(ALL_LANES) * last_cycles));
+      check_registers(4'hf, 512);
+
+      // RSQRT rate
+      fill_registers(4'hf, 16);
+      list.delete();
+      c.op    = OP_RSQRT;
+      c.shift = 21;
+      list.push_back(c);
+      seeds_for(list, none);
+      results = model.unit_results;
+      run_contexts(list, none, 16);
+      results = model.unit_results - results;
+      check(2 * last_cycles >= results,
+            $sformatf("CYCLES %0d is below %0d results at two a cycle", last_cycles, results));
+      $display("FIGURE rsqrt_rate_pct %0.2f", percent(4 * results, longint'(ALL_LANES) * last_cycles));
+      check_registers(4'hf, 528);
+
+      // every result of four batches moved out through the banks
+      shifts = '{15, 20, 9, 27};
+      list.delete();
+      for (int b = 0; b < 4; b++) begin
+        ctx_t move;
+        c = ctx_none();
+        c.op        = b[0] ? OP_RSQRT : OP_RECIP;
+        c.shift     = shifts[b];
+        c.rot_a     = (b == 2) ? 2'd2 : 2'd0;
+        c.conj_a    = (b == 3);
+        c.group     = b[0] ? 5'd7 : 5'd0;
+        c.a_base    = 32 + 16 * b;
+        c.a_stride  = 1;
+        c.lane_off  = 8;
+        c.count     = 16;
+        c.reg_step  = 1;
+        c.reg_d     = 3 * b;
+        c.part_mask = 4'hf;
+        list.push_back(c);
+        move = ctx_none();
+        move.op        = OP_MOVE;
+        move.src_a     = 1;
+        move.reg_step  = 1;
+        move.reg_s     = 3 * b;
+        move.count     = 16;
+        move.r_base    = 640 + 16 * b;
+        move.lane_off  = 8;
+        move.part_mask = 4'hf;
+        list.push_back(move);
+      end
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_words(4'hf, 640, 64);
+    endtask
+
+    // BANK CONFLICTS
+    task automatic test_conflict();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] beats [$];
+
+      load_random(4'b0011, 0, 384);
+      load_random(4'b0011, 512, 128);
+
+      // both operands in bank 0
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.conj_b    = 1;
+      c.shift     = 17;
+      c.count     = 100;
+      c.group     = 3;
+      c.a_base    = 0;
+      c.a_stride  = 1;
+      c.b_base    = 128;
+      c.b_stride  = 1;
+      c.r_base    = 512;
+      c.lane_off  = 20;
+      c.part_mask = 4'b0011;
+      list.push_back(c);
+
+      // unequal strides, still one bank
+      c.conj_a   = 1;
+      c.conj_b   = 0;
+      c.rot_a    = 1;
+      c.shift    = 15;
+      c.count    = 33;
+      c.group    = 0;
+      c.a_stride = 3;
+      c.b_stride = 2;
+      c.r_base   = 548;
+      list.push_back(c);
+
+      // ingress takes the bank of operand B
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.shift     = 18;
+      c.count     = 200;
+      c.group     = 15;
+      c.a_base    = 256;
+      c.a_stride  = 1;
+      c.b_base    = 0;
+      c.b_stride  = 1;
+      c.r_base    = 588;
+      c.lane_off  = 10;
+      c.part_mask = 4'b0011;
+      c.in_part   = 1;
+      c.in_beats  = 48;
+      c.in_base   = 160 / 4;
+      list.push_back(c);
+      random_beats(48, beats);
+
+      // ingress into the bank that holds both operands
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.conj_b    = 1;
+      c.shift     = 16;
+      c.count     = 100;
+      c.group     = 3;
+      c.a_base    = 0;
+      c.a_stride  = 1;
+      c.b_base    = 128;
+      c.b_stride  = 1;
+      c.r_base    = 606;
+      c.lane_off  = 20;
+      c.part_mask = 4'b0011;
+      c.in_part   = 0;
+      c.in_beats  = 16;
+      c.in_base   = 224 / 4;
+      list.push_back(c);
+      random_beats(16, beats);
+
+      run_contexts(list, beats, 16);
+      check_words(4'b0011, 512, 128);
+      check_words(4'b0011, 160, 96);
+    endtask
+
+    // ELEMENT-WISE KERNELS
+    task automatic test_eltwise();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] beats [$];
+
+      load_random(4'hf, 0, 96);
+      load_random(4'hf, 256, 96);
+      load_random(4'hf, 512, 64);
+      load_random(4'hf, 768, 192);
+
+      // 61 products a lane, one result each, ingress into the result bank of partition 0
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.shift     = 15;
+      c.count     = 61;
+      c.a_base    = 0;
+      c.a_stride  = 1;
+      c.b_base    = 256;
+      c.b_stride  = 1;
+      c.r_base    = 512;
+      c.lane_off  = 31;
+      c.part_mask = 4'hf;
+      c.in_part   = 0;
+      c.in_beats  = 63;
+      c.in_base   = 640 / 4;
+      list.push_back(c);
+
+      c.op       = OP_ABS2;
+      c.rot_a    = 3;
+      c.shift    = 16;
+      c.r_base   = 768;
+      c.in_part  = 2;
+      list.push_back(c);
+
+      c.op       = OP_MOVE;
+      c.conj_a   = 1;
+      c.rot_a    = 2;
+      c.shift    = 0;
+      c.r_base   = 830;
+      c.in_part  = 1;
+      list.push_back(c);
+
+      c.op       = OP_MUL;
+      c.conj_a   = 1;
+      c.conj_b   = 1;
+      c.rot_a    = 1;
+      c.shift    = 14;
+      c.group    = 2;
+      c.a_stride = 2;
+      c.r_base   = 892;
+      c.in_part  = 3;
+      list.push_back(c);
+
+      for (int i = 0; i < 4; i++)
+        random_beats(63, beats);
+      run_contexts(list, beats, 16);
+
+      check_words(4'hf, 512, 64);
+      check_words(4'hf, 640, 126);
+      check_words(4'hf, 768, 192);
+    endtask
+
+    // EGRESS ORDER
+    task automatic test_egress_order();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] beats [$];
+
+      load_random(4'hf, 0, 80);
+
+      // partition 2 goes first, and ingress into its egress bank holds its reads back
+      c = ctx_egress(8'b01_11_00_10, 4, 0, 40);
+      c.in_part  = 2;
+      c.in_beats = 63;
+      c.in_base  = 128 / 4;
+      list.push_back(c);
+      random_beats(63, beats);
+      list.push_back(ctx_egress(8'b00_11_01_01, 4, 0, 10));
+      list.push_back(ctx_egress(8'b00_00_00_11, 1, 16, 1));
+      out_stall_pct = 40;
+      run_contexts(list, beats, 16);
+      out_stall_pct = 0;
+      check_words(4'b0100, 128, 126);
+
+      // out_ready held low until every queue is full
+      list.delete();
+      beats.delete();
+      c.in_base = 0;
+      c.in_beats = 0;
+      c.out_order = 8'b00_01_10_11;
+      list.push_back(c);
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      out_hold = 1;
+      start_sequence(16, 16, beats);
+      core_cycles(300);
+      out_hold = 0;
+      finish_sequence(40000);
+    endtask
+
+    // NEIGHBOUR LINKS
+    task automatic test_links();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] beats [$];
+
+      load_random(4'hf, 0, 128);
+      load_random(4'hf, 256, 64);
+      load_random(4'hf, 384, 64);
+
+      c = ctx_none();
+      c.op        = OP_LINK_EAST;
+      c.part_mask = 4'hf;
+      c.count     = 40;
+      c.a_base    = 0;
+      c.r_base    = 256;
+      c.in_part   = 1;
+      c.in_beats  = 20;
+      c.in_base   = 512 / 4;
+      list.push_back(c);
+      random_beats(20, beats);
+
+      // partitions 0 and 2 receive although they are not in the mask
+      c = ctx_none();
+      c.op        = OP_LINK_WEST;
+      c.part_mask = 4'b1010;
+      c.count     = 33;
+      c.a_base    = 8;
+      c.r_base    = 384;
+      list.push_back(c);
+
+      // senders without a neighbour in that direction
+      c.op        = OP_LINK_EAST;
+      c.part_mask = 4'b1000;
+      c.count     = 10;
+      c.a_base    = 0;
+      c.r_base    = 300;
+      list.push_back(c);
+      c.op        = OP_LINK_WEST;
+      c.part_mask = 4'b0001;
+      c.r_base    = 400;
+      list.push_back(c);
+
+      c.op        = OP_LINK_EAST;
+      c.part_mask = 4'b0101;
+      c.count     = 64;
+      c.a_base    = 64;
+      c.r_base    = 448;
+      list.push_back(c);
+
+      c.part_mask = 4'b0010;
+      c.count     = 100;
+      c.a_base    = 0;
+      c.r_base    = 600;
+      list.push_back(c);
+
+      in_gap_pct = 30;
+      run_contexts(list, beats, 16);
+      in_gap_pct = 0;
+      check_words(4'hf, 256, 64);
+      check_words(4'hf, 384, 64);
+      check_words(4'b1010, 448, 64);
+      check_words(4'b0010, 512, 40);
+      check_words(4'b0100, 600, 100);
+    endtask
+
+    // SATURATION AND EDGE VALUES
+    function automatic int edge_value();
+      int values [$];
+      values = '{-32768, -32767, -16384, -2, -1, 0, 1, 2, 16384, 32766, 32767};
+      if (data_gen.below(4) == 0)
+        return int'($signed(data_gen.next() >> 16));
+      return pick(values);
+    endfunction
+
+    task automatic test_saturate();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] none [$];
+      bit [63:0] words [$];
+      bit [3:0] parts;
+      int results [4];
+
+      parts = 4'b1001;
+      for (int p = 0; p < PARTS; p++)
+        if (parts[p]) begin
+          words.delete();
+          // words 0..95: edge values; 128..159: no Q of -32768; 192..223: (-32768, -32768); 224..255: (-32768, 32767)
+          for (int i = 0; i < 256; i++) begin
+            bit [31:0] s [2];
+            for (int h = 0; h < 2; h++) begin
+              if (i < 128)
+                s[h] = sample(edge_value(), edge_value());
+              else if (i < 192) begin
+                int q;
+                q = edge_value();
+                s[h] = sample(edge_value(), (q == -32768) ? -32767 : q);
+              end else if (i < 224)
+                s[h] = sample(-32768, -32768);
+              else
+                s[h] = sample(-32768, 32767);
+            end
+            words.push_back({s[1], s[0]});
+          end
+          load_words(p, 0, words);
+        end
+      load_random(parts, 512, 352);
+
+      // writeback saturation
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.count     = 32;
+      c.a_base    = 0;
+      c.a_stride  = 1;
+      c.b_base    = 64;
+      c.b_stride  = 1;
+      c.r_base    = 512;
+      c.lane_off  = 16;
+      c.part_mask = parts;
+      list.push_back(c);
+
+      c.conj_a = 1;
+      c.conj_b = 1;
+      c.rot_a  = 1;
+      c.shift  = 15;
+      c.group  = 31;
+      c.r_base = 544;
+      list.push_back(c);
+
+      // right shift rounds toward minus infinity
+      c.conj_a = 0;
+      c.conj_b = 0;
+      c.rot_a  = 2;
+      c.shift  = 31;
+      c.group  = 7;
+      c.r_base = 576;
+      list.push_back(c);
+
+      // largest group sums, close to the 16-bit limits after the shift
+      c.rot_a  = 0;
+      c.a_base = 192;
+      c.b_base = 224;
+      c.shift  = 21;
+      c.group  = 31;
+      c.r_base = 608;
+      list.push_back(c);
+      c.shift  = 20;
+      c.r_base = 609;
+      list.push_back(c);
+      c.conj_b = 1;
+      c.rot_a  = 2;
+      c.r_base = 610;
+      list.push_back(c);
+
+      // negation of -32768 in conjugate and rotations
+      c = ctx_none();
+      c.op        = OP_MOVE;
+      c.count     = 32;
+      c.a_base    = 0;
+      c.a_stride  = 1;
+      c.lane_off  = 16;
+      c.part_mask = parts;
+      c.conj_a    = 1;
+      c.r_base    = 640;
+      list.push_back(c);
+      c.conj_a = 0;
+      c.rot_a  = 1;
+      c.r_base = 672;
+      list.push_back(c);
+      c.conj_a = 1;
+      c.rot_a  = 3;
+      c.r_base = 704;
+      list.push_back(c);
+
+      c.op     = OP_ABS2;
+      c.conj_a = 0;
+      c.rot_a  = 0;
+      c.a_base = 128;
+      c.r_base = 736;
+      list.push_back(c);
+      c.conj_a = 1;
+      c.rot_a  = 2;
+      c.shift  = 16;
+      c.r_base = 768;
+      list.push_back(c);
+
+      run_contexts(list, none, 16);
+
+      // reciprocals of zero, negative and extreme inputs
+      list.delete();
+      results = '{800, 816, 832, 848};
+      for (int b = 0; b < 4; b++) begin
+        ctx_t move;
+        c = ctx_none();
+        c.op        = b[0] ? OP_RSQRT : OP_RECIP;
+        c.rot_a     = (b == 1) ? 2'd2 : 2'd0;
+        c.shift     = (b == 0) ? 5'd15 : (b == 1) ? 5'd10 : (b == 2) ? 5'd31 : 5'd0;
+        c.a_base    = 8 * b;
+        c.a_stride  = 1;
+        c.lane_off  = 8;
+        c.count     = 16;
+        c.reg_step  = 1;
+        c.part_mask = parts;
+        list.push_back(c);
+        move = ctx_none();
+        move.op        = OP_MOVE;
+        move.src_a     = 1;
+        move.reg_step  = 1;
+        move.count     = 16;
+        move.r_base    = results[b];
+        move.lane_off  = 8;
+        move.part_mask = parts;
+        list.push_back(move);
+      end
+      seeds_for(list, none);
+      run_contexts(list, none, 32);
+
+      check_words(parts, 512, 352);
+    endtask
+
+    // HAZARDS
+    task automatic test_hazards();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] beats [$];
+      bit [127:0] none [$];
+      bit [63:0] words [$];
+
+      load_random(4'hf, 0, 64);
+      for (int p = 0; p < PARTS; p++) begin
+        words.delete();
+        // words 64..79: B near 1.0 in Q1.14; 80..127: reciprocal inputs
+        for (int i = 0; i < 16; i++)
+          words.push_back({sample(12000 + data_gen.below(8000), data_gen.below(8000) - 4000),
+                           sample(12000 + data_gen.below(8000), data_gen.below(8000) - 4000)});
+        for (int i = 0; i < 48; i++)
+          words.push_back({recip_input(), recip_input()});
+        load_words(p, 64, words);
+      end
+      fill_registers(4'hf, 0);
+
+      // element k writes r(5 + k) and element k + 1 reads it at once
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.src_a     = 1;
+      c.reg_s     = 4;
+      c.reg_step  = 1;
+      c.b_base    = 64;
+      c.b_stride  = 1;
+      c.dst       = 1;
+      c.reg_d     = 5;
+      c.count     = 10;
+      c.shift     = 14;
+      c.lane_off  = 8;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      run_contexts(list, none, 16);
+      check_registers(4'hf, 512);
+
+      // back-to-back shared-unit writes to r3
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_RECIP;
+      c.a_base    = 80;
+      c.a_stride  = 1;
+      c.lane_off  = 4;
+      c.count     = 4;
+      c.reg_d     = 3;
+      c.shift     = 20;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_registers(4'hf, 512);
+
+      list.delete();
+      c.op     = OP_RSQRT;
+      c.a_base = 88;
+      c.count  = 3;
+      c.shift  = 18;
+      list.push_back(c);
+      c.op       = OP_RECIP;
+      c.a_base   = 96;
+      c.count    = 20;
+      c.reg_step = 1;
+      c.shift    = 22;
+      list.push_back(c);
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_registers(4'hf, 512);
+
+      // a lane result to r3 right after a reciprocal to r3, read back in a chain
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_RECIP;
+      c.a_base    = 110;
+      c.lane_off  = 4;
+      c.count     = 1;
+      c.reg_d     = 3;
+      c.shift     = 24;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.src_a     = 1;
+      c.reg_s     = 3;
+      c.b_base    = 64;
+      c.b_stride  = 1;
+      c.dst       = 1;
+      c.reg_d     = 3;
+      c.count     = 3;
+      c.shift     = 14;
+      c.lane_off  = 8;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_registers(4'hf, 512);
+
+      // ingress pauses after 5 of 20 beats, long after the lanes finish
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.b_base    = 64;
+      c.b_stride  = 1;
+      c.a_stride  = 1;
+      c.count     = 4;
+      c.dst       = 1;
+      c.lane_off  = 8;
+      c.part_mask = 4'hf;
+      c.in_part   = 1;
+      c.in_beats  = 20;
+      c.in_base   = 256 / 4;
+      list.push_back(c);
+      list.push_back(ctx_ingress(2, 256, 10));
+      random_beats(30, beats);
+      in_pause_at = in_taken + 5;
+      in_pause_cycles = 300;
+      run_contexts(list, beats, 16);
+      in_pause_at = -1;
+      check_words(4'b0010, 256, 40);
+      check_words(4'b0100, 256, 20);
+
+      // egress of partition 0 held in the top queue while the next context rewrites its words
+      list.delete();
+      beats.delete();
+      list.push_back(ctx_egress(8'b00, 1, 0, 8));
+      c = ctx_egress(8'b00_01, 2, 16, 4);
+      c.op        = OP_MOVE;
+      c.a_base    = 64;
+      c.a_stride  = 1;
+      c.count     = 16;
+      c.lane_off  = 8;
+      c.r_base    = 0;
+      c.part_mask = 4'b0001;
+      list.push_back(c);
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      out_hold = 1;
+      start_sequence(16, 17, beats);
+      core_cycles(400);
+      out_hold = 0;
+      finish_sequence(40000);
+      check_words(4'b0001, 0, 16);
+    endtask
+
+    // REGISTER PORT
+    task automatic expect_error(bit write, bit [31:0] address, bit [2:0] size, string what);
+      bit [31:0] data;
+      bit error, aborted;
+      int waits;
+      ahb_transfer(write, address, 32'hdead_beef, size, HTRANS_NONSEQ, data, error, waits, aborted);
+      check(error, $sformatf("%s at %h (size %0d) is answered OKAY", what, address, size));
+    endtask
+
+    task automatic wait_irq(bit level, int limit, string what);
+      int n;
+      n = 0;
+      while (irq !== level && n < limit) begin
+        fab_step();
+        n++;
+      end
+      check(irq === level, $sformatf("irq not %0d within %0d fab_clk cycles %s", level, limit, what));
+    endtask
+
+    task automatic test_ahb();
+      bit [31:0] data;
+      bit [31:0] parts [4];
+      bit error, aborted;
+      int waits;
+      int idle_waits;
+      ctx_t list [$];
+      ctx_t c;
+      ctx_t late;
+      bit [127:0] late_word;
+      bit [127:0] none [$];
+
+      // reset values and register access
+      ahb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+      ahb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after reset");
+      ahb_expect(REG_SEQ, 32'hffff, 32'h0, "SEQ after reset");
+      ahb_expect(REG_IRQ_EN, 32'h1, 32'h0, "IRQ_EN after reset");
+      ahb_expect(REG_CYCLES, 32'hffff_ffff, 32'h0, "CYCLES after reset");
+      ahb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL read");
+      ahb_write(REG_SEQ, 32'h0000_a55a);
+      ahb_expect(REG_SEQ, 32'hffff, 32'ha55a, "SEQ");
+      ahb_write(REG_IRQ_EN, 32'h1);
+      ahb_expect(REG_IRQ_EN, 32'h1, 32'h1, "IRQ_EN");
+      ahb_write(REG_IRQ_EN, 32'h0);
+      ahb_expect(REG_IRQ_EN, 32'h1, 32'h0, "IRQ_EN");
+      ahb_write(REG_STATUS, 32'hffff_ffff);
+      ahb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after a write");
+      ahb_write(REG_CYCLES, 32'h1234_5678);
+      ahb_expect(REG_CYCLES, 32'hffff_ffff, 32'h0, "CYCLES after a write");
+      ahb_write(REG_ID, 32'h0);
+      ahb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+
+      // only haddr[15:0] is decoded
+      ahb_write(32'habcd_000c, 32'h0000_1234);
+      ahb_expect(REG_SEQ, 32'hffff, 32'h1234, "SEQ written through an alias");
+      ahb_expect(32'h8000_0000, 32'hffff_ffff, ID_VALUE, "ID through an alias");
+
+      // wrong size and unmapped addresses
+      foreach (parts[i])
+        parts[i] = 0;
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          expect_error(1, REG_SEQ, size, "write of the wrong size");
+          expect_error(0, REG_SEQ, size, "read of the wrong size");
+        end
+      ahb_expect(REG_SEQ, 32'hffff, 32'h1234, "SEQ after refused writes");
+      expect_error(1, 32'h0018, 3'd2, "unmapped write");
+      expect_error(0, 32'h0018, 3'd2, "unmapped read");
+      expect_error(0, 32'h001c, 3'd2, "unmapped read");
+      expect_error(0, 32'h0100, 3'd2, "unmapped read");
+      expect_error(1, 32'h0ffc, 3'd2, "unmapped write");
+      expect_error(0, 32'h2800, 3'd2, "unmapped read");
+      expect_error(1, 32'h3000, 3'd2, "unmapped write");
+      expect_error(0, 32'h8000, 3'd2, "unmapped read");
+      expect_error(0, 32'hfffc, 3'd2, "unmapped read");
+
+      // IDLE and BUSY get a zero-wait OKAY and do nothing
+      ahb_transfer(1, REG_SEQ, 32'h0000_0f0f, 3'd2, HTRANS_IDLE, data, error, waits, aborted);
+      check(!error && waits == 0, $sformatf("IDLE transfer: error %0d, %0d wait states", error, waits));
+      ahb_transfer(1, REG_SEQ, 32'h0000_0f0f, 3'd2, HTRANS_BUSY, data, error, waits, aborted);
+      check(!error && waits == 0, $sformatf("BUSY transfer: error %0d, %0d wait states", error, waits));
+      ahb_expect(REG_SEQ, 32'hffff, 32'h1234, "SEQ after IDLE and BUSY");
+
+      // context memory parts
+      for (int i = 0; i < 4; i++) begin
+        parts[i] = data_gen.next();
+        ahb_transfer(1, CTX_BASE + 16 * 7 + 4 * i, parts[i], 3'd2, i[0] ? HTRANS_SEQ : HTRANS_NONSEQ,
+                     data, error, waits, aborted);
+        check(!error, "context word write gets ERROR");
+        model.host_ctx_write(7, i, parts[i]);
+      end
+      for (int i = 0; i < 4; i++)
+        ahb_expect(CTX_BASE + 16 * 7 + 4 * i, 32'hffff_ffff, parts[i], "context word 7");
+      parts[2] = ~parts[2];
+      ahb_write(CTX_BASE + 16 * 7 + 8, parts[2]);
+      model.host_ctx_write(7, 2, parts[2]);
+      for (int i = 0; i < 4; i++)
+        ahb_expect(CTX_BASE + 16 * 7 + 4 * i, 32'hffff_ffff, parts[i], "context word 7 after a part write");
+      ahb_write(CTX_BASE + 32'hffc, 32'h0123_4567);
+      model.host_ctx_write(255, 3, 32'h0123_4567);
+      ahb_expect(CTX_BASE + 32'hffc, 32'hffff_ffff, 32'h0123_4567, "context word 255 part 3");
+
+      // seed tables, each its own
+      seed_store(0, 5, 32'h1111_2222);
+      seed_store(1, 5, 32'h3333_4444);
+      seed_store(0, 255, 32'h5555_6666);
+      seed_store(1, 255, 32'h7777_8888);
+      ahb_expect(SEED_BASE + 4 * 5, 32'hffff_ffff, 32'h1111_2222, "seed table 0 word 5");
+      ahb_expect(SEED_BASE + 32'h400 + 4 * 5, 32'hffff_ffff, 32'h3333_4444, "seed table 1 word 5");
+      ahb_expect(SEED_BASE + 32'h3fc, 32'hffff_ffff, 32'h5555_6666, "seed table 0 word 255");
+      ahb_expect(SEED_BASE + 32'h7fc, 32'hffff_ffff, 32'h7777_8888, "seed table 1 word 255");
+      ahb_transfer(0, SEED_BASE + 4 * 5, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+      idle_waits = waits;
+
+      // interrupt follows done only while enabled
+      load_random(4'hf, 0, 16);
+      list.push_back(ctx_egress(8'b11_10_01_00, 4, 0, 4));
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      start_sequence(16, 16, none);
+      wait_done(20000);
+      fab_cycles(6);
+      check(irq === 1'b0, "irq high while IRQ_EN is 0");
+      ahb_write(REG_IRQ_EN, 32'h1);
+      wait_irq(1, 6, "after IRQ_EN is set with done");
+      ahb_write(REG_CTRL, 32'h2);
+      wait_irq(0, 6, "after done is cleared");
+      seq_active = 0;
+      start_sequence(16, 16, none);
+      wait_irq(1, 20000, "at sequence end");
+      ahb_expect(REG_STATUS, 32'h3, 32'h2, "STATUS at the interrupt");
+      seq_active = 0;
+      ahb_write(REG_CTRL, 32'h2);
+      wait_irq(0, 6, "after done is cleared");
+      ahb_write(REG_IRQ_EN, 32'h0);
+
+      // start while busy is ignored
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.count     = 600;
+      c.a_base    = 8;
+      c.b_base    = 9;
+      c.lane_off  = 2;
+      c.dst       = 1;
+      c.part_mask = 4'hf;
+      c.out_order = 8'b00_01_10_11;
+      c.out_parts = 3;
+      c.out_beats = 4;
+      list.push_back(c);
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      start_sequence(16, 16, none);
+      ahb_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.busy during a sequence");
+      ahb_write(REG_CTRL, 32'h1);
+      finish_sequence(40000);
+      core_cycles(700);
+      ahb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after a start while busy");
+
+      // a context word rewritten before the sequence fetches it
+      list.delete();
+      list.push_back(c);
+      list.push_back(ctx_egress(8'b00_01_10_11, 4, 0, 2));
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      late = ctx_egress(8'b11_10_01_00, 4, 4, 3);
+      late_word = ctx_pack(late);
+      for (int i = 0; i < 4; i++)
+        model.host_ctx_write(17, i, late_word[32 * i +: 32]);
+      void'(model.run_sequence(16, 17, none));
+      ahb_write(REG_SEQ, {16'h0, 8'd17, 8'd16});
+      seq_active = 1;
+      ahb_write(REG_CTRL, 32'h1);
+      for (int i = 0; i < 4; i++)
+        ahb_write(CTX_BASE + 16 * 17 + 4 * i, late_word[32 * i +: 32]);
+      finish_sequence(40000);
+
+      // the sequence wraps from word 255 to word 0
+      list.delete();
+      list.push_back(ctx_egress(8'b00_00_00_10, 1, 0, 2));
+      list.push_back(ctx_egress(8'b00_00_00_01, 1, 8, 1));
+      run_contexts(list, none, 255);
+
+      // seed table access while every lane runs reciprocals
+      load_random(4'hf, 32, 16);
+      fill_registers(4'hf, 32);
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_RECIP;
+      c.src_a     = 1;
+      c.reg_step  = 1;
+      c.count     = 300;
+      c.shift     = 28;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      seeds_for(list, none);
+      start_sequence(16, 16, none);
+      core_cycles(60);
+      for (int i = 0; i < 6; i++) begin
+        int index;
+        index = data_gen.below(SEED_WORDS);
+        if (i % 3 == 2) begin
+          ahb_transfer(1, SEED_BASE + 32'h400 * (i % 2) + 4 * index, seed_formula(index), 3'd2, HTRANS_NONSEQ,
+                       data, error, waits, aborted);
+          model.host_seed_write(i % 2, index, seed_formula(index));
+        end else begin
+          ahb_transfer(0, SEED_BASE + 32'h400 * (i % 2) + 4 * index, 32'h0, 3'd2, HTRANS_NONSEQ,
+                       data, error, waits, aborted);
+          if (model.seed_known[i % 2][index])
+            check(data === model.seed[i % 2][index],
+                  $sformatf("seed table %0d word %0d during the kernel: expected %h, got %h",
+                            i % 2, index, model.seed[i % 2][index], data));
+        end
+        check(!error, "seed access during the kernel gets ERROR");
+        // Ten core cycles at the arbiter are four fab_clk cycles beyond the idle answer.
+        check(waits <= idle_waits + 5,
+              $sformatf("seed access during the kernel takes %0d wait states, %0d when idle", waits, idle_waits));
+        $display("seed access %0d during the kernel: %0d wait states (idle %0d)", i, waits, idle_waits);
+      end
+      finish_sequence(40000);
+      check_registers(4'hf, 512);
+    endtask
+
+    // RESETS ALONE
+    function automatic ctx_t traffic_context();
+      ctx_t c;
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.count     = 1000;
+      c.group     = 31;
+      c.shift     = 20;
+      c.a_base    = 0;
+      c.b_base    = 1;
+      c.lane_off  = 2;
+      c.dst       = 1;
+      c.reg_step  = 1;
+      c.part_mask = 4'hf;
+      c.in_part   = 1;
+      c.in_beats  = 63;
+      c.in_base   = 256 / 4;
+      c.out_order = 8'b11_10_01_00;
+      c.out_parts = 3;
+      c.out_beats = 16;
+      c.out_base  = 32 / 4;
+      return c;
+    endfunction
+
+    task automatic start_traffic(int stall_pct);
+      bit [127:0] beats [$];
+      load_random(4'hf, 0, 64);
+      ctx_store(20, ctx_pack(traffic_context()));
+      random_beats(63, beats);
+      out_stall_pct = stall_pct;
+      start_sequence(20, 20, beats);
+    endtask
+
+    task automatic check_reset_values(string what);
+      ahb_expect(REG_STATUS, 32'h3, 32'h0, {"STATUS after ", what});
+      ahb_expect(REG_SEQ, 32'hffff, 32'h0, {"SEQ after ", what});
+      ahb_expect(REG_IRQ_EN, 32'h1, 32'h0, {"IRQ_EN after ", what});
+      ahb_expect(REG_CYCLES, 32'hffff_ffff, 32'h0, {"CYCLES after ", what});
+    endtask
+
+    // A transfer that meets a core reset ends with its effect and OKAY or with neither.
+    task automatic read_back(bit [31:0] address, bit [31:0] expected, string what);
+      bit [31:0] data;
+      bit error, aborted;
+      int waits;
+      ahb_transfer(0, address, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+      if (error) begin
+        fab_cycles(20);
+        ahb_transfer(0, address, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+        check(!error, $sformatf("%s: read of %h gets ERROR twice after core reset", what, address));
+      end
+      check(error || data === expected, $sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+    endtask
+
+    task automatic test_core_reset();
+      bit [31:0] old_value, new_value, data;
+      bit error, aborted;
+      int waits;
+      bit [127:0] beats [$];
+      ctx_t list [$];
+
+      for (int part = 0; part < 4; part++) begin
+        ahb_write(CTX_BASE + 16 * 200 + 4 * part, 32'h2000_0000 + part);
+        model.host_ctx_write(200, part, 32'h2000_0000 + part);
+      end
+
+      // a write in flight
+      for (int trial = 0; trial < 3; trial++) begin
+        start_traffic(50);
+        core_cycles(150 + 100 * trial);
+        old_value = model.ctx_mem[200][32 * trial +: 32];
+        new_value = data_gen.next();
+        fork
+          ahb_transfer(1, CTX_BASE + 16 * 200 + 4 * trial, new_value, 3'd2, HTRANS_NONSEQ,
+                       data, error, waits, aborted);
+          begin
+            fab_cycles(2 + trial);
+            pulse_core_reset(3);
+          end
+        join
+        $display("core reset trial %0d: write answered %s after %0d wait states", trial,
+                 error ? "ERROR" : "OKAY", waits);
+        model.host_ctx_write(200, trial, error ? old_value : new_value);
+        read_back(CTX_BASE + 16 * 200 + 4 * trial, error ? old_value : new_value, "write across core reset");
+        check_reset_values("core reset");
+      end
+
+      // a read in flight
+      for (int trial = 0; trial < 2; trial++) begin
+        start_traffic(50);
+        core_cycles(200);
+        fork
+          ahb_transfer(0, CTX_BASE + 16 * 200 + 12, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+          begin
+            fab_cycles(2 + trial);
+            pulse_core_reset(2);
+          end
+        join
+        $display("core reset read trial %0d: answered %s", trial, error ? "ERROR" : "OKAY");
+        check(error || data === model.ctx_mem[200][127:96],
+              $sformatf("read across core reset returns %h, expected %h", data, model.ctx_mem[200][127:96]));
+        fab_cycles(20);
+        check_reset_values("core reset");
+      end
+
+      // an AHB write and an ingress beat in the first cycle after the reset ends
+      start_traffic(50);
+      core_cycles(300);
+      pulse_core_reset(4);
+      new_value = data_gen.next();
+      old_value = model.ctx_mem[200][31:0];
+      in_queue.push_back(random_beat());
+      ahb_transfer(1, CTX_BASE + 16 * 200, new_value, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+      $display("write in the first cycle after core reset answered %s", error ? "ERROR" : "OKAY");
+      model.host_ctx_write(200, 0, error ? old_value : new_value);
+      read_back(CTX_BASE + 16 * 200, error ? old_value : new_value, "write after core reset");
+      core_cycles(100);
+      check(in_queue.size() == 1, "ingress beat taken while no context asks for it");
+
+      // the waiting beat is the first beat of the next ingress context
+      beats = in_queue;
+      list.push_back(ctx_ingress(3, 256, 1));
+      list.push_back(ctx_egress(8'b11, 1, 256, 1));
+      foreach (list[n])
+        ctx_store(16 + n, ctx_pack(list[n]));
+      void'(model.run_sequence(16, 17, beats));
+      ahb_write(REG_SEQ, {16'h0, 8'd17, 8'd16});
+      seq_active = 1;
+      ahb_write(REG_CTRL, 32'h1);
+      finish_sequence(40000);
+
+      // normal operation afterwards
+      start_traffic(20);
+      finish_sequence(40000);
+    endtask
+
+    task automatic test_fab_reset();
+      bit [31:0] data, first_value, second_value;
+      bit error, aborted;
+      bit cut_finished, cut_aborted;
+      int waits;
+
+      start_traffic(85);
+      for (int trial = 0; trial < 6; trial++) begin
+        first_value = data_gen.next();
+        second_value = ~first_value;
+        ahb_write(CTX_BASE + 16 * 210, first_value);
+        model.host_ctx_write(210, 0, first_value);
+        ahb_write(CTX_BASE + 16 * 211, second_value);
+        model.host_ctx_write(211, 0, second_value);
+
+        // fabric reset while a read waits for the core
+        // The slave takes the address one step after the fork and can raise its request one step
+        // later, so the reset falls before, just after or well after the request goes up. The cut
+        // read is abandoned when the reset ends, and the next transfer starts at once, so its
+        // address phase is the first rising edge with fab_rst_n high.
+        cut_finished = 0;
+        cut_aborted = 0;
+        fork
+          begin
+            ahb_transfer(0, CTX_BASE + 16 * 210, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, cut_aborted);
+            cut_finished = 1;
+          end
+        join_none
+        fab_cycles(2 + trial % 3);
+        #(0.6);
+        fab_rst_n = 1'b0;
+        repeat (1 + trial / 3) @(posedge fab_clk);
+        #(0.4);
+        fab_rst_n = 1'b1;
+        disable fork;
+        check(!cut_finished || cut_aborted,
+              $sformatf("fab reset trial %0d: the read finished before the reset", trial));
+        ahb_idle();
+
+        // the next transfer starts in the first cycle after the reset
+        if (trial % 2 == 0) begin
+          ahb_transfer(0, CTX_BASE + 16 * 211, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+          check(!error && !aborted, $sformatf("fab reset trial %0d: first read gets ERROR", trial));
+          check(data === second_value,
+                $sformatf("fab reset trial %0d: first read returns %h, expected %h (cut read: %h)",
+                          trial, data, second_value, first_value));
+        end else begin
+          ahb_transfer(1, CTX_BASE + 16 * 212, second_value, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+          check(!error && !aborted, $sformatf("fab reset trial %0d: first write gets ERROR", trial));
+          model.host_ctx_write(212, 0, second_value);
+          ahb_expect(CTX_BASE + 16 * 212, 32'hffff_ffff, second_value, "write after fab reset");
+        end
+        $display("fab reset trial %0d: first transfer after reset took %0d wait states", trial, waits);
+      end
+      check(seq_active, "traffic sequence stopped");
+      ahb_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.busy after the fabric resets");
+      finish_sequence(40000);
+      out_stall_pct = 0;
+      start_traffic(10);
+      finish_sequence(40000);
+    endtask
+
+  endclass
+
+  // MAIN
+  bench tests;
+
+  initial begin
+    int unsigned seed;
+    errors = 0;
+    core_cycle = 0;
+    core_live_count = 0;
+    fab_live_count = 0;
+    seq_active = 0;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    in_taken = 0;
+    in_pause_at = -1;
+    in_pause_cycles = 0;
+    in_pause_left = 0;
+    in_gap_pct = 0;
+    out_stall_pct = 0;
+    out_hold = 0;
+    out_seen = 0;
+    out_waiting = 0;
+    out_waiting_data = '0;
+    core_reset_edges = 0;
+    fab_reset_edges = 0;
+    ahb_max_waits = 0;
+    ahb_transfers = 0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    data_gen = new(seed);
+    in_gen = new(seed + 17);
+    out_gen = new(seed + 29);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
+
+    tests = new();
+    tests.reset_all();
+    case (test_name)
+      "workload":     tests.test_workload();
+      "recip":        tests.test_recip();
+      "conflict":     tests.test_conflict();
+      "eltwise":      tests.test_eltwise();
+      "egress_order": tests.test_egress_order();
+      "core_reset":   tests.test_core_reset();
+      "fab_reset":    tests.test_fab_reset();
+      "links":        tests.test_links();
+      "saturate":     tests.test_saturate();
+      "ahb":          tests.test_ahb();
+      "hazards":      tests.test_hazards();
+      default:        check(0, $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    repeat (20) @(posedge core_clk);
+    check(model.egress.size() == 0, $sformatf("%0d egress beats never arrived", model.egress.size()));
+    $display("ahb transfers %0d, longest data phase %0d wait states", ahb_transfers, ahb_max_waits);
+    $display("core cycles %0d, egress beats %0d, ingress beats %0d", core_cycle, out_seen, in_taken);
+    if (errors == 0 && model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model.errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    limit_ns = 600000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    $error("watchdog: %s still running after %0d ns", test_name, limit_ns);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
