@@ -218,9 +218,12 @@ module core_regs (
   end
 
   // CONTEXT MEMORY
+  // Each part is selected with a constant slice. A slice at a variable offset
+  // as the target is read back by the mutation flow with an out-of-range part
+  // select, which the testbench's simulator fills with zeros.
   always_comb begin
-    merged = mem_rdata;
-    merged[32*part +: 32] = wdata;
+    for (int i = 0; i < 4; i++)
+      merged[32*i +: 32] = part == 2'(i) ? wdata : mem_rdata[32*i +: 32];
   end
 
   // No access starts in reset, so a write is made exactly when its answer is given.
