@@ -170,19 +170,28 @@ module lane_mac
   end
 
   // WRITEBACK STAGE 1
+  // The range check for saturation is made here, beside the shift, so that the
+  // second stage only selects. It compares the accumulator bits that the shift
+  // keeps above bit 15 with the sign, which does not wait for the shifter.
   logic [4:0]         shift;
-  logic [39:0]        kept_real;
-  logic [39:0]        kept_imag;
+  logic [15:0]        kept_real;
+  logic [15:0]        kept_imag;
   logic [39:0]        below_guard;
+  logic [39:0]        range_mask;     // bits that end above bit 15 of the result
   logic               guard_real;
   logic               guard_imag;
   logic               sticky_real;
   logic               sticky_imag;
+  logic               outside_real;
+  logic               outside_imag;
 
   assign shift = ctx[CTX_SHIFT_LSB +: 5];
-  assign kept_real = $signed(acc_real_q) >>> shift;
-  assign kept_imag = $signed(acc_imag_q) >>> shift;
+  assign kept_real = 16'($signed(acc_real_q) >>> shift);
+  assign kept_imag = 16'($signed(acc_imag_q) >>> shift);
   assign below_guard = (40'd1 << shift) >> 1;
+  assign range_mask = {40{1'b1}} << (6'd15 + 6'(shift));
+  assign outside_real = |((acc_real_q ^ {40{acc_real_q[39]}}) & range_mask);
+  assign outside_imag = |((acc_imag_q ^ {40{acc_imag_q[39]}}) & range_mask);
 
   always_comb begin
     guard_real = |(acc_real_q & below_guard);
@@ -192,8 +201,12 @@ module lane_mac
   end
 
   logic               wb1_valid_q;
-  logic [39:0]        wb1_real_q;
-  logic [39:0]        wb1_imag_q;
+  logic [15:0]        wb1_real_q;
+  logic [15:0]        wb1_imag_q;
+  logic               wb1_over_real_q;    // above 32767
+  logic               wb1_under_real_q;   // below -32768
+  logic               wb1_over_imag_q;
+  logic               wb1_under_imag_q;
   logic               wb1_last_q;
   logic               wb1_write_rf_q;
   logic [3:0]         wb1_dest_q;
@@ -217,6 +230,10 @@ module lane_mac
   always_ff @(posedge wb1_clk) begin
     wb1_real_q <= kept_real;
     wb1_imag_q <= kept_imag;
+    wb1_over_real_q <= outside_real && !acc_real_q[39];
+    wb1_under_real_q <= outside_real && acc_real_q[39];
+    wb1_over_imag_q <= outside_imag && !acc_imag_q[39];
+    wb1_under_imag_q <= outside_imag && acc_imag_q[39];
     wb1_guard_real_q <= guard_real;
     wb1_guard_imag_q <= guard_imag;
     wb1_sticky_real_q <= sticky_real;
@@ -228,13 +245,13 @@ module lane_mac
   end
 
   // WRITEBACK STAGE 2
-  function automatic logic [15:0] saturate(input logic [39:0] value);
-    if (value[39:15] == {25{value[39]}})
-      return value[15:0];
-    else if (value[39])
+  function automatic logic [15:0] saturate(input logic [15:0] value, input logic over, input logic under);
+    if (over)
+      return 16'h7fff;
+    else if (under)
       return 16'h8000;
     else
-      return 16'h7fff;
+      return value;
   endfunction
 
   logic               wb2_valid_q;
@@ -252,7 +269,8 @@ module lane_mac
   );
 
   always_ff @(posedge wb2_clk) begin
-    wb2_data_q <= {saturate(wb1_imag_q), saturate(wb1_real_q)};
+    wb2_data_q <= {saturate(wb1_imag_q, wb1_over_imag_q, wb1_under_imag_q),
+                   saturate(wb1_real_q, wb1_over_real_q, wb1_under_real_q)};
     wb2_last_q <= wb1_last_q;
     wb2_write_rf_q <= wb1_write_rf_q;
     wb2_dest_q <= wb1_dest_q;

@@ -33,11 +33,10 @@ module link_sender
   logic [9:0]  reads_left_q;
   logic [9:0]  sends_left_q;
   logic [9:0]  addr_q;
-  logic [1:0]  used_q;              // output, skid and reads in flight
+  logic [1:0]  used_q;              // output, slots and reads in flight
   logic        fill_q;
   logic [1:0]  fill_bank_q;
   logic        depart_q;
-  logic [1:0]  skid_count_q;
   logic        west_valid_q;
   logic [63:0] west_data_q;
   logic        east_valid_q;
@@ -89,89 +88,85 @@ module link_sender
   end
 
   // SKID BUFFER
-  // The ready input only reaches clock-gate enables, pointers and valid bits,
-  // never a data multiplexer, because the input budget leaves little time
-  // after the neighbour's flip-flop.
-  logic [1:0][63:0] skid;
-  logic             skid_write_ptr_q;
-  logic             skid_read_ptr_q;
-  logic             out_valid;
-  logic             out_load;
+  // Every landing word is written into a slot, and the output register takes the
+  // oldest word not yet loaded. The slot pointers follow the registered load, so
+  // a ready input passes one gate before its flip-flop or clock-gate enable. A
+  // slot stays held for the cycle after its word was loaded, which the three
+  // reserved words of used_q leave room for in two slots.
+  logic [1:0][63:0] slot;
+  logic [1:0]       write_ptr_q;     // slot index and lap
+  logic [1:0]       read_ptr_q;      // oldest word not loaded before the last edge
+  logic [1:0]       next_ptr;        // oldest word not loaded now
+  logic             load_q;          // the output register loaded at the last edge
+  logic             stored;
   logic             have_next;
   logic [63:0]      next_data;
-  logic             skid_write;
-  logic             skid_take;
+  logic             west_go;
+  logic             east_go;
+  logic             west_load;
+  logic             east_load;
   logic             west_clk;
   logic             east_clk;
-  logic             skid_any;
-  logic             write_if_load;
-  logic [1:0]       count_if_load;
-  logic [1:0]       count_if_hold;
 
   assign land_data = bank_rdata[fill_bank_q];
-  assign out_valid = west_valid_q || east_valid_q;
-  assign depart = (west_valid_q && west_out_ready) || (east_valid_q && east_out_ready);
-  assign out_load = depart || !out_valid;
+  assign next_ptr = read_ptr_q + 2'(load_q);
+  assign stored = next_ptr != write_ptr_q;
+  assign have_next = stored || fill_q;
+  assign next_data = stored ? slot[next_ptr[0]] : land_data;
 
-  // Next states are formed for both values of out_load, which picks one.
-  assign skid_any = skid_count_q != 2'd0;
-  assign write_if_load = fill_q && skid_any;
-  assign count_if_load = skid_any ? skid_count_q - 2'd1 + 2'(fill_q) : 2'd0;
-  assign count_if_hold = skid_count_q + 2'(fill_q);
-  assign skid_write = out_load ? write_if_load : fill_q;
-  assign skid_take = out_load && skid_any;
-  assign have_next = skid_any || fill_q;
-  assign next_data = skid_any ? skid[skid_read_ptr_q] : land_data;
-
-  for (genvar i = 0; i < 2; i++) begin : g_skid
-    logic        skid_clk;
-    logic [63:0] skid_q;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] slot_q;
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (skid_write && (skid_write_ptr_q == 1'(i))),
+      .en      (fill_q && (write_ptr_q[0] == 1'(i))),
       .test_en (scan_en),
-      .gclk    (skid_clk)
+      .gclk    (slot_clk)
     );
 
-    always_ff @(posedge skid_clk) begin
-      skid_q <= land_data;
+    always_ff @(posedge slot_clk) begin
+      slot_q <= land_data;
     end
 
-    assign skid[i] = skid_q;
+    assign slot[i] = slot_q;
   end
+
+  // READY
+  assign west_go = !east_q && have_next;
+  assign east_go = east_q && have_next;
+  assign west_load = west_go && (west_out_ready || !west_valid_q);
+  assign east_load = east_go && (east_out_ready || !east_valid_q);
+  assign depart = (west_valid_q && west_out_ready) || (east_valid_q && east_out_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_count_q <= 2'd0;
-      skid_write_ptr_q <= 1'b0;
-      skid_read_ptr_q <= 1'b0;
+      write_ptr_q <= 2'd0;
+      read_ptr_q <= 2'd0;
+      load_q <= 1'b0;
       west_valid_q <= 1'b0;
       east_valid_q <= 1'b0;
     end else begin
-      skid_count_q <= out_load ? count_if_load : count_if_hold;
-      if (skid_write)
-        skid_write_ptr_q <= !skid_write_ptr_q;
-      if (skid_take)
-        skid_read_ptr_q <= !skid_read_ptr_q;
-      if (out_load) begin
-        west_valid_q <= !east_q && have_next;
-        east_valid_q <= east_q && have_next;
-      end
+      if (fill_q)
+        write_ptr_q <= write_ptr_q + 2'd1;
+      read_ptr_q <= next_ptr;
+      load_q <= west_load || east_load;
+      west_valid_q <= west_out_ready ? west_go : (west_valid_q || west_go);
+      east_valid_q <= east_out_ready ? east_go : (east_valid_q || east_go);
     end
   end
 
   // OUTPUT REGISTERS
   clock_gate u_west_gate (
     .clk     (clk),
-    .en      (out_load && have_next && !east_q),
+    .en      (west_load),
     .test_en (scan_en),
     .gclk    (west_clk)
   );
 
   clock_gate u_east_gate (
     .clk     (clk),
-    .en      (out_load && have_next && east_q),
+    .en      (east_load),
     .test_en (scan_en),
     .gclk    (east_clk)
   );
