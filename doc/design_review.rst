@@ -5,8 +5,11 @@ Before design work the architecture of SARANGI-CGRA was worked through with
 concrete cases. The faults that could be shown are listed below with their
 fixes, which the Design specification and the Interface specification now
 carry.
-R1 to R11 come from the first pass and S1 to S4 from the second. None of the
-tests or runs named here has been made yet.
+R1 to R11 come from the first pass and S1 to S4 from the second. Every
+testbench run named here passes on the RTL in both simulators, including the
+cases of S1 to S4. The layout runs named for R8, R9 and R10 (scan chains of
+the routed netlist, global route of the top, flat timing) are not made yet,
+and runs/ records those that are.
 
 .. list-table::
    :header-rows: 1

@@ -99,10 +99,10 @@ Each stage is one `core_clk` cycle.
      - work
      - registered at the end
    * - read
-     - bank macro access, 4:1 bank select, word buffer, operand mux (stream or register file)
+     - bank macro access, 4:1 bank select, word buffer, operand mux (stream or register file), conjugates and rotation
      - operand register
    * - product 1
-     - conjugates, rotation, operand B forced for `MOVE` and `ABS2`, four products split into short parts
+     - operand B forced for `MOVE` and `ABS2`, four products split into short parts
      - partial products
    * - product 2
      - carry-propagate adds, I and Q of 33 bits
@@ -111,10 +111,10 @@ Each stage is one `core_clk` cycle.
      - load on the first element of a group, else a 40-bit add, wrapping
      - accumulators
    * - writeback 1
-     - arithmetic right shift by `shift`, guard and sticky bits
-     - kept bits, guard, sticky, `rnd_even`
+     - arithmetic right shift by `shift`, guard and sticky bits, range flags
+     - low 16 kept bits, above and below range flags, guard, sticky, `rnd_even`
    * - writeback 2
-     - saturation to 16 bits, truncation
+     - saturation to 16 bits by the flags, truncation
      - result register
 
 Address generation and bank arbitration take the cycle before the read stage
@@ -123,10 +123,10 @@ cycle by the interface between the banks and the lanes. Its slack rests on the
 macros' timing models, which exist for the typical corner only, and any slack
 we quote for it is an estimate.
 
-The conjugates and the rotation are applied at the start of product 1, after
-the operand register, as swaps and saturating negations. A negated -32,768
-must give 32,767 (Interface specification, Lane operations). The negation's
-carry chain stands in front of the arrays, and the products are split on the
+The conjugates and the rotation are applied ahead of the operand register,
+as swaps and saturating negations, because their carry chains would not fit
+in front of the product arrays. A negated -32,768 must give 32,767
+(Interface specification, Lane operations). The products are split on the
 multiplier's byte boundary so that product 1 holds only short products and
 product 2 does the long additions. `MOVE` forces operand B to (1, 0) and
 `ABS2` forces it to the conjugate of A. All operations then use the same
@@ -158,10 +158,12 @@ in one cycle. The partition raises `ctx_done` only with no bit pending.
 Writeback
 ~~~~~~~~~
 
-Writeback 1 shifts each accumulator right by `shift` and registers the kept
-bits, the guard bit (the highest bit shifted out), the sticky bit (the OR of
-the bits below it) and `rnd_even` from the context word. Writeback 2
-saturates to 16 bits and truncates.
+Writeback 1 shifts each accumulator right by `shift` and registers the low 16
+kept bits, two flags that tell whether the kept value lies above 32,767 or
+below -32,768, the guard bit (the highest bit shifted out), the sticky bit
+(the OR of the bits below it) and `rnd_even` from the context word.
+Writeback 2 saturates by the flags and truncates, so it is a selection
+only.
 
 Today nothing reads guard, sticky or `rnd_even`. A later change will make
 writeback 2 round half to even when `rnd_even` is set. It will be made as an
