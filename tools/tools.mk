@@ -43,3 +43,20 @@ equiv-lane_part: $(EQUIV_NETLIST_lane_part) build/lane_part/synth.v tools/equiv.
 
 equiv-sarangi_top: $(EQUIV_NETLIST_sarangi_top) build/sarangi_top/synth.v
 	EQUIV_THREADS=$(NUM_THREADS) $(EQUIV) sarangi_top $(EQUIV_NETLIST_sarangi_top) $(RTL_sarangi_top)
+
+# FOUR-STATE RUNS
+# Testbench runs in the four-state simulator: every control output must be known
+# once reset has acted, and the RTL's own assertions are live.
+FOUR_STATE_TESTS ?= recip core_reset fab_reset ahb hazards
+SIM_FILES := $(RTL_sarangi_top) $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v) tb/sarangi_model.sv tb/sarangi_tb.sv
+
+.PHONY: four_state
+four_state: $(foreach test,$(FOUR_STATE_TESTS),build/sim/$(test).pass)
+
+build/sim/%.pass: FORCE
+	@mkdir -p build/sim
+	@rm -f $@
+	$(SIM) $(SIM_FILES) --top sarangi_tb --seed 1 +test=$* +period_ns=1.0 > build/sim/$*.log 2>&1 \
+	  || { tail -n 20 build/sim/$*.log; exit 1; }
+	@tail -n 1 build/sim/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 build/sim/$*.log; exit 1; }
+	@touch $@
