@@ -510,12 +510,14 @@ if {$unchained != 0} {
 check scan_chains [expr {[llength $problems] == 0}] \
   "$chain_count chains, [dict size $chained] flops, limit $chain_limit; [lrange $problems 0 5]"
 
-# Every scan enable pin must hang on the scan_en port through buffers alone.
+# Every scan enable pin must hang on the scan_en port through buffers and
+# inverter pairs alone, which repair may insert.
 set enable_net [[$block findBTerm scan_en] getNet]
 set reached {}
-set pending [list $enable_net]
+set inverted 0
+set pending [list [list $enable_net 0]]
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net polarity
   set pending [lrange $pending 1 end]
   if {$net eq "NULL"} {
     continue
@@ -525,15 +527,22 @@ while {[llength $pending]} {
       continue
     }
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SE" && [dict exists $scan_flops [$inst getName]]} {
-      dict set reached [$inst getName] 1
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst getFirstOutput] getNet]
+      if {$polarity} {
+        incr inverted
+      } else {
+        dict set reached [$inst getName] 1
+      }
+    } elseif {[string match BUF* $master]} {
+      lappend pending [list [[$inst getFirstOutput] getNet] $polarity]
+    } elseif {[string match INV* $master]} {
+      lappend pending [list [[$inst getFirstOutput] getNet] [expr {!$polarity}]]
     }
   }
 }
 check scan_enable [expr {[dict size $reached] == [dict size $scan_flops]}] \
-  "[dict size $reached] of [dict size $scan_flops] scan enables on scan_en"
+  "[dict size $reached] of [dict size $scan_flops] scan enables on scan_en, $inverted inverted"
 
 puts "CHECK RESULT $level: $failures failed"
 exit [expr {$failures == 0 ? 0 : 1}]

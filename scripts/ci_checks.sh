@@ -43,15 +43,15 @@ check four_state make four_state
 check part_design signoff_check "$LOGS/part_design" signoff/lane_part.toml \
   --only lock,design --out build/ci/signoff_part_design
 
-# PARTITION FLOW TO GLOBAL PLACEMENT
-check part_flow make build/lane_part/5_scan_stitch.odb
-check part_equivalence make equiv-lane_part EQUIV_NETLIST_lane_part=build/lane_part/5_scan_stitch.v
-check part_stage make check_stage-lane_part CHECK_STAGE=5_scan_stitch
-check part_floorplan make check_floorplan-lane_part CHECK_STAGE=5_scan_stitch
+# PARTITION FLOW THROUGH PLACEMENT
+check part_flow make build/lane_part/6_detail_place.odb
+check part_equivalence make equiv-lane_part EQUIV_NETLIST_lane_part=build/lane_part/6_detail_place.v
+check part_stage make check_stage-lane_part CHECK_STAGE=6_detail_place
+check part_floorplan make check_floorplan-lane_part CHECK_STAGE=6_detail_place
 
 # EARLY SIGN-OFF AT EVERY LEVEL
 check part_early signoff_check "$LOGS/part_early" signoff/lane_part.toml \
-  --early build/lane_part/5_scan_stitch.def --out build/ci/signoff_part_early
+  --early build/lane_part/6_detail_place.def --out build/ci/signoff_part_early
 check top_synthesis make build/sarangi_top/synth.v
 check top_early signoff_check "$LOGS/top_early" signoff/sarangi_top.toml \
   --early build/sarangi_top/synth.v --out build/ci/signoff_top_early
