@@ -49,8 +49,10 @@ current one are finished.
      - 4 x 256 words x 64 bits = 2,048 samples a partition
    * - SRAMs
      - 4 x 4 bank macros + 1 context macro + 2 seed macros = 19
-   * - cells (estimate before synthesis)
+   * - cells, planned
      - 4 x 26,000 + 16,000 = 120,000
+   * - cells, first synthesis (run r01)
+     - 4 x 23,669 + 21,316 = 116,000
    * - stream beat
      - 128 bits, four complex samples
 
@@ -67,7 +69,10 @@ excluded while the pool has two shared units, because twelve lanes sharing two
 grants a cycle get one reciprocal every six cycles, and a partition would grow
 to about 5,300 flip-flops. The first synthesis records the cell count with 1
 and with 2 lanes. If 2 lanes land far from 26,000 cells a partition, we
-correct the planned size and neither pad nor cut logic.
+correct the planned size and neither pad nor cut logic. Run r01 gave 23,669
+cells with two lanes and 14,626 with one, so two stay. The top's own logic came
+to 21,316 cells against 16,000 planned, and we plan on the measured counts from
+here on.
 
 Lane partition
 --------------
@@ -490,7 +495,8 @@ baseband fabric. All top-level ports sit on that edge.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-We derive it from the planned cell area and the macros.
+We derive it first from the planned cell area and the macros, as the plan
+did, and then correct it from the first synthesis.
 
 * The cells take 4,000 um2 after clock tree and repair. For 26,000 cells this
   is an average of 0.15 um2 a cell.
@@ -508,6 +514,17 @@ macro columns (2 x 16.72 = 33.44 um across, 2 x 42 = 84 um tall) with 50.56 um
 between them for the lanes. Below the macros a band 66 um tall across the full
 width holds the rest of the lanes and the south interface. The cells fill
 about 41% of the area left beside the macros (4,000 / 9,791 um2).
+
+The netlist of run r02 gives 3,694 um2 of standard cells, and the scan swap
+adds 442 um2. With a 1.10 allowance for the clock tree and repair that is
+4,550 um2, against the 4,000 um2 planned. Taps add 70 um2 and the macros
+2,809 um2, so 54% utilization asks for a core of about 13,760 um2. The flow
+shapes it about 1.9 times as tall as wide, on whole rows and sites, which
+gives a core of 85.104 x 161.730 um (599 rows of 1,576 sites) and, with a
+1.08 um margin, a partition of 87.264 x 163.890 um. The die grows with it to
+429.300 x 218.700 um, with 11.808 um channels and a 50.256 um strip (run r02).
+These figures set the outline that is frozen at RTL freeze, after the routed
+run shows how much the tree and repair really add.
 
 Inside the partition the four macros stand in two columns of two at the north
 of the west and east edges. The kit's macros have their signal pins on the
