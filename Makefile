@@ -135,3 +135,5 @@ runs/%_placed.png: $(BUILD)/%/6_detail_place.odb flow/common/picture.tcl $(PART_
 .PHONY: clean-layout
 clean-layout:
 	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).*))
+
+include scripts/checks.mk

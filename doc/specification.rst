@@ -718,12 +718,13 @@ Test
 
 The design has full scan. A chain holds fewer than 1,200 flip-flops.
 
-* A partition has about 4,500 flip-flops. Four chains would hold 1,125 each,
-  75 below the limit on a count that is still an estimate. We take five at
-  about 900. That leaves room for a third more flip-flops.
-* Each partition chain ends on a separate top-level port pair, 20 in all.
-* The chains of the top level are split by clock domain, four on `core_clk` and one
-  on `fab_clk`. The two clocks do not share a chain.
+* A partition has 6,065 flip-flops (run r01), a third more than the 4,500 the
+  plan assumed. Five chains would hold 1,213 each, over the limit, so a
+  partition has six chains of 1,010 to 1,011 (run r02).
+* Each partition chain ends on a separate top-level port pair, 24 in all.
+* The chains of the top level are split by clock domain, six on `core_clk`
+  (6,984 flip-flops, 1,163 or 1,164 a chain) and one on `fab_clk` (96). The
+  two clocks do not share a chain.
 * No chain ends on the first stage of a synchronizer.
 * The reset synchronizers are the only flip-flops outside the chains. They
   are bypassed in `scan_mode`.
@@ -731,10 +732,13 @@ The design has full scan. A chain holds fewer than 1,200 flip-flops.
   `scan_en`. Register files, accumulators and pipeline stages with enables are
   gated through it.
 
-This gives 25 chains (`SCAN_CHAINS` in `sarangi_pkg`). The chains are stitched
-after synthesis, and the RTL ties `scan_out` low. The first synthesis will
-give the flip-flop counts, and the floorplan check will hold the chain
-lengths.
+This gives 31 chains (`SCAN_CHAINS` in `sarangi_pkg`). The chains are stitched
+by location after global placement, and the RTL ties `scan_out` low. The
+kit's scan flip-flop has only an inverted output, and every scan input is fed
+from one, so a chain of odd length delivers its pattern inverted. The
+floorplan check holds the chain lengths, and a shift simulation of the
+placed netlists pushes a pattern through all 31 chains of the flat design
+(`make scan_shift`).
 
 Targets
 -------
