@@ -240,6 +240,7 @@ module sarangi_top
   ) u_pool (
     .clk         (core_clk),
     .rst_n       (block_rst_n[RST_POOL]),
+    .check_n     (core_rst_n),
     .req_valid   (su_req_valid),
     .req_op      (su_req_op),
     .req_invalid (su_req_invalid),

@@ -6,6 +6,7 @@ module su_pool
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    check_n,        // reset pin as driven; checks only
 
   // LANE REQUESTS
   input  logic [LANE_COUNT-1:0]   req_valid,
@@ -87,6 +88,7 @@ module su_pool
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .check_n    (check_n),
       .push       (req_valid[l]),
       .push_data  (incoming),
       .pop        (pop[l]),
@@ -219,7 +221,9 @@ module su_pool
   // A request that finds its queue empty, at most one other head waiting and no host access
   // is granted at the next edge. Every lane grant drives its response bus eight edges after
   // the operand register takes it, and nothing else does. The checks wait until the pool has
-  // been out of reset for as long as the pipeline is deep.
+  // been out of reset for as long as the pipeline is deep. They also stay off while the reset
+  // pin is low, because the registered reset itself is unknown at the first edges after
+  // power-up, and a check would judge that state.
   logic [SU_UNITS-1:0] lane_grant;
   logic [3:0]          grant_lane [SU_UNITS];
 
@@ -229,14 +233,14 @@ module su_pool
   end
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_n)
       ($past(rst_n) && $past(req_valid[l] && !head_valid[l]) && $countones(head_valid) <= 2 && !host_pending)
       |-> pop[l])
       else $error("uncontended request of lane %0d not granted", l);
   end
 
   for (genvar u = 0; u < SU_UNITS; u++) begin : g_latency_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_n)
       ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
        && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9))
       |-> (rsp_valid[u] == $past(lane_grant[u], 9))
