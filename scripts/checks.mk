@@ -21,3 +21,17 @@ VT_STAGE ?= 6_detail_place
 .PHONY: vt_share
 vt_share: $(BUILD)/$(TOP)/$(VT_STAGE).odb $(BUILD)/$(PART)/$(VT_STAGE).odb
 	python3 scripts/check_vt_share.py $(BUILD)/$(TOP)/$(VT_STAGE).v $(BUILD)/$(PART)/$(VT_STAGE).v
+
+# FLAT TIMING
+# The top's netlist with the routed partition's netlist in every instance, each
+# level with the parasitics of its own sign-off run, in both modes at SS and FF.
+FLAT_CASES := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat_timing
+flat_timing: $(foreach case,$(FLAT_CASES),flat_timing-$(case))
+
+flat_timing-%: FORCE
+	@mkdir -p $(BUILD)/flat
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1; \
+	status=$$?; grep -E '^FLAT' $(BUILD)/flat/$*.log; exit $$status
