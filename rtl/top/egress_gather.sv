@@ -55,9 +55,10 @@ module egress_gather
     );
   end
 
-  // Reset must close the port at once, before the block reset register follows.
+  // Reset must close the port at once, before the block reset register follows. The
+  // asynchronous reset only masks the pin, so no register sees the raw reset.
   assign out_valid = valid_q & rst_async_n;
-  assign leave = out_valid & out_ready;
+  assign leave = valid_q & out_ready;
 
   // DRAIN ORDER
   assign current = order[2*slot +: 2];

@@ -38,9 +38,11 @@ module ingress_router
   logic                   accept;
   logic                   data_clk;
 
-  // Reset must close the port at once, before the block reset register follows.
+  // Reset must close the port at once, before the block reset register follows. The
+  // asynchronous reset only masks the pin: a beat counted inside while the reset asserts
+  // is lost with the rest of the block's state, and no register sees the raw reset.
   assign in_ready = ready_q & rst_async_n;
-  assign accept = in_valid & in_ready;
+  assign accept = in_valid & ready_q;
 
   // BEAT AND CREDIT COUNTS
   // Both outcomes of the beat on the pins are prepared from registers, so in_valid only
