@@ -13,7 +13,7 @@ RTL_lane_part   := $(call design_files,lane_part)
 RTL_sarangi_top := $(call design_files,sarangi_top)
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc tools/synth.tcl $(RTL_lane_part)))
+$(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part)))
 build/lane_part/synth.v build/lane_part/synth.sdc &: $(call stamp,synth-lane_part)
 	mkdir -p build/lane_part
 	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
