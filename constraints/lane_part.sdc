@@ -22,30 +22,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port path has 700 ps outside the partition and 300 ps inside until budgets
-# measured on the placed top replace these.
+# The delays of each group below are measured on the flat routed design and
+# stand in the file that scripts/port_budgets.tcl generates.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # south edge: stream, context and shared units
 set south_inputs [get_ports {rst_n part_id* sin_valid sin_data* sout_credit ctx_valid ctx_word* su_credit* su_rsp_*}]
 set south_outputs [get_ports {sin_credit sout_valid sout_data* ctx_done su_req_*}]
-set_input_delay {*}$outside -max 700 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 700 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
 
 # west and east edges: neighbour links
 set link_inputs [get_ports {west_in_valid west_in_data* west_out_ready east_in_valid east_in_data* east_out_ready}]
 set link_outputs [get_ports {west_in_ready west_out_valid west_out_data* east_in_ready east_out_valid east_out_data*}]
-set_input_delay {*}$outside -max 700 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 700 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 700 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 700 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports scan_out*]
+
+# measured budgets
+source constraints/lane_part_budgets.sdc

@@ -669,6 +669,104 @@ separate tree. The bank read stage is a full cycle from the macro's clock to
 the operand register, and a separately balanced macro tree would add skew to
 it.
 
+Port budgets
+~~~~~~~~~~~~
+
+The partition is signed off alone, so its constraints give each port path a
+share of the cycle outside the partition. The share counts from the mean clock
+arrival at the partition's registers. An input delay is the time the top takes
+up to the pin, launch clock latency included, and an output delay is the time
+the top needs after the pin, up to the capturing register's setup. The first
+constraints gave every port path 700 ps outside and 300 ps inside. The measured
+budgets below replace them.
+
+We measure the shares on the flat design (`make port_budgets`). It links the
+top's routed netlist with the partition's in `u_part0` to `u_part3`, reads each
+level's extracted parasitics and times functional mode at SS. For every pin of
+every instance it takes the latest and earliest arrival at the partition's
+first cells, or the required times at the partition's own output driver,
+relative to that instance's mean register clock arrival (335.8 to 342.1 ps),
+so the boundary wire counts outside. The worst instance sets each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - group
+     - `u_part0` (ps)
+     - `u_part1` (ps)
+     - `u_part2` (ps)
+     - `u_part3` (ps)
+     - hold, worst (ps)
+     - constraint (ps)
+   * - south inputs
+     - 644.0
+     - 405.1
+     - 436.9
+     - 603.3
+     - 76.5
+     - 695 / 0
+   * - south outputs
+     - 580.8
+     - 586.0
+     - 549.3
+     - 642.9
+     - -18.3
+     - 695 / -70
+   * - link inputs
+     - 223.0
+     - 220.7
+     - 218.9
+     - 202.2
+     - 63.2
+     - 275 / 0
+   * - link outputs
+     - 253.5
+     - 261.5
+     - 259.3
+     - 249.4
+     - 58.2
+     - 315 / 0
+   * - scan inputs
+     - 666.1
+     - 624.2
+     - 580.3
+     - 535.4
+     - 30.8
+     - 720 / -20
+   * - scan outputs
+     - 784.1
+     - 719.8
+     - 742.1
+     - 768.1
+     - 63.6
+     - 835 / 0
+
+The instance columns give the setup share. The hold column gives the earliest
+arrival after the mean for inputs, and for outputs how far before the mean the
+top's hold requirement lies. The last column gives the maximum and minimum
+delay that the constraints set. The worst south inputs are shared-unit
+responses (`su_rsp_data`, `su_rsp_valid`) and the worst south outputs are
+shared-unit requests (`su_req_valid`) in every instance.
+
+The constraints add a margin of 50 ps to each setup share and round up to
+5 ps. The margin, 5% of the period, covers the change of the top's tree and
+routes in a later ECO and the variation between this estimate and the final
+flat timing. A minimum delay stays at 0 unless the hold share less the same
+margin falls below it, as for the south outputs and the scan inputs. Some
+pessimism is left in on purpose. An output share already holds the top's 30 ps
+setup uncertainty, which the partition's constraints apply again, and an input
+share is followed by the delay of the partition's driving cell.
+
+In functional mode `scan_en` is held low and has no timed path, the two
+`part_id` pins and `ctx_word[126]` carry no path, and the west link of
+`u_part0` and the east link of `u_part3` are tied off in the top. These pins
+do not count. Shift mode keeps its budget of 3.0 ns on every port.
+
+The figures come from the sign-off runs of both levels, partition DEF
+f840271f and top DEF 2a02399e. They rest on the SRAMs' typical-only models and
+are estimates.
+
 Power
 -----
 

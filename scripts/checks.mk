@@ -35,3 +35,13 @@ flat_timing-%: FORCE
 	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1; \
 	status=$$?; grep -E '^FLAT' $(BUILD)/flat/$*.log; exit $$status
+
+# PORT BUDGETS
+# Measures the partition's port budgets on the flat routed design and writes
+# constraints/lane_part_budgets.sdc.
+.PHONY: port_budgets
+port_budgets:
+	@mkdir -p $(BUILD)/budgets
+	@BUDGET_TABLE=$(BUILD)/budgets/lane_part_ports.tsv \
+	  $(PNR) scripts/port_budgets.tcl > $(BUILD)/budgets/port_budgets.log 2>&1; \
+	status=$$?; grep -E '^BUDGET' $(BUILD)/budgets/port_budgets.log; exit $$status

@@ -16,14 +16,41 @@ name = "shift"
 sdc = ["constraints/lane_part_shift.sdc"]
 
 # PORT BUDGETS
-# Every port path gets 700 ps outside the partition in functional mode, until
-# budgets measured on the placed top replace them.
+# Functional budgets by port group, measured on the flat routed design. A named
+# entry can only tighten the default, so the links, which have the smallest
+# budgets, take the default entry.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.315]
 driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# south edge
+[[timing.port]]
+name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*", "su_credit*", "su_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.695]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done", "su_req_*"]
+modes = ["func"]
+output_ns = [-0.07, 0.695]
+load_ff = 10
+
+# scan
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.02, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.835]
 load_ff = 10
 
 [[timing.port]]

@@ -1,0 +1,327 @@
+set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+set budgets [expr {[info exists ::env(BUDGETS)] ? $::env(BUDGETS) : "constraints/lane_part_budgets.sdc"}]
+set margin [expr {[info exists ::env(MARGIN_PS)] ? $::env(MARGIN_PS) : 50}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set partitions {u_part0 u_part1 u_part2 u_part3}
+
+proc fail {message} {
+  puts "BUDGET ERROR $message"
+  exit 2
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+  return $path
+}
+
+# RUNS
+# The top's sign-off run writes its report last, so its views are complete once
+# the report exists. The runs are named by the hash of their DEF.
+set runs {}
+foreach level {lane_part sarangi_top} {
+  set channel [open [need $out/$level/report.json]]
+  set report [read $channel]
+  close $channel
+  if {![regexp "\"build/$level/final.def\": \"(\[0-9a-f\]{8})" $report -> hash]} {
+    fail "no final.def in the inputs of $out/$level/report.json"
+  }
+  lappend runs "$level (DEF $hash)"
+}
+
+# LIBRARIES
+foreach suffix {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty [need $platform/lib/NLDM/asap7sc7p5t_[format $group $suffix SS]]
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty [need $platform/lib/NLDM/$macro.lib]
+}
+
+# NETLISTS
+read_verilog [need $out/lane_part/layout/final.v]
+read_verilog [need $out/sarangi_top/layout/final.v]
+link_design sarangi_top
+
+# A cell without a timing view would time as a black box, so stop instead.
+set blind {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+    lappend blind [get_full_name $cell]
+  }
+}
+if {[llength $blind]} {
+  fail "[llength $blind] instances have no timing view, first [lindex $blind 0]"
+}
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc [need constraints/sarangi_top.sdc]
+set_propagated_clock [all_clocks]
+
+read_spef [need $out/sarangi_top/parasitics/SS.spef]
+foreach instance $partitions {
+  read_spef -path $instance [need $out/lane_part/parasitics/SS.spef]
+}
+
+# Dangling nets (unused AHB address bits, adder carries) have no parasitics
+# and no loads. Any loaded net without them fails the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unreadable parasitic annotation report"
+}
+if {$partial} {
+  fail "$partial drivers partially annotated"
+}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {[string match "Found *" $line]} break
+  if {$name eq ""} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    fail "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    fail "net [get_full_name $net] driven by $name has loads and no parasitics"
+  }
+}
+
+# A boundary net joins the top's parasitics to the partition's. The timer
+# counts it as annotated when either level has it, so look for each net that
+# crosses a partition pin in both files.
+proc spef_nets {path} {
+  set names {}
+  set nets {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} continue
+    if {[string match {\*D_NET *} $line]} {
+      set name [lindex [split $line] 1]
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set nets [string map {\\ ""} $name] 1
+    } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    }
+  }
+  close $channel
+  return $nets
+}
+
+set top_nets [spef_nets $out/sarangi_top/parasitics/SS.spef]
+set part_nets [spef_nets $out/lane_part/parasitics/SS.spef]
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin lib_pin_name]
+    set inner [get_nets -quiet [get_full_name $pin]]
+    if {$inner eq "" || ![llength [get_pins -quiet -of_objects $inner]]} continue
+    if {![dict exists $part_nets $port]} {
+      fail "net $port is missing from the partition's parasitics"
+    }
+    set outer [get_nets -quiet -of_objects $pin]
+    set leaves 0
+    foreach other [get_pins -quiet -of_objects $outer] {
+      if {![get_property $other is_hierarchical]} {
+        incr leaves
+      }
+    }
+    if {!$leaves} continue
+    if {![dict exists $top_nets [get_full_name $outer]]} {
+      fail "the net on $instance/$port is missing from the top's parasitics"
+    }
+  }
+}
+
+# PORT GROUPS
+# Read from the partition's constraints, so that both name the same ports.
+set channel [open [need constraints/lane_part.sdc]]
+set text [read $channel]
+close $channel
+set groups {}
+foreach group {south_inputs south_outputs link_inputs link_outputs scan_inputs scan_outputs} {
+  if {![regexp [format {\nset %s \[get_ports \{?([^\]\}]*)\}?\]} $group] $text -> patterns]} {
+    fail "no port group $group in constraints/lane_part.sdc"
+  }
+  dict set groups $group $patterns
+}
+
+proc group_of {port groups} {
+  set found {}
+  dict for {group patterns} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        lappend found $group
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# MEAN CLOCK ARRIVAL
+# Rising-edge registers of each instance, midway between early and late,
+# without macros and clock gates, as the partition's own SDC counts them.
+set clock [get_clocks core_clk]
+set period [get_property $clock period]
+set register_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
+foreach instance $partitions {
+  set sum 0.0
+  set count 0
+  foreach pin $register_pins {
+    set name [get_full_name $pin]
+    if {![string match $instance/* $name]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      fail "register clock pin $name has no clock arrival"
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+    incr count
+  }
+  if {!$count} {
+    fail "no registers found in $instance"
+  }
+  dict set mean $instance [expr {$sum / $count}]
+  puts [format "BUDGET %s mean clock arrival %.1f ps over %d registers" $instance [dict get $mean $instance] $count]
+}
+
+# MEASUREMENT
+# Inputs take the arrival at the first cells inside the partition, outputs the
+# required time at the partition's own driver, so the whole boundary wire
+# counts outside. Times are relative to the instance's mean clock arrival.
+proc timed {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+set rows {}
+foreach instance $partitions {
+  set zero [dict get $mean $instance]
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "clk"} continue
+    set group [group_of $port $groups]
+    if {[llength $group] != 1} {
+      fail "port $port falls in [llength $group] groups"
+    }
+    set inner [get_nets -quiet [get_full_name $pin]]
+    if {$inner eq ""} {
+      fail "no net inside $instance for $port"
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set loads [get_pins -quiet -of_objects $inner -filter "direction == input"]
+      if {![llength $loads]} {
+        puts "BUDGET $instance/$port has no load inside"
+        lappend rows [list $instance $group $port "" ""]
+        continue
+      }
+      set late {}
+      set early {}
+      foreach load $loads {
+        set value [get_property $load arrival_max]
+        if {[timed $value]} {
+          lappend late $value
+        }
+        set value [get_property $load arrival_min]
+        if {[timed $value]} {
+          lappend early $value
+        }
+      }
+      set max [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] - $zero : ""}]
+      set min [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] - $zero : ""}]
+    } else {
+      set late [get_property $pin required_max]
+      set early [get_property $pin required_min]
+      set max [expr {[timed $late] ? $period - ($late - $zero) : ""}]
+      set min [expr {[timed $early] ? $zero - $early : ""}]
+    }
+    lappend rows [list $instance $group $port $max $min]
+  }
+}
+
+set table [expr {[info exists ::env(BUDGET_TABLE)] ? $::env(BUDGET_TABLE) : "build/budgets/lane_part_ports.tsv"}]
+file mkdir [file dirname $table]
+set channel [open $table w]
+puts $channel "instance\tgroup\tport\tmax_ps\tmin_ps"
+foreach row $rows {
+  puts $channel [join $row \t]
+}
+close $channel
+
+# WORST PER GROUP
+# Setup takes the largest outside time, hold the smallest. A pin without a
+# timed path (a constant or a port cut in this mode) does not count.
+proc worst {rows group column pick {instance *}} {
+  set best ""
+  set where ""
+  foreach row $rows {
+    lassign $row row_instance row_group port
+    set value [lindex $row $column]
+    if {$row_group ne $group || ![string match $instance $row_instance] || $value eq ""} continue
+    if {$best eq "" || ($pick eq "max" ? $value > $best : $value < $best)} {
+      set best $value
+      set where $row_instance/$port
+    }
+  }
+  return [list $best $where]
+}
+
+puts [format "BUDGET %-14s %-8s %8s %8s   %s" group instance max min "worst pin (max, min)"]
+foreach group [dict keys $groups] {
+  foreach instance [concat $partitions *] {
+    lassign [worst $rows $group 3 max $instance] max max_pin
+    lassign [worst $rows $group 4 min $instance] min min_pin
+    set label [expr {$instance eq "*" ? "all" : $instance}]
+    set show_max [expr {$max eq "" ? "none" : [format %.1f $max]}]
+    set show_min [expr {$min eq "" ? "none" : [format %.1f $min]}]
+    puts [format "BUDGET %-14s %-8s %8s %8s   %s %s" $group $label $show_max $show_min $max_pin $min_pin]
+  }
+  dict set result $group [list $max $min]
+}
+
+# GENERATED CONSTRAINTS
+# Setup budgets grow by the margin and round up to 5 ps. Hold budgets stay at
+# 0 unless the flat arrival less the margin falls below it.
+proc round_up {value} {
+  expr {int(ceil($value / 5.0)) * 5}
+}
+
+set channel [open $budgets w]
+puts $channel "# Generated by scripts/port_budgets.tcl from the sign-off runs of [join $runs " and "] in $out, flat at SS in functional mode, margin $margin ps."
+foreach {group command} {
+  south_inputs set_input_delay south_outputs set_output_delay
+  link_inputs set_input_delay link_outputs set_output_delay
+  scan_inputs set_input_delay scan_outputs set_output_delay
+} {
+  lassign [dict get $result $group] max min
+  if {$max eq ""} {
+    fail "no timed path through any port of $group"
+  }
+  set max [round_up [expr {$max + $margin}]]
+  set min [expr {$min eq "" ? 0 : min(0, -[round_up [expr {$margin - $min}]])}]
+  puts $channel ""
+  puts $channel "$command {*}\$outside -max $max \$$group"
+  puts $channel "$command {*}\$outside -min $min \$$group"
+}
+close $channel
+puts "BUDGET wrote $budgets and $table"
+exit 0
