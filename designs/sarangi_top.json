@@ -79,7 +79,8 @@
       "+test=links",
       "+test=saturate",
       "+test=ahb",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=link_rate"
     ]
   },
   "spec": "doc/interface.rst",

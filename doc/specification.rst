@@ -269,8 +269,10 @@ Neighbour links
 
 For `LINK_EAST` and `LINK_WEST` the sender reads its words at link send
 priority and drives them on its link output registers. The `ready` input from
-the neighbour feeds a two-entry skid buffer. The link then moves a word a cycle
-with all outputs taken from flip-flops. The receiver writes the words at
+the neighbour feeds a two-entry skid buffer. A skid slot is freed one cycle
+after its word leaves, so a link moves three words in four cycles, with all
+outputs taken from flip-flops (the link_rate run measures 80 cycles for 60
+more words). The receiver writes the words at
 receive priority. It knows from its copy of the context word whether its
 neighbour sends and how many words to expect, and it raises `ctx_done` only
 after the last one is written.

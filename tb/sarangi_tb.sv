@@ -25,6 +25,11 @@ module sarangi_tb;
   localparam real FAB_PERIOD_NS = 2.5;
   localparam real FAB_PHASE_NS  = 0.37;
 
+  // RATE TARGETS
+  localparam real MAC_RATE_PCT     = 95.0;  // sustained accumulating kernel
+  localparam real UNIT_RATE_PCT    = 95.0;  // of one result a lane every four cycles
+  localparam int  LINK_RATE_MARGIN = 4;     // cycles over three words in four
+
   // CLOCKS AND RESETS
   logic core_clk;
   logic fab_clk;
@@ -416,7 +421,7 @@ module sarangi_tb;
     endtask
 
     // A copy of the model runs the contexts first to find the seed words that they read.
-    task automatic seeds_for(ctx_t list [$], bit [127:0] beats [$] = {});
+    function automatic void seed_usage(ctx_t list [$], bit [127:0] beats [$], output bit used [SEED_WORDS]);
       sarangi_model probe;
       probe = new model;
       probe.collect_seeds = 1;
@@ -424,7 +429,13 @@ module sarangi_tb;
         probe.seed_used[i] = 0;
       foreach (list[n])
         probe.apply(ctx_pack(list[n]), beats, -1, n);
-      seed_load(probe.seed_used);
+      used = probe.seed_used;
+    endfunction
+
+    task automatic seeds_for(ctx_t list [$], bit [127:0] beats [$] = {});
+      bit used [SEED_WORDS];
+      seed_usage(list, beats, used);
+      seed_load(used);
     endtask
 
     // SEQUENCES
@@ -698,6 +709,9 @@ module sarangi_tb;
             $sformatf("CYCLES %0d is below the %0d elements of one lane", last_cycles, kernel.count));
       $display("FIGURE mac_rate_pct %0.2f", percent(macs, longint'(ALL_LANES) * last_cycles));
       $display("FIGURE cycles %0d", last_cycles);
+      check(percent(macs, longint'(ALL_LANES) * last_cycles) >= MAC_RATE_PCT,
+            $sformatf("MAC rate %0.2f%% is below %0.0f%%", percent(macs, longint'(ALL_LANES) * last_cycles),
+                      MAC_RATE_PCT));
       check_words(4'hf, 904, 32);
 
       // the same kernel four times, ingress into each partition in turn
@@ -720,6 +734,26 @@ module sarangi_tb;
       $display("FIGURE mac_rate_ingress_pct %0.2f", percent(macs, longint'(ALL_LANES) * last_cycles));
       check_words(4'hf, 776, 126);
       check_words(4'hf, 904, 32);
+
+      // Operand B from the register file costs no bank read. Stream B points into the bank of
+      // stream A, so a lane that read it anyway would need more reads than the bank serves.
+      fill_registers(4'hf, 0);
+      list.delete();
+      beats.delete();
+      kernel.src_b    = 1;
+      kernel.reg_step = 1;
+      kernel.b_base   = 64;
+      kernel.r_base   = 968;
+      list.push_back(kernel);
+      macs = model.macs;
+      run_contexts(list, beats, 16);
+      macs = model.macs - macs;
+      $display("MAC rate with operand B from the register file %0.2f%%",
+               percent(macs, longint'(ALL_LANES) * last_cycles));
+      check(percent(macs, longint'(ALL_LANES) * last_cycles) >= MAC_RATE_PCT,
+            $sformatf("MAC rate with operand B from the register file %0.2f%% is below %0.0f%%",
+                      percent(macs, longint'(ALL_LANES) * last_cycles), MAC_RATE_PCT));
+      check_words(4'hf, 968, 32);
     endtask
 
     // RECIPROCALS
@@ -773,6 +807,9 @@ module sarangi_tb;
       check(2 * last_cycles >= results,
             $sformatf("CYCLES %0d is below %0d results at two a cycle", last_cycles, results));
       $display("FIGURE recip_rate_pct %0.2f", percent(4 * results, longint'(ALL_LANES) * last_cycles));
+      check(percent(4 * results, longint'(ALL_LANES) * last_cycles) >= UNIT_RATE_PCT,
+            $sformatf("RECIP rate %0.2f%% is below %0.0f%%", percent(4 * results, longint'(ALL_LANES) * last_cycles),
+                      UNIT_RATE_PCT));
       check_registers(4'hf, 512);
 
       // RSQRT rate
@@ -788,6 +825,9 @@ module sarangi_tb;
       check(2 * last_cycles >= results,
             $sformatf("CYCLES %0d is below %0d results at two a cycle", last_cycles, results));
       $display("FIGURE rsqrt_rate_pct %0.2f", percent(4 * results, longint'(ALL_LANES) * last_cycles));
+      check(percent(4 * results, longint'(ALL_LANES) * last_cycles) >= UNIT_RATE_PCT,
+            $sformatf("RSQRT rate %0.2f%% is below %0.0f%%", percent(4 * results, longint'(ALL_LANES) * last_cycles),
+                      UNIT_RATE_PCT));
       check_registers(4'hf, 528);
 
       // every result of four batches moved out through the banks
@@ -823,6 +863,90 @@ module sarangi_tb;
       seeds_for(list, none);
       run_contexts(list, none, 16);
       check_words(4'hf, 640, 64);
+
+      // first products that end next to a carry into their kept half, on both units
+      near_carry_kernels();
+    endtask
+
+    // Only the upper bits of each Newton product are kept (bits 31:16 of the first, 32:15 of
+    // the second for RECIP and 32:16 for RSQRT), so a carry-save fault worth a few low bits
+    // only shows when the dropped bits lie within 128 of a carry. The shift is chosen so that
+    // Y keeps all but the lowest bit of R.
+    function automatic bit near_carry(bit rsqrt, bit second, bit [15:0] x);
+      int p;
+      longint mant;
+      longint seed;
+      longint product;
+      bit [31:0] word;
+      p = leading_one(x);
+      mant = longint'(x) << (15 - p);
+      word = seed_formula(seed_index(rsqrt, x));
+      seed = rsqrt ? word[31:16] : word[15:0];
+      product = rsqrt ? seed * seed : mant * seed;
+      if (second && !rsqrt) begin
+        product = seed * (65536 - ((product >> 16) & 16'hffff));
+        return product[14:0] >= 15'h7f80 || product[14:0] < 15'h0080;
+      end
+      if (second)
+        product = (p % 2 ? 2 * mant : mant) * ((product >> 16) & 16'hffff);
+      return product[15:0] >= 16'hff80 || product[15:0] < 16'h0080;
+    endfunction
+
+    function automatic void near_carry_inputs(bit rsqrt, bit second, int low, int high, int n,
+                                              ref bit [31:0] samples [$]);
+      bit [15:0] found [$];
+      for (int x = low; x <= high; x++)
+        if (near_carry(rsqrt, second, x))
+          found.push_back(x);
+      found.shuffle();
+      for (int i = 0; i < n; i++)
+        samples.push_back(sample(found[i % found.size()], data_gen.next()));
+    endfunction
+
+    // Every lane of every partition gets the same inputs in the same order, so each input
+    // reaches both units.
+    task automatic near_carry_kernels();
+      bit [31:0] samples [$];
+      bit [63:0] words [$];
+      ctx_t list [$];
+      ctx_t c;
+      ctx_t move;
+      bit [127:0] none [$];
+
+      // first product: RECIP of x in [16384, 32767] (shift 29), RSQRT of x in [4096, 16383]
+      // (shift 21); second product: RECIP as before, RSQRT of x in [16384, 32767] (shift 22)
+      near_carry_inputs(0, 0, 16384, 32767, 64, samples);
+      near_carry_inputs(1, 0, 4096, 16383, 48, samples);
+      near_carry_inputs(0, 1, 16384, 32767, 32, samples);
+      near_carry_inputs(1, 1, 16384, 32767, 80, samples);
+      for (int i = 0; i < samples.size(); i += 2)
+        words.push_back({samples[i + 1], samples[i]});
+      for (int p = 0; p < PARTS; p++)
+        load_words(p, 96, words);
+
+      for (int b = 0; b < 14; b++) begin
+        c = ctx_none();
+        c.op        = (b < 4 || b == 7 || b == 8) ? OP_RECIP : OP_RSQRT;
+        c.shift     = (b < 4 || b == 7 || b == 8) ? 5'd29 : (b < 7) ? 5'd21 : 5'd22;
+        c.a_base    = 96 + 8 * b;
+        c.a_stride  = 1;
+        c.count     = 16;
+        c.reg_step  = 1;
+        c.part_mask = 4'hf;
+        list.push_back(c);
+        move = ctx_none();
+        move.op        = OP_MOVE;
+        move.src_a     = 1;
+        move.reg_step  = 1;
+        move.count     = 16;
+        move.r_base    = 704 + 16 * b;
+        move.lane_off  = 8;
+        move.part_mask = 4'hf;
+        list.push_back(move);
+      end
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_words(4'hf, 704, 224);
     endtask
 
     // BANK CONFLICTS
@@ -967,6 +1091,33 @@ module sarangi_tb;
       check_words(4'hf, 512, 64);
       check_words(4'hf, 640, 126);
       check_words(4'hf, 768, 192);
+
+      // Ingress fills the result bank of one partition at a time for longer than its lanes run.
+      // Thirteen results make six words and a lone last word, so the last element finds all six
+      // queue entries reserved and must wait for a write.
+      list.delete();
+      beats.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        c = ctx_none();
+        c.op        = OP_MUL;
+        c.shift     = 15;
+        c.count     = 13;
+        c.a_base    = 0;
+        c.a_stride  = 1;
+        c.b_base    = 256;
+        c.b_stride  = 1;
+        c.r_base    = 576 + 14 * p;
+        c.lane_off  = 7;
+        c.part_mask = 4'hf;
+        c.in_part   = p;
+        c.in_beats  = 63;
+        c.in_base   = 640 / 4;
+        list.push_back(c);
+        random_beats(63, beats);
+      end
+      run_contexts(list, beats, 16);
+      check_words(4'hf, 576, 56);
+      check_words(4'hf, 640, 126);
     endtask
 
     // EGRESS ORDER
@@ -1063,14 +1214,112 @@ module sarangi_tb;
       c.r_base    = 600;
       list.push_back(c);
 
+      // ingress into the receiver's bank holds its writes back, so its ready falls
+      c.part_mask = 4'b0001;
+      c.count     = 60;
+      c.r_base    = 640;
+      c.in_part   = 1;
+      c.in_beats  = 40;
+      c.in_base   = 560 / 4;
+      list.push_back(c);
+      random_beats(40, beats);
+
+      // the same for every sender, east and then west, with egress reads from the sender's bank
+      for (int r = 0; r < PARTS; r++) begin
+        for (int east = 1; east >= 0; east--) begin
+          int sender;
+          if ((east && r == 0) || (!east && r == PARTS - 1))
+            continue;
+          sender = east ? r - 1 : r + 1;
+          c = ctx_none();
+          c.op        = east ? OP_LINK_EAST : OP_LINK_WEST;
+          c.part_mask = 4'b1 << sender;
+          c.count     = 40;
+          c.a_base    = 0;
+          c.r_base    = east ? 828 : 932;
+          c.in_part   = r;
+          c.in_beats  = 30;
+          c.in_base   = east ? 768 / 4 : 872 / 4;
+          c.out_order = sender;
+          c.out_beats = 30;
+          c.out_base  = 64 / 4;
+          list.push_back(c);
+          random_beats(30, beats);
+        end
+      end
+
       in_gap_pct = 30;
+      out_stall_pct = 30;
       run_contexts(list, beats, 16);
       in_gap_pct = 0;
+      out_stall_pct = 0;
       check_words(4'hf, 256, 64);
       check_words(4'hf, 384, 64);
       check_words(4'b1010, 448, 64);
       check_words(4'b0010, 512, 40);
       check_words(4'b0100, 600, 100);
+      check_words(4'b0010, 560, 140);
+      check_words(4'b1110, 768, 100);
+      check_words(4'b0111, 872, 100);
+
+      // Short links into a receiver whose bank is held by ingress, so that the last words wait
+      // in the sender with nothing behind them.
+      list.delete();
+      beats.delete();
+      for (int east = 1; east >= 0; east--)
+        for (int sender = 0; sender < PARTS; sender++) begin
+          if ((east && sender == PARTS - 1) || (!east && sender == 0))
+            continue;
+          for (int n = 1; n <= 8; n++) begin
+            c = ctx_none();
+            c.op        = east ? OP_LINK_EAST : OP_LINK_WEST;
+            c.part_mask = 4'b1 << sender;
+            c.count     = n;
+            c.a_base    = 0;
+            c.r_base    = (east ? 976 : 712) + n * (n - 1) / 2;
+            c.in_part   = east ? sender + 1 : sender - 1;
+            c.in_beats  = 20;
+            c.in_base   = east ? 768 / 4 : 512 / 4;
+            list.push_back(c);
+            random_beats(20, beats);
+          end
+        end
+      run_contexts(list, beats, 16);
+      check_words(4'b1110, 976, 36);
+      check_words(4'b0111, 712, 36);
+    endtask
+
+    // LINK RATE
+    // The words of a link move three in four cycles once it runs, so 60 more words may cost at
+    // most a few cycles more than 80. The difference of two runs removes the context's own
+    // latency.
+    task automatic test_link_rate();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] none [$];
+      int cycles [2];
+
+      load_random(4'hf, 0, 128);
+      for (int east = 1; east >= 0; east--) begin
+        for (int n = 0; n < 2; n++) begin
+          list.delete();
+          c = ctx_none();
+          c.op        = east ? OP_LINK_EAST : OP_LINK_WEST;
+          c.part_mask = 4'hf;
+          c.count     = 60 * (n + 1);
+          c.a_base    = 0;
+          c.r_base    = 512;
+          list.push_back(c);
+          run_contexts(list, none, 16);
+          cycles[n] = last_cycles;
+        end
+        $display("%s links: %0d words in %0d cycles, %0d words in %0d cycles", east ? "east" : "west",
+                 60, cycles[0], 120, cycles[1]);
+        check(cycles[1] - cycles[0] <= 80 + LINK_RATE_MARGIN,
+              $sformatf("%s links take %0d cycles for 60 more words", east ? "east" : "west",
+                        cycles[1] - cycles[0]));
+        check_words(east ? 4'b1110 : 4'b0111, 512, 120);
+      end
     endtask
 
     // SATURATION AND EDGE VALUES
@@ -1089,6 +1338,7 @@ module sarangi_tb;
       bit [63:0] words [$];
       bit [3:0] parts;
       int results [4];
+      bit [31:0] large_seed;
 
       parts = 4'b1001;
       for (int p = 0; p < PARTS; p++)
@@ -1223,6 +1473,37 @@ module sarangi_tb;
       end
       seeds_for(list, none);
       run_contexts(list, none, 32);
+
+      // RSQRT with seed 65,535 at index 240, where t passes 98,304 and e is taken as 0
+      words.delete();
+      for (int i = 0; i < 8; i++)
+        words.push_back({sample(15360 + data_gen.below(64), data_gen.next()),
+                         sample(15360 + data_gen.below(64), data_gen.next())});
+      for (int p = 0; p < PARTS; p++)
+        if (parts[p])
+          load_words(p, 256, words);
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_RSQRT;
+      c.shift     = 31;
+      c.a_base    = 256;
+      c.a_stride  = 1;
+      c.lane_off  = 4;
+      c.count     = 8;
+      c.reg_step  = 1;
+      c.part_mask = parts;
+      list.push_back(c);
+      c.op       = OP_RECIP;
+      c.shift    = 29;
+      c.reg_d    = 8;
+      list.push_back(c);
+      seeds_for(list, none);
+      large_seed = seed_formula(240);
+      large_seed[31:16] = 16'hffff;
+      for (int unit = 0; unit < SU_UNITS; unit++)
+        seed_store(unit, 240, large_seed);
+      run_contexts(list, none, 32);
+      check_registers(parts, 864);
 
       check_words(parts, 512, 352);
     endtask
@@ -1371,6 +1652,64 @@ module sarangi_tb;
       out_hold = 0;
       finish_sequence(40000);
       check_words(4'b0001, 0, 16);
+
+      // operand B from the register file, with A from a stream and with A from the same register
+      list.delete();
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.a_base    = 64;
+      c.a_stride  = 1;
+      c.src_b     = 1;
+      c.conj_b    = 1;
+      c.reg_s     = 6;
+      c.reg_step  = 1;
+      c.count     = 16;
+      c.group     = 1;
+      c.shift     = 14;
+      c.r_base    = 384;
+      c.lane_off  = 8;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      c.src_a  = 1;
+      c.conj_b = 0;
+      c.rot_a  = 1;
+      c.group  = 0;
+      c.count  = 8;
+      c.shift  = 15;
+      c.r_base = 388;
+      list.push_back(c);
+      run_contexts(list, none, 16);
+      check_words(4'hf, 384, 16);
+
+      // MAC elements of every count modulo eight between reciprocal kernels, which need more
+      // requests than a lane holds credits
+      list.delete();
+      for (int n = 1; n <= 8; n++) begin
+        c = ctx_none();
+        c.op        = OP_MOVE;
+        c.a_base    = 64;
+        c.a_stride  = 1;
+        c.count     = 1;
+        c.dst       = 1;
+        c.reg_d     = 15;
+        c.lane_off  = 8;
+        c.part_mask = 4'hf;
+        list.push_back(c);
+        c = ctx_none();
+        c.op        = (n % 2) ? OP_RECIP : OP_RSQRT;
+        c.a_base    = 80 + 4 * n;
+        c.a_stride  = 1;
+        c.count     = 6;
+        c.reg_step  = 1;
+        c.reg_d     = 6 * (n % 2);
+        c.shift     = 20;
+        c.lane_off  = 4;
+        c.part_mask = 4'hf;
+        list.push_back(c);
+      end
+      seeds_for(list, none);
+      run_contexts(list, none, 16);
+      check_registers(4'hf, 512);
     endtask
 
     // REGISTER PORT
@@ -1403,6 +1742,8 @@ module sarangi_tb;
       ctx_t late;
       bit [127:0] late_word;
       bit [127:0] none [$];
+      bit used [SEED_WORDS];
+      int spare [8];
 
       // reset values and register access
       ahb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
@@ -1437,6 +1778,9 @@ module sarangi_tb;
           expect_error(1, REG_SEQ, size, "write of the wrong size");
           expect_error(0, REG_SEQ, size, "read of the wrong size");
         end
+      expect_error(1, 32'h000d, 3'd2, "unaligned write");
+      expect_error(1, 32'h000e, 3'd2, "unaligned write");
+      expect_error(0, 32'h0002, 3'd2, "unaligned read");
       ahb_expect(REG_SEQ, 32'hffff, 32'h1234, "SEQ after refused writes");
       expect_error(1, 32'h0018, 3'd2, "unmapped write");
       expect_error(0, 32'h0018, 3'd2, "unmapped read");
@@ -1555,6 +1899,34 @@ module sarangi_tb;
       list.push_back(ctx_egress(8'b00_00_00_01, 1, 8, 1));
       run_contexts(list, none, 255);
 
+      // context memory access while the sequencer fetches a word every few cycles
+      list.delete();
+      for (int n = 0; n < 160; n++) begin
+        c = ctx_none();
+        c.shift     = data_gen.below(32);
+        c.reg_s     = data_gen.below(16);
+        c.count     = data_gen.below(1024);
+        c.a_base    = data_gen.below(1024);
+        c.r_base    = data_gen.below(1024);
+        c.part_mask = data_gen.below(16);
+        c.rnd_even  = 1;
+        list.push_back(c);
+      end
+      foreach (list[n])
+        ctx_store(32 + n, ctx_pack(list[n]));
+      start_sequence(32, 191, none);
+      for (int i = 0; i < 32; i++) begin
+        parts[i % 4] = data_gen.next();
+        ahb_write(CTX_BASE + 16 * (200 + i / 4) + 4 * (i % 4), parts[i % 4]);
+        model.host_ctx_write(200 + i / 4, i % 4, parts[i % 4]);
+        ahb_expect(CTX_BASE + 16 * (32 + 4 * i) + 4 * (i % 4), 32'hffff_ffff,
+                   model.ctx_mem[32 + 4 * i][32 * (i % 4) +: 32], "context word read during a sequence");
+      end
+      finish_sequence(40000);
+      for (int i = 0; i < 32; i++)
+        ahb_expect(CTX_BASE + 16 * (200 + i / 4) + 4 * (i % 4), 32'hffff_ffff,
+                   model.ctx_mem[200 + i / 4][32 * (i % 4) +: 32], "context word written during a sequence");
+
       // seed table access while every lane runs reciprocals
       load_random(4'hf, 32, 16);
       fill_registers(4'hf, 32);
@@ -1593,7 +1965,25 @@ module sarangi_tb;
               $sformatf("seed access during the kernel takes %0d wait states, %0d when idle", waits, idle_waits));
         $display("seed access %0d during the kernel: %0d wait states (idle %0d)", i, waits, idle_waits);
       end
+
+      // words that the kernel does not read get a different value in each table
+      seed_usage(list, none, used);
+      for (int i = 0; i < 8; i++) begin
+        do
+          spare[i] = data_gen.below(SEED_WORDS);
+        while (used[spare[i]]);
+        parts[0] = data_gen.next();
+        ahb_transfer(1, SEED_BASE + 32'h400 * (i % 2) + 4 * spare[i], parts[0], 3'd2, HTRANS_NONSEQ,
+                     data, error, waits, aborted);
+        check(!error, "seed write during the kernel gets ERROR");
+        model.host_seed_write(i % 2, spare[i], parts[0]);
+      end
       finish_sequence(40000);
+      for (int i = 0; i < 8; i++)
+        for (int unit = 0; unit < SU_UNITS; unit++)
+          if (model.seed_known[unit][spare[i]])
+            ahb_expect(SEED_BASE + 32'h400 * unit + 4 * spare[i], 32'hffff_ffff, model.seed[unit][spare[i]],
+                       $sformatf("seed table %0d word %0d after writes during the kernel", unit, spare[i]));
       check_registers(4'hf, 512);
     endtask
 
@@ -1731,9 +2121,59 @@ module sarangi_tb;
       // normal operation afterwards
       start_traffic(20);
       finish_sequence(40000);
+
+      // back-to-back writes, with the core reset falling while the second waits for the first
+      // handshake to return
+      for (int part = 0; part < 2; part++) begin
+        ahb_write(CTX_BASE + 16 * 201 + 4 * part, 32'h3000_0000 + part);
+        model.host_ctx_write(201, part, 32'h3000_0000 + part);
+      end
+      for (int trial = 0; trial < 6; trial++) begin
+        bit [31:0] written [2];
+        bit [31:0] kept [2];
+        bit refused [2];
+        fork
+          for (int part = 0; part < 2; part++) begin
+            written[part] = data_gen.next();
+            kept[part] = model.ctx_mem[201][32 * part +: 32];
+            ahb_transfer(1, CTX_BASE + 16 * 201 + 4 * part, written[part], 3'd2, HTRANS_NONSEQ,
+                         data, refused[part], waits, aborted);
+          end
+          begin
+            fab_cycles(4 + trial);
+            pulse_core_reset(3);
+          end
+        join
+        $display("back-to-back trial %0d: writes answered %s and %s", trial, refused[0] ? "ERROR" : "OKAY",
+                 refused[1] ? "ERROR" : "OKAY");
+        for (int part = 0; part < 2; part++) begin
+          model.host_ctx_write(201, part, refused[part] ? kept[part] : written[part]);
+          read_back(CTX_BASE + 16 * 201 + 4 * part, refused[part] ? kept[part] : written[part],
+                    "back-to-back write across core reset");
+        end
+      end
+
+      // transfers that start while the core is held in reset are refused at once
+      old_value = model.ctx_mem[200][63:32];
+      fork
+        pulse_core_reset(100);
+        begin
+          fab_cycles(8);
+          ahb_transfer(1, CTX_BASE + 16 * 200 + 4, ~old_value, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+          check(error && waits <= 1,
+                $sformatf("write in core reset answered %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+          ahb_transfer(0, REG_ID, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+          check(error && waits <= 1,
+                $sformatf("read in core reset answered %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+        end
+      join
+      fab_cycles(20);
+      ahb_expect(CTX_BASE + 16 * 200 + 4, 32'hffff_ffff, old_value, "context word after a write refused in core reset");
+      check_reset_values("core reset");
     endtask
 
     task automatic test_fab_reset();
+      bit [127:0] none [$];
       bit [31:0] data, first_value, second_value;
       bit error, aborted;
       bit cut_finished, cut_aborted;
@@ -1793,6 +2233,30 @@ module sarangi_tb;
       out_stall_pct = 0;
       start_traffic(10);
       finish_sequence(40000);
+
+      // With done set and enabled, irq comes back only after the release has passed the
+      // two synchronizer flip-flops.
+      ctx_store(22, ctx_pack(ctx_none()));
+      start_sequence(22, 22, none);
+      wait_done(20000);
+      ahb_write(REG_IRQ_EN, 32'h1);
+      wait_irq(1, 6, "after IRQ_EN is set with done");
+      @(posedge fab_clk);
+      #(0.6);
+      fab_rst_n = 1'b0;
+      repeat (2) @(posedge fab_clk);
+      #(0.4);
+      fab_rst_n = 1'b1;
+      for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+        @(posedge fab_clk);
+        #(0.1);
+        check(irq === 1'b0, $sformatf("irq high %0d fab_clk edges after the fabric reset ends", edge_count));
+      end
+      wait_irq(1, 8, "after the fabric reset with done set");
+      seq_active = 0;
+      ahb_write(REG_CTRL, 32'h2);
+      wait_irq(0, 6, "after done is cleared");
+      ahb_write(REG_IRQ_EN, 32'h0);
     endtask
 
   endclass
@@ -1848,6 +2312,7 @@ module sarangi_tb;
       "core_reset":   tests.test_core_reset();
       "fab_reset":    tests.test_fab_reset();
       "links":        tests.test_links();
+      "link_rate":    tests.test_link_rate();
       "saturate":     tests.test_saturate();
       "ahb":          tests.test_ahb();
       "hazards":      tests.test_hazards();
