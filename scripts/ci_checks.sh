@@ -38,7 +38,7 @@ signoff_check() {
 
 # FUNCTION
 check top_function signoff_check "$LOGS/top_function" signoff/sarangi_top.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff_top_function
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
 check four_state make four_state
 check part_design signoff_check "$LOGS/part_design" signoff/lane_part.toml \
   --only lock,design --out build/ci/signoff_part_design
