@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 export NUM_THREADS FLOW_HOME
 
 .PHONY: all
-all: detail_place abstract
+all: gds abstract
 
 # CONTENT STAMPS
 # Every checkout lays the sources anew while build/ is kept, so a result depends
@@ -30,7 +30,8 @@ include tools/tools.mk
 PART := lane_part
 TOP := sarangi_top
 LEVELS := $(PART) $(TOP)
-STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+  7_cts 8_global_route 9_detailed_route
 
 # LAYOUT STAGES
 # A level's own script is taken where it has one, else the common one.
@@ -47,14 +48,17 @@ define run_stage
 	echo "$(notdir $(basename $(3))) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/stage_times.txt
 endef
 
-# stage_rule LEVEL STAGE INPUT EXTRA
+# stage_rule LEVEL STAGE INPUT EXTRA [ENVIRONMENT]
 define stage_rule
 $(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON))
 $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
-	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log)
+	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef
 
 level_inputs = $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
+
+# From the clock tree on, setup and hold are repaired at both corners at once.
+TREE_CORNERS := CORNERS="slow fast"
 
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),1_floorplan,$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/synth.sdc,$(call level_inputs,$(level)))) \
@@ -62,17 +66,56 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),3_scan_swap,$(BUILD)/$(level)/2_pdn.odb,$(call level_inputs,$(level)))) \
   $(eval $(call stage_rule,$(level),4_global_place,$(BUILD)/$(level)/3_scan_swap.odb,$(call level_inputs,$(level)))) \
   $(eval $(call stage_rule,$(level),5_scan_stitch,$(BUILD)/$(level)/4_global_place.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)))))
+  $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)))) \
+  $(eval $(call stage_rule,$(level),7_cts,$(BUILD)/$(level)/6_detail_place.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))) \
+  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))) \
+  $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))))
+
+# FINAL VIEWS
+# Database, DEF and netlist for sign-off, and the parasitics of the routed
+# layout for the partition's timing views.
+$(eval $(call content_stamp,final,flow/common/10_final.tcl $(FLOW_COMMON)))
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
+    $(BUILD)/%/9_detailed_route.odb $(call stamp,final)
+	$(call run_stage,$*,flow/common/10_final.tcl,$(BUILD)/$*/10_final.log,$(TREE_CORNERS))
+
+# GDS
+# The cells' own layouts replace their LEF views. The SRAMs have no layout in
+# the kit and stay abstracts, as the sign-off decks expect of the kit's macros.
+PYTHON_EXE ?= python3
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_lane_part := $(PLATFORM)/lef/fakeram_256x64.lef
+MACRO_LEFS_sarangi_top := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+  $(BUILD)/$(PART)/$(PART).lef
+MACRO_GDS_sarangi_top := $(BUILD)/$(PART)/final.gds
+
+.SECONDEXPANSION:
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream_gds.py $$(MACRO_GDS_$$*)
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --def $(BUILD)/$*/final.def --top $* --output $@ --allow-empty 'fakeram.*' \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(MACRO_GDS_$*),--gds $(gds)) > $(BUILD)/$*/stream.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/stream.log; exit 1; }
+	@grep -E '^(STREAM|note)' $(BUILD)/$*/stream.log
+
+.PHONY: final gds
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # PARTITION VIEWS
-# Each corner's timing model is written in a session of its own.
-$(eval $(call content_stamp,abstract,flow/common/7_abstract.tcl $(FLOW_COMMON)))
+# Each corner's timing model is written in a session of its own, from the
+# routed partition and its extracted parasitics.
+$(eval $(call content_stamp,abstract,flow/common/11_abstract.tcl $(FLOW_COMMON)))
 
-$(PART_VIEWS) &: $(BUILD)/$(PART)/6_detail_place.odb $(call stamp,abstract)
-	$(call run_stage,$(PART),flow/common/7_abstract.tcl,$(BUILD)/$(PART)/7_abstract_slow.log,CORNER=slow)
+$(PART_VIEWS) &: $(BUILD)/$(PART)/final.odb $(call stamp,abstract)
+	$(call run_stage,$(PART),flow/common/11_abstract.tcl,$(BUILD)/$(PART)/11_abstract_slow.log,CORNER=slow)
 
-$(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/6_detail_place.odb $(call stamp,abstract)
-	$(call run_stage,$(PART),flow/common/7_abstract.tcl,$(BUILD)/$(PART)/7_abstract_$*.log,CORNER=$*)
+$(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/final.odb $(call stamp,abstract)
+	$(call run_stage,$(PART),flow/common/11_abstract.tcl,$(BUILD)/$(PART)/11_abstract_$*.log,CORNER=$*)
 
 .PHONY: abstract
 abstract: $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib $(BUILD)/$(PART)/$(PART)_typical.lib
@@ -80,17 +123,23 @@ abstract: $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib $(BUILD)/$(PART)/$(PAR
 # STAGE TARGETS
 stage_targets = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1).odb)
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch detail_place
+.PHONY: floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detailed_route
 floorplan: $(call stage_targets,1_floorplan)
 pdn: $(call stage_targets,2_pdn)
 scan_swap: $(call stage_targets,3_scan_swap)
 global_place: $(call stage_targets,4_global_place)
 scan_stitch: $(call stage_targets,5_scan_stitch)
 detail_place: $(call stage_targets,6_detail_place)
+cts: $(call stage_targets,7_cts)
+global_route: $(call stage_targets,8_global_route)
+detailed_route: $(call stage_targets,9_detailed_route)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage)) \
-  $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
+  $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)) \
+  $(eval .PHONY: $(level)-final $(level)-gds) \
+  $(eval $(level)-final: $(BUILD)/$(level)/final.def) \
+  $(eval $(level)-gds: $(BUILD)/$(level)/final.gds))
 
 # FLOORPLAN CHECK
 CHECK_STAGE ?= 6_detail_place
@@ -122,18 +171,41 @@ check_stage-%: $(BUILD)/%/$(CHECK_STAGE).odb $(call stamp,check_stage)
 
 # PICTURES
 .PHONY: pictures
-pictures: runs/$(PART)_placed.png runs/$(TOP)_placed.png
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 # The full-size image keeps every row visible; the committed copy is reduced.
 runs/%_placed.png: $(BUILD)/%/6_detail_place.odb flow/common/picture.tcl $(PART_VIEWS)
 	@mkdir -p runs
-	LEVEL=$* BUILD_DIR=$(BUILD) PICTURE=$(BUILD)/$*/placed_full.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	LEVEL=$* BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/$*/6_detail_place.def PICTURE=$(BUILD)/$*/placed_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/placed_full.png -resize 600x600 -colors 64 $@
 
+runs/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl $(PART_VIEWS)
+	@mkdir -p runs
+	LEVEL=$* BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/$*/final.def PICTURE=$(BUILD)/$*/routed_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/picture_routed.log; exit 1; }
+	convert $(BUILD)/$*/routed_full.png -resize 600x600 -colors 64 $@
+
+# BUMPS
+# Feed points of the supply bumps for the top's drop analysis, pasted into the
+# [power] table of its sign-off configuration.
+$(BUILD)/$(TOP)/bump_sources.toml: $(BUILD)/$(TOP)/final.def flow/common/bump_sources.py
+	python3 flow/common/bump_sources.py $< > $@
+
+# SIGN-OFF
+# A whole run takes about twenty minutes and much of the memory at this size,
+# so one runs at a time.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-$(PART) signoff-$(TOP)
+signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
 .PHONY: clean-layout
 clean-layout:
-	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).*))
+	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).*) \
+	  $(BUILD)/$(level)/final.*)
 
 include scripts/checks.mk

@@ -3,6 +3,10 @@ open_checkpoint 5_scan_stitch
 
 estimate_parasitics -placement
 
+# Every port that switches gets a buffer of its own, as sign-off asks. The
+# repairs after this leave them in place.
+buffer_ports
+
 # The scan enable is held by case analysis in function, which would leave
 # its thousands of loads on one net without this option.
 repair_design -case_ports

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_def $build/6_detail_place.def
+read_def $::env(PICTURE_DEF)
 
 # Cells smaller than a pixel are not drawn, so a row must span one.
 save_image -resolution 0.25 \

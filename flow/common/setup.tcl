@@ -6,7 +6,13 @@ file mkdir $build
 source flow/$level/settings.tcl
 
 # PDK VIEWS
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+# Stages after placement time the slow and the fast corner in one session
+# (CORNERS), the earlier ones a single corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $threshold_flavors {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -14,32 +20,44 @@ foreach vt $threshold_flavors {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-foreach vt $threshold_flavors {
-  set suffix [dict get {R RVT L LVT SL SLVT} $vt]
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $suffix $corner_tag]
-  }
-}
-
-# Only typical views of the SRAMs exist, so every corner times them with the one model.
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# HARDENED BLOCKS
 foreach block $block_masters {
   read_lef $::env(BUILD_DIR)/$block/$block.lef
-  read_liberty $::env(BUILD_DIR)/$block/${block}_$corner.lib
+}
+
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  set corner_tag [dict get {slow SS fast FF typical TT} $library_corner]
+  foreach vt $threshold_flavors {
+    set suffix [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[format $group $suffix $corner_tag]
+    }
+  }
+
+  # Only typical views of the SRAMs exist, so every corner times them with the one model.
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+
+  # HARDENED BLOCKS
+  foreach block $block_masters {
+    read_liberty {*}$corner_option $::env(BUILD_DIR)/$block/${block}_$library_corner.lib
+  }
 }
 
 set_thread_count $::env(NUM_THREADS)
 
 # CHECKPOINTS
+# From the clock tree on, the SDC measures port budgets from the built tree.
 proc open_checkpoint {stage} {
   read_db $::build/$stage.odb
+  set ::clock_tree_built [expr {[scan $stage %d] >= 7}]
   read_sdc $::build/synth.sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
 }

@@ -10,11 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
-  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
-    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
-    -offset [dict get $strap offset] -extend_to_boundary
-}
+
+# M5 straps end at the core. Carried on to the south edge they hem in the pins
+# there, which are on M5 too, and the router left spacing faults beside them.
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] \
+  -spacing [dict get $strap_m5 spacing] -pitch [dict get $strap_m5 pitch] \
+  -offset [dict get $strap_m5 offset]
+add_pdn_stripe -grid core -layer M6 -width [dict get $strap_m6 width] \
+  -spacing [dict get $strap_m6 spacing] -pitch [dict get $strap_m6 pitch] \
+  -offset [dict get $strap_m6 offset] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -6,10 +6,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-proc add_straps {grid layer strap} {
+proc add_straps {grid layer strap {extension -extend_to_boundary}} {
   add_pdn_stripe -grid $grid -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
-    -offset [dict get $strap offset] -extend_to_boundary
+    -offset [dict get $strap offset] {*}$extension
 }
 
 # CORE GRID
@@ -19,7 +19,9 @@ proc add_straps {grid layer strap} {
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_straps core M5 $strap_m5
+# M5 straps end at the core. Carried on to the south edge they hem in the pins
+# there, which are on M5 too, and the router left spacing faults beside them.
+add_straps core M5 $strap_m5 {}
 add_straps core M6 $strap_m6
 add_straps core M7 $strap_m7
 add_straps core M8 $strap_m8

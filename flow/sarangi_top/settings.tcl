@@ -53,3 +53,27 @@ set scan_first_port [expr {[package_value PARTS] * [package_value PART_SCAN_CHAI
 set scan_chain_limit 1200
 set reset_sync_cells {*_reset.stages*}
 set sync_first_stage_cells {*_sync.meta*}
+
+# CLOCK TREE
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 30.0      ;# ps
+set clock_cluster_size 24
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set macro_clock_offset 3.0   ;# um from the pin toward the core
+set macro_clock_candidates 8
+
+# TIMING REPAIR
+set setup_margin 10.0        ;# ps
+set hold_margin 5.0          ;# ps
+
+# FILL
+# Each threshold flavor has its own implant, so each needs its own fillers.
+set fill_cells {}
+foreach vt $threshold_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
