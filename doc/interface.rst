@@ -31,8 +31,8 @@ Lanes are numbered globally. Lane `l` of partition `p` is lane
 Top-level ports
 ---------------
 
-All top-level ports sit on the south edge. The pin order along that edge is
-fixed at RTL freeze.
+All top-level ports sit on the south edge, in the order given under Pin
+order below.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,53 @@ fixed at RTL freeze.
      - scan chain ends; the chains are stitched after synthesis, so the RTL ties `scan_out` low
 
 In functional mode `scan_mode` and `scan_en` are held low.
+
+Pin order
+~~~~~~~~~
+
+The fabric's pins run along the south edge from west to east in the order
+below, fixed at RTL freeze. A bus runs from bit 0 in the west to its top bit
+in the east. Within a group the pins are spread evenly over the span given,
+measured from the die's west edge on the 429.462 um die. The clock and reset
+pins stand 1.5 um apart with `core_clk` at the middle of the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 10 20
+
+   * - group
+     - pins, west to east
+     - count
+     - span (um)
+   * - AHB-Lite
+     - `ahb_hsel`, `ahb_hready`, `ahb_htrans[1:0]`, `ahb_hwrite`, `ahb_hsize[2:0]`, `ahb_hburst[2:0]`, `ahb_hprot[3:0]`, `ahb_haddr[31:0]`, `ahb_hwdata[31:0]`, `ahb_hreadyout`, `ahb_hresp`, `ahb_hrdata[31:0]`
+     - 113
+     - 2.160 to 69.361
+   * - interrupt
+     - `irq`
+     - 1
+     - 69.361 to 71.361
+   * - ingress
+     - `in_valid`, `in_ready`, `in_data[127:0]`
+     - 130
+     - 71.361 to 212.481
+   * - clocks and resets
+     - `core_rst_n`, `core_clk`, `fab_clk`, `fab_rst_n`
+     - 4
+     - 212.481 to 218.481
+   * - egress
+     - `out_valid`, `out_ready`, `out_data[127:0]`
+     - 130
+     - 218.481 to 368.577
+   * - scan
+     - `scan_mode`, `scan_en`, then `scan_in[i]` and `scan_out[i]` in turn for i = 0 to 30
+     - 64
+     - 368.577 to 427.302
+
+The pins are on M5, and each lies on the M5 track nearest its evenly spread
+position. The floorplan script places them from this list, and stops if a
+port is missing from the list or the list names a port that the design does
+not have.
 
 Ingress and egress streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

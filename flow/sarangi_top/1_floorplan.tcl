@@ -176,24 +176,45 @@ tapcell -distance $tap_distance \
 # PINS
 # West to east: AHB, interrupt, ingress, clocks and resets at the middle,
 # egress, scan. The AHB group sits under the slave's column and the scan
-# group under the seed column.
+# group under the seed column. Within each group the pins keep the fabric's
+# order and are spread evenly. The clock pins stand 1.5 um apart with
+# `core_clk` at the middle, over the root of the trunk.
 set middle [expr {$die_width / 2}]
 set ahb_end [expr {$part_x + $part_width / 2}]
 set scan_start [expr {$east_x - $part_width / 2}]
-set regions [list \
+set clock_start [expr {$middle - 1.5 * $clock_pin_pitch}]
+set clock_end [expr {$middle + 2.5 * $clock_pin_pitch}]
+set groups [list \
   $ahb_ports     $core_margin [expr {$ahb_end - 2}] \
   $irq_ports     [expr {$ahb_end - 2}] $ahb_end \
-  $ingress_ports $ahb_end [expr {$middle - 3}] \
-  $clock_ports   [expr {$middle - 3}] [expr {$middle + 3}] \
-  $egress_ports  [expr {$middle + 3}] $scan_start \
+  $ingress_ports $ahb_end $clock_start \
+  $clock_ports   $clock_start $clock_end \
+  $egress_ports  $clock_end $scan_start \
   $scan_ports    $scan_start $core_ux]
-foreach {patterns start end} $regions {
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region bottom:[format %.3f-%.3f $start $end]
+set placed {}
+foreach {ports start end} $groups {
+  set step [expr {($end - $start) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "pin order names $port, which the design does not have"
+    }
+    place_pin -pin_name $port -layer $pin_layer_vertical \
+      -location [list [expr {$start + ($index + 0.5) * $step}] 0] -force_to_die_boundary
+    dict set placed $port 1
+    incr index
+  }
 }
 
-# The clock trunk starts from the middle of the south edge.
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing]} {
+  error "[llength $missing] ports are missing from the pin order: [lrange $missing 0 9]"
+}
 
 report_design_area
 save_checkpoint 1_floorplan

@@ -23,12 +23,32 @@ set tap_distance 25.0        ;# kit rule is 30 um to the nearest tap
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set ahb_ports {ahb_*}
+
+source flow/common/package.tcl
+
+# The fabric's pin order, west to east, as the interface specification gives
+# it. Bus bits run from bit 0 upward.
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+set ahb_ports [concat ahb_hsel ahb_hready [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
+  [bus ahb_hburst 3] [bus ahb_hprot 4] [bus ahb_haddr 32] [bus ahb_hwdata 32] \
+  ahb_hreadyout ahb_hresp [bus ahb_hrdata 32]]
 set irq_ports {irq}
-set ingress_ports {in_*}
-set clock_ports {core_clk core_rst_n fab_clk fab_rst_n}
-set egress_ports {out_*}
-set scan_ports {scan_*}
+set ingress_ports [concat in_valid in_ready [bus in_data 128]]
+set clock_ports {core_rst_n core_clk fab_clk fab_rst_n}
+set clock_pin_pitch 1.5
+set egress_ports [concat out_valid out_ready [bus out_data 128]]
+set scan_ports {scan_mode scan_en}
+set scan_chain_count [expr {[package_value PARTS] * [package_value PART_SCAN_CHAINS] + [package_value TOP_CORE_CHAINS] + [package_value TOP_FAB_CHAINS]}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 
 # ROUTING
 set signal_layers M2-M7
@@ -47,7 +67,6 @@ set power_pin_layer M9
 set place_density 0.62
 
 # SCAN
-source flow/common/package.tcl
 set scan_domains [list core_clk [package_value TOP_CORE_CHAINS] fab_clk [package_value TOP_FAB_CHAINS]]
 set scan_first_port [expr {[package_value PARTS] * [package_value PART_SCAN_CHAINS]}]
 set scan_chain_limit 1200
