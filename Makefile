@@ -199,9 +199,28 @@ $(BUILD)/$(TOP)/bump_sources.toml: $(BUILD)/$(TOP)/final.def flow/common/bump_so
 # so one runs at a time.
 SIGNOFF_JOBS ?= 8
 
+
 .PHONY: signoff-$(PART) signoff-$(TOP)
 signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+# The project's own checks on the final databases and on the sign-off runs'
+# netlists and parasitics. Each runs even when an earlier one fails.
+FINAL_CHECKS := four_state scan_shift vt_share flat_timing clock_insertion \
+  check_floorplan-$(PART) check_floorplan-$(TOP)
+
+.PHONY: final_checks signoff
+final_checks:
+	@failed=; for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final VT_STAGE=final CHECK_STAGE=final \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff:
+	$(MAKE) signoff-$(PART)
+	$(MAKE) signoff-$(TOP)
+	$(MAKE) final_checks
 
 .PHONY: clean-layout
 clean-layout:

@@ -37,11 +37,25 @@ flat_timing-%: FORCE
 	status=$$?; grep -E '^FLAT' $(BUILD)/flat/$*.log; exit $$status
 
 # PORT BUDGETS
-# Measures the partition's port budgets on the flat routed design and writes
-# constraints/lane_part_budgets.sdc.
+# Measures the partition's port budgets on the flat routed design, setup at SS
+# and hold at FF, and writes constraints/lane_part_budgets.sdc.
 .PHONY: port_budgets
 port_budgets:
 	@mkdir -p $(BUILD)/budgets
-	@BUDGET_TABLE=$(BUILD)/budgets/lane_part_ports.tsv \
-	  $(PNR) scripts/port_budgets.tcl > $(BUILD)/budgets/port_budgets.log 2>&1; \
-	status=$$?; grep -E '^BUDGET' $(BUILD)/budgets/port_budgets.log; exit $$status
+	@for corner in slow fast; do \
+	  CORNER=$$corner BUDGET_TABLES=$(BUILD)/budgets \
+	    $(PNR) scripts/port_budgets.tcl > $(BUILD)/budgets/port_budgets_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^BUDGET' $(BUILD)/budgets/port_budgets_$$corner.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# CLOCK INSERTION
+# The partitions' clock pins and registers against the top's registers in the
+# assembled design, one corner a session.
+.PHONY: clock_insertion
+clock_insertion: clock_insertion-slow clock_insertion-fast
+
+clock_insertion-%: FORCE
+	@mkdir -p $(BUILD)/flat
+	@CORNER=$* $(PNR) scripts/clock_insertion.tcl > $(BUILD)/flat/clock_$*.log 2>&1; \
+	status=$$?; grep -E '^CLOCK' $(BUILD)/flat/clock_$*.log; exit $$status
