@@ -684,11 +684,13 @@ budgets below replace them.
 
 We measure the shares on the flat design (`make port_budgets`). It links the
 top's routed netlist with the partition's in `u_part0` to `u_part3`, reads each
-level's extracted parasitics and times functional mode at SS. For every pin of
-every instance it takes the latest and earliest arrival at the partition's
-first cells, or the required times at the partition's own output driver,
-relative to that instance's mean register clock arrival (335.8 to 342.1 ps),
-so the boundary wire counts outside. The worst instance sets each group.
+level's extracted parasitics and times functional mode, setup shares at SS and
+hold shares at FF, each corner in a session of its own. For every pin of every
+instance it takes the latest and earliest arrival at the partition's first
+cells, or the required times at the partition's own output driver, relative to
+that instance's mean register clock arrival (343.0 to 351.4 ps at SS, 208.6
+to 215.5 ps at FF), so the boundary wire counts outside. The worst instance
+sets each group.
 
 .. list-table::
    :header-rows: 1
@@ -699,75 +701,84 @@ so the boundary wire counts outside. The worst instance sets each group.
      - `u_part1` (ps)
      - `u_part2` (ps)
      - `u_part3` (ps)
-     - hold, worst (ps)
+     - hold at FF, worst (ps)
      - constraint (ps)
    * - south inputs
-     - 644.0
-     - 405.1
-     - 436.9
-     - 603.3
-     - 76.5
+     - 642.2
+     - 475.1
+     - 475.4
+     - 636.0
+     - 26.9
      - 695 / 0
    * - south outputs
-     - 580.8
-     - 586.0
-     - 549.3
-     - 642.9
-     - -18.3
-     - 695 / -70
+     - 594.8
+     - 484.7
+     - 531.5
+     - 575.6
+     - -28.1
+     - 645 / -50
    * - link inputs
-     - 223.0
-     - 220.7
-     - 218.9
-     - 202.2
-     - 63.2
-     - 275 / 0
+     - 277.9
+     - 308.5
+     - 320.6
+     - 312.8
+     - 49.9
+     - 375 / 0
    * - link outputs
-     - 253.5
-     - 261.5
-     - 259.3
-     - 249.4
-     - 58.2
-     - 315 / 0
+     - 328.7
+     - 371.3
+     - 369.7
+     - 367.2
+     - 19.2
+     - 425 / -5
    * - scan inputs
-     - 666.1
-     - 624.2
-     - 580.3
-     - 535.4
-     - 30.8
-     - 720 / -20
+     - 639.8
+     - 631.9
+     - 602.4
+     - 510.6
+     - 19.1
+     - 690 / -5
    * - scan outputs
-     - 784.1
-     - 719.8
-     - 742.1
-     - 768.1
-     - 63.6
-     - 835 / 0
+     - 783.8
+     - 791.1
+     - 761.9
+     - 690.6
+     - 49.9
+     - 845 / 0
 
-The instance columns give the setup share. The hold column gives the earliest
-arrival after the mean for inputs, and for outputs how far before the mean the
-top's hold requirement lies. The last column gives the maximum and minimum
-delay that the constraints set. The worst south inputs are shared-unit
-responses (`su_rsp_data`, `su_rsp_valid`) and the worst south outputs are
-shared-unit requests (`su_req_valid`) in every instance.
+The instance columns give the setup share at SS. The hold column gives the
+earliest arrival after the mean for inputs, and for outputs how far before the
+mean the top's hold requirement lies. The last column gives the maximum and
+minimum delay that the constraints set. The worst south inputs are shared-unit
+responses (`su_rsp_data`) and the worst south outputs shared-unit requests
+(`su_req_valid`). The worst link shares are the ready signals that return
+across a channel (`west_out_ready` in, `west_in_ready` out).
 
 The constraints add a margin of 50 ps to each setup share and round up to
-5 ps. The margin, 5% of the period, covers the change of the top's tree and
-routes in a later ECO and the variation between this estimate and the final
-flat timing. A minimum delay stays at 0 unless the hold share less the same
-margin falls below it, as for the south outputs and the scan inputs. Some
-pessimism is left in on purpose. An output share already holds the top's 30 ps
-setup uncertainty, which the partition's constraints apply again, and an input
-share is followed by the delay of the partition's driving cell.
+5 ps. The margin, 5% of the period, covers the change of the partition in a
+later ECO and the variation between this estimate and the final flat timing.
+Hold shares get a margin of 20 ps, twice the hold uncertainty, because the top
+is not changed by that ECO. A minimum delay stays at 0 unless the hold share
+less its margin falls below it. An earlier measurement took the hold shares at
+SS, where every delay is about 1.6 times its FF value, and asked the partition
+for up to 70 ps of hold at its south outputs that the top does not need at FF.
+
+Some pessimism is left in on purpose. An output share already holds the top's
+30 ps setup uncertainty, which the partition's constraints apply again, and an
+input share is followed by the delay of the partition's driving cell. A share
+that crosses to a neighbor partition also holds that neighbor's own delay up
+to its pin, so the link budgets describe the partition as built and are not a
+split of the cycle that either side could use up. Flat timing checks the
+whole link path.
 
 In functional mode `scan_en` is held low and has no timed path, the two
 `part_id` pins and `ctx_word[126]` carry no path, and the west link of
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
 do not count. Shift mode keeps its budget of 3.0 ns on every port.
 
-The figures come from the sign-off runs of both levels, partition DEF
-f840271f and top DEF 2a02399e. They rest on the SRAMs' typical-only models and
-are estimates.
+The figures come from slack-only sign-off runs of both levels (partition DEF
+b8bfafd6, top DEF f2fc5327, with the fabric's pin order). They rest on the
+SRAMs' typical-only models and are estimates.
 
 Power
 -----

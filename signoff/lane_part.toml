@@ -16,14 +16,14 @@ name = "shift"
 sdc = ["constraints/lane_part_shift.sdc"]
 
 # PORT BUDGETS
-# Functional budgets by port group, measured on the flat routed design. A named
-# entry can only tighten the default, so the links, which have the smallest
-# budgets, take the default entry.
+# Functional budgets by port group, as constraints/lane_part_budgets.sdc sets
+# them. A named entry can only tighten the default, so the links, which have
+# the smallest budgets, take the default entry.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.275]
-output_ns = [0.0, 0.315]
+input_ns = [0.0, 0.375]
+output_ns = [-0.005, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -37,20 +37,20 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done", "su_req_*"]
 modes = ["func"]
-output_ns = [-0.07, 0.695]
+output_ns = [-0.05, 0.645]
 load_ff = 10
 
 # scan
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.02, 0.72]
+input_ns = [-0.005, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.835]
+output_ns = [0.0, 0.845]
 load_ff = 10
 
 [[timing.port]]
