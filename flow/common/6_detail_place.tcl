@@ -7,9 +7,7 @@ estimate_parasitics -placement
 # repairs after this leave them in place.
 buffer_ports
 
-# The scan enable is held by case analysis in function, which would leave
-# its thousands of loads on one net without this option.
-repair_design -case_ports
+repair_electrical
 detailed_placement
 
 repair_timing -setup

@@ -15,7 +15,7 @@ report_worst_slack -min
 # REPAIR
 # The kit has no antenna rules, so no antenna repair runs here.
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -67,3 +67,14 @@ proc save_checkpoint {stage} {
   write_def $::build/$stage.def
   write_verilog $::build/$stage.v
 }
+
+# ELECTRICAL REPAIR
+# Function holds the scan enable low by case analysis, and a held net carries
+# no slew, so the repair would not see the enable's buffer tree, which
+# switches in shift. The case is lifted while the repair runs.
+proc repair_electrical {args} {
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  repair_design {*}$args
+  set_case_analysis 0 $enable
+}

@@ -18,7 +18,7 @@ global_route -start_incremental
 
 # The scan enable runs the length of the strip, so its tree is repaired again
 # on global routes, with a margin for the detailed wires.
-repair_design -case_ports -slew_margin 30
+repair_electrical -slew_margin 30
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
