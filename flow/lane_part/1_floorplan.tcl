@@ -51,6 +51,14 @@ for {set round 0} {$round < 2} {incr round} {
   set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
 }
 set sites [expr {int(ceil($core_width / $site_width))}]
+puts [format "FLOORPLAN sized core %d rows of %d sites" $rows $sites]
+
+# The outline is frozen: the netlist's size is still reported, but the rows
+# and sites of the frozen outline are used.
+if {[info exists frozen_rows]} {
+  set rows $frozen_rows
+  set sites $frozen_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

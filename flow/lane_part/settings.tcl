@@ -8,6 +8,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DFFASRHQ
 set core_utilization 54.0
 set repair_growth 1.10      ;# clock tree and repair, on top of the scan netlist
 set core_aspect 1.9         ;# height over width
+set frozen_rows 601         ;# outline frozen at RTL freeze, die 87.480 x 164.430 um
+set frozen_sites 1580
 set core_margin 1.08
 set sram_master fakeram_256x64
 set sram_halo {2.16 1.08}   ;# x toward the lanes, y below the columns
