@@ -194,6 +194,7 @@ set groups [list \
 set placed {}
 foreach {ports start end} $groups {
   set step [expr {($end - $start) / [llength $ports]}]
+  puts [format "FLOORPLAN pins %s to %s from %.3f to %.3f um" [lindex $ports 0] [lindex $ports end] $start $end]
   set index 0
   foreach port $ports {
     if {[$block findBTerm $port] eq "NULL"} {

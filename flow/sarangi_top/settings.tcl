@@ -59,8 +59,11 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.51}
 set strap_m7 {width 0.544 spacing 0.416 pitch 10.8 offset 1.0}
-set strap_m8 {width 1.6 spacing 2.4 pitch 25.0 offset 2.0}
-set strap_m9 {width 1.6 spacing 2.4 pitch 25.0 offset 2.0}
+# The M8 and M9 mesh starts 14.5 um in, so that a strap pair and a bump column
+# stand over the east column. At an offset of 2 um the last pair fell 15 um
+# short of the seed SRAMs, and their supply crossed that on M8 (2.7% drop).
+set strap_m8 {width 1.6 spacing 2.4 pitch 25.0 offset 14.5}
+set strap_m9 {width 1.6 spacing 2.4 pitch 25.0 offset 14.5}
 set power_pin_layer M9
 
 # PLACEMENT
