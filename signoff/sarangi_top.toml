@@ -21,368 +21,368 @@ sdc = ["constraints/sarangi_top_shift.sdc"]
 # from the routed DEF (make build/sarangi_top/bump_sources.toml).
 [power]
 sources.VDD = [
-  ["M9", 8.160, 17.000],
-  ["M9", 8.160, 21.000],
-  ["M9", 8.160, 25.000],
-  ["M9", 8.160, 29.000],
-  ["M9", 8.160, 33.000],
-  ["M9", 58.160, 17.000],
-  ["M9", 58.160, 21.000],
-  ["M9", 58.160, 25.000],
-  ["M9", 58.160, 29.000],
-  ["M9", 58.160, 33.000],
-  ["M9", 108.160, 17.000],
-  ["M9", 108.160, 21.000],
-  ["M9", 108.160, 25.000],
-  ["M9", 108.160, 29.000],
-  ["M9", 108.160, 33.000],
-  ["M9", 158.160, 17.000],
-  ["M9", 158.160, 21.000],
-  ["M9", 158.160, 25.000],
-  ["M9", 158.160, 29.000],
-  ["M9", 158.160, 33.000],
-  ["M9", 208.160, 17.000],
-  ["M9", 208.160, 21.000],
-  ["M9", 208.160, 25.000],
-  ["M9", 208.160, 29.000],
-  ["M9", 208.160, 33.000],
-  ["M9", 258.160, 17.000],
-  ["M9", 258.160, 21.000],
-  ["M9", 258.160, 25.000],
-  ["M9", 258.160, 29.000],
-  ["M9", 258.160, 33.000],
-  ["M9", 308.160, 17.000],
-  ["M9", 308.160, 21.000],
-  ["M9", 308.160, 25.000],
-  ["M9", 308.160, 29.000],
-  ["M9", 308.160, 33.000],
-  ["M9", 358.160, 17.000],
-  ["M9", 358.160, 21.000],
-  ["M9", 358.160, 25.000],
-  ["M9", 358.160, 29.000],
-  ["M9", 358.160, 33.000],
-  ["M9", 408.160, 17.000],
-  ["M9", 408.160, 21.000],
-  ["M9", 408.160, 25.000],
-  ["M9", 408.160, 29.000],
-  ["M9", 408.160, 33.000],
-  ["M9", 8.160, 67.000],
-  ["M9", 8.160, 71.000],
-  ["M9", 8.160, 75.000],
-  ["M9", 8.160, 79.000],
-  ["M9", 8.160, 83.000],
-  ["M9", 58.160, 67.000],
-  ["M9", 58.160, 71.000],
-  ["M9", 58.160, 75.000],
-  ["M9", 58.160, 79.000],
-  ["M9", 58.160, 83.000],
-  ["M9", 108.160, 67.000],
-  ["M9", 108.160, 71.000],
-  ["M9", 108.160, 75.000],
-  ["M9", 108.160, 79.000],
-  ["M9", 108.160, 83.000],
-  ["M9", 158.160, 67.000],
-  ["M9", 158.160, 71.000],
-  ["M9", 158.160, 75.000],
-  ["M9", 158.160, 79.000],
-  ["M9", 158.160, 83.000],
-  ["M9", 208.160, 67.000],
-  ["M9", 208.160, 71.000],
-  ["M9", 208.160, 75.000],
-  ["M9", 208.160, 79.000],
-  ["M9", 208.160, 83.000],
-  ["M9", 258.160, 67.000],
-  ["M9", 258.160, 71.000],
-  ["M9", 258.160, 75.000],
-  ["M9", 258.160, 79.000],
-  ["M9", 258.160, 83.000],
-  ["M9", 308.160, 67.000],
-  ["M9", 308.160, 71.000],
-  ["M9", 308.160, 75.000],
-  ["M9", 308.160, 79.000],
-  ["M9", 308.160, 83.000],
-  ["M9", 358.160, 67.000],
-  ["M9", 358.160, 71.000],
-  ["M9", 358.160, 75.000],
-  ["M9", 358.160, 79.000],
-  ["M9", 358.160, 83.000],
-  ["M9", 408.160, 67.000],
-  ["M9", 408.160, 71.000],
-  ["M9", 408.160, 75.000],
-  ["M9", 408.160, 79.000],
-  ["M9", 408.160, 83.000],
-  ["M9", 8.160, 117.000],
-  ["M9", 8.160, 121.000],
-  ["M9", 8.160, 125.000],
-  ["M9", 8.160, 129.000],
-  ["M9", 8.160, 133.000],
-  ["M9", 58.160, 117.000],
-  ["M9", 58.160, 121.000],
-  ["M9", 58.160, 125.000],
-  ["M9", 58.160, 129.000],
-  ["M9", 58.160, 133.000],
-  ["M9", 108.160, 117.000],
-  ["M9", 108.160, 121.000],
-  ["M9", 108.160, 125.000],
-  ["M9", 108.160, 129.000],
-  ["M9", 108.160, 133.000],
-  ["M9", 158.160, 117.000],
-  ["M9", 158.160, 121.000],
-  ["M9", 158.160, 125.000],
-  ["M9", 158.160, 129.000],
-  ["M9", 158.160, 133.000],
-  ["M9", 208.160, 117.000],
-  ["M9", 208.160, 121.000],
-  ["M9", 208.160, 125.000],
-  ["M9", 208.160, 129.000],
-  ["M9", 208.160, 133.000],
-  ["M9", 258.160, 117.000],
-  ["M9", 258.160, 121.000],
-  ["M9", 258.160, 125.000],
-  ["M9", 258.160, 129.000],
-  ["M9", 258.160, 133.000],
-  ["M9", 308.160, 117.000],
-  ["M9", 308.160, 121.000],
-  ["M9", 308.160, 125.000],
-  ["M9", 308.160, 129.000],
-  ["M9", 308.160, 133.000],
-  ["M9", 358.160, 117.000],
-  ["M9", 358.160, 121.000],
-  ["M9", 358.160, 125.000],
-  ["M9", 358.160, 129.000],
-  ["M9", 358.160, 133.000],
-  ["M9", 408.160, 117.000],
-  ["M9", 408.160, 121.000],
-  ["M9", 408.160, 125.000],
-  ["M9", 408.160, 129.000],
-  ["M9", 408.160, 133.000],
-  ["M9", 8.160, 167.000],
-  ["M9", 8.160, 171.000],
-  ["M9", 8.160, 175.000],
-  ["M9", 8.160, 179.000],
-  ["M9", 8.160, 183.000],
-  ["M9", 58.160, 167.000],
-  ["M9", 58.160, 171.000],
-  ["M9", 58.160, 175.000],
-  ["M9", 58.160, 179.000],
-  ["M9", 58.160, 183.000],
-  ["M9", 108.160, 167.000],
-  ["M9", 108.160, 171.000],
-  ["M9", 108.160, 175.000],
-  ["M9", 108.160, 179.000],
-  ["M9", 108.160, 183.000],
-  ["M9", 158.160, 167.000],
-  ["M9", 158.160, 171.000],
-  ["M9", 158.160, 175.000],
-  ["M9", 158.160, 179.000],
-  ["M9", 158.160, 183.000],
-  ["M9", 208.160, 167.000],
-  ["M9", 208.160, 171.000],
-  ["M9", 208.160, 175.000],
-  ["M9", 208.160, 179.000],
-  ["M9", 208.160, 183.000],
-  ["M9", 258.160, 167.000],
-  ["M9", 258.160, 171.000],
-  ["M9", 258.160, 175.000],
-  ["M9", 258.160, 179.000],
-  ["M9", 258.160, 183.000],
-  ["M9", 308.160, 167.000],
-  ["M9", 308.160, 171.000],
-  ["M9", 308.160, 175.000],
-  ["M9", 308.160, 179.000],
-  ["M9", 308.160, 183.000],
-  ["M9", 358.160, 167.000],
-  ["M9", 358.160, 171.000],
-  ["M9", 358.160, 175.000],
-  ["M9", 358.160, 179.000],
-  ["M9", 358.160, 183.000],
-  ["M9", 408.160, 167.000],
-  ["M9", 408.160, 171.000],
-  ["M9", 408.160, 175.000],
-  ["M9", 408.160, 179.000],
-  ["M9", 408.160, 183.000],
+  ["M9", 20.660, 17.000],
+  ["M9", 20.660, 21.000],
+  ["M9", 20.660, 25.000],
+  ["M9", 20.660, 29.000],
+  ["M9", 20.660, 33.000],
+  ["M9", 70.660, 17.000],
+  ["M9", 70.660, 21.000],
+  ["M9", 70.660, 25.000],
+  ["M9", 70.660, 29.000],
+  ["M9", 70.660, 33.000],
+  ["M9", 120.660, 17.000],
+  ["M9", 120.660, 21.000],
+  ["M9", 120.660, 25.000],
+  ["M9", 120.660, 29.000],
+  ["M9", 120.660, 33.000],
+  ["M9", 170.660, 17.000],
+  ["M9", 170.660, 21.000],
+  ["M9", 170.660, 25.000],
+  ["M9", 170.660, 29.000],
+  ["M9", 170.660, 33.000],
+  ["M9", 220.660, 17.000],
+  ["M9", 220.660, 21.000],
+  ["M9", 220.660, 25.000],
+  ["M9", 220.660, 29.000],
+  ["M9", 220.660, 33.000],
+  ["M9", 270.660, 17.000],
+  ["M9", 270.660, 21.000],
+  ["M9", 270.660, 25.000],
+  ["M9", 270.660, 29.000],
+  ["M9", 270.660, 33.000],
+  ["M9", 320.660, 17.000],
+  ["M9", 320.660, 21.000],
+  ["M9", 320.660, 25.000],
+  ["M9", 320.660, 29.000],
+  ["M9", 320.660, 33.000],
+  ["M9", 370.660, 17.000],
+  ["M9", 370.660, 21.000],
+  ["M9", 370.660, 25.000],
+  ["M9", 370.660, 29.000],
+  ["M9", 370.660, 33.000],
+  ["M9", 420.660, 17.000],
+  ["M9", 420.660, 21.000],
+  ["M9", 420.660, 25.000],
+  ["M9", 420.660, 29.000],
+  ["M9", 420.660, 33.000],
+  ["M9", 20.660, 67.000],
+  ["M9", 20.660, 71.000],
+  ["M9", 20.660, 75.000],
+  ["M9", 20.660, 79.000],
+  ["M9", 20.660, 83.000],
+  ["M9", 70.660, 67.000],
+  ["M9", 70.660, 71.000],
+  ["M9", 70.660, 75.000],
+  ["M9", 70.660, 79.000],
+  ["M9", 70.660, 83.000],
+  ["M9", 120.660, 67.000],
+  ["M9", 120.660, 71.000],
+  ["M9", 120.660, 75.000],
+  ["M9", 120.660, 79.000],
+  ["M9", 120.660, 83.000],
+  ["M9", 170.660, 67.000],
+  ["M9", 170.660, 71.000],
+  ["M9", 170.660, 75.000],
+  ["M9", 170.660, 79.000],
+  ["M9", 170.660, 83.000],
+  ["M9", 220.660, 67.000],
+  ["M9", 220.660, 71.000],
+  ["M9", 220.660, 75.000],
+  ["M9", 220.660, 79.000],
+  ["M9", 220.660, 83.000],
+  ["M9", 270.660, 67.000],
+  ["M9", 270.660, 71.000],
+  ["M9", 270.660, 75.000],
+  ["M9", 270.660, 79.000],
+  ["M9", 270.660, 83.000],
+  ["M9", 320.660, 67.000],
+  ["M9", 320.660, 71.000],
+  ["M9", 320.660, 75.000],
+  ["M9", 320.660, 79.000],
+  ["M9", 320.660, 83.000],
+  ["M9", 370.660, 67.000],
+  ["M9", 370.660, 71.000],
+  ["M9", 370.660, 75.000],
+  ["M9", 370.660, 79.000],
+  ["M9", 370.660, 83.000],
+  ["M9", 420.660, 67.000],
+  ["M9", 420.660, 71.000],
+  ["M9", 420.660, 75.000],
+  ["M9", 420.660, 79.000],
+  ["M9", 420.660, 83.000],
+  ["M9", 20.660, 117.000],
+  ["M9", 20.660, 121.000],
+  ["M9", 20.660, 125.000],
+  ["M9", 20.660, 129.000],
+  ["M9", 20.660, 133.000],
+  ["M9", 70.660, 117.000],
+  ["M9", 70.660, 121.000],
+  ["M9", 70.660, 125.000],
+  ["M9", 70.660, 129.000],
+  ["M9", 70.660, 133.000],
+  ["M9", 120.660, 117.000],
+  ["M9", 120.660, 121.000],
+  ["M9", 120.660, 125.000],
+  ["M9", 120.660, 129.000],
+  ["M9", 120.660, 133.000],
+  ["M9", 170.660, 117.000],
+  ["M9", 170.660, 121.000],
+  ["M9", 170.660, 125.000],
+  ["M9", 170.660, 129.000],
+  ["M9", 170.660, 133.000],
+  ["M9", 220.660, 117.000],
+  ["M9", 220.660, 121.000],
+  ["M9", 220.660, 125.000],
+  ["M9", 220.660, 129.000],
+  ["M9", 220.660, 133.000],
+  ["M9", 270.660, 117.000],
+  ["M9", 270.660, 121.000],
+  ["M9", 270.660, 125.000],
+  ["M9", 270.660, 129.000],
+  ["M9", 270.660, 133.000],
+  ["M9", 320.660, 117.000],
+  ["M9", 320.660, 121.000],
+  ["M9", 320.660, 125.000],
+  ["M9", 320.660, 129.000],
+  ["M9", 320.660, 133.000],
+  ["M9", 370.660, 117.000],
+  ["M9", 370.660, 121.000],
+  ["M9", 370.660, 125.000],
+  ["M9", 370.660, 129.000],
+  ["M9", 370.660, 133.000],
+  ["M9", 420.660, 117.000],
+  ["M9", 420.660, 121.000],
+  ["M9", 420.660, 125.000],
+  ["M9", 420.660, 129.000],
+  ["M9", 420.660, 133.000],
+  ["M9", 20.660, 167.000],
+  ["M9", 20.660, 171.000],
+  ["M9", 20.660, 175.000],
+  ["M9", 20.660, 179.000],
+  ["M9", 20.660, 183.000],
+  ["M9", 70.660, 167.000],
+  ["M9", 70.660, 171.000],
+  ["M9", 70.660, 175.000],
+  ["M9", 70.660, 179.000],
+  ["M9", 70.660, 183.000],
+  ["M9", 120.660, 167.000],
+  ["M9", 120.660, 171.000],
+  ["M9", 120.660, 175.000],
+  ["M9", 120.660, 179.000],
+  ["M9", 120.660, 183.000],
+  ["M9", 170.660, 167.000],
+  ["M9", 170.660, 171.000],
+  ["M9", 170.660, 175.000],
+  ["M9", 170.660, 179.000],
+  ["M9", 170.660, 183.000],
+  ["M9", 220.660, 167.000],
+  ["M9", 220.660, 171.000],
+  ["M9", 220.660, 175.000],
+  ["M9", 220.660, 179.000],
+  ["M9", 220.660, 183.000],
+  ["M9", 270.660, 167.000],
+  ["M9", 270.660, 171.000],
+  ["M9", 270.660, 175.000],
+  ["M9", 270.660, 179.000],
+  ["M9", 270.660, 183.000],
+  ["M9", 320.660, 167.000],
+  ["M9", 320.660, 171.000],
+  ["M9", 320.660, 175.000],
+  ["M9", 320.660, 179.000],
+  ["M9", 320.660, 183.000],
+  ["M9", 370.660, 167.000],
+  ["M9", 370.660, 171.000],
+  ["M9", 370.660, 175.000],
+  ["M9", 370.660, 179.000],
+  ["M9", 370.660, 183.000],
+  ["M9", 420.660, 167.000],
+  ["M9", 420.660, 171.000],
+  ["M9", 420.660, 175.000],
+  ["M9", 420.660, 179.000],
+  ["M9", 420.660, 183.000],
 ]
 sources.VSS = [
-  ["M9", 4.160, 42.000],
-  ["M9", 4.160, 46.000],
-  ["M9", 4.160, 50.000],
-  ["M9", 4.160, 54.000],
-  ["M9", 4.160, 58.000],
-  ["M9", 54.160, 42.000],
-  ["M9", 54.160, 46.000],
-  ["M9", 54.160, 50.000],
-  ["M9", 54.160, 54.000],
-  ["M9", 54.160, 58.000],
-  ["M9", 104.160, 42.000],
-  ["M9", 104.160, 46.000],
-  ["M9", 104.160, 50.000],
-  ["M9", 104.160, 54.000],
-  ["M9", 104.160, 58.000],
-  ["M9", 154.160, 42.000],
-  ["M9", 154.160, 46.000],
-  ["M9", 154.160, 50.000],
-  ["M9", 154.160, 54.000],
-  ["M9", 154.160, 58.000],
-  ["M9", 204.160, 42.000],
-  ["M9", 204.160, 46.000],
-  ["M9", 204.160, 50.000],
-  ["M9", 204.160, 54.000],
-  ["M9", 204.160, 58.000],
-  ["M9", 254.160, 42.000],
-  ["M9", 254.160, 46.000],
-  ["M9", 254.160, 50.000],
-  ["M9", 254.160, 54.000],
-  ["M9", 254.160, 58.000],
-  ["M9", 304.160, 42.000],
-  ["M9", 304.160, 46.000],
-  ["M9", 304.160, 50.000],
-  ["M9", 304.160, 54.000],
-  ["M9", 304.160, 58.000],
-  ["M9", 354.160, 42.000],
-  ["M9", 354.160, 46.000],
-  ["M9", 354.160, 50.000],
-  ["M9", 354.160, 54.000],
-  ["M9", 354.160, 58.000],
-  ["M9", 404.160, 42.000],
-  ["M9", 404.160, 46.000],
-  ["M9", 404.160, 50.000],
-  ["M9", 404.160, 54.000],
-  ["M9", 404.160, 58.000],
-  ["M9", 4.160, 92.000],
-  ["M9", 4.160, 96.000],
-  ["M9", 4.160, 100.000],
-  ["M9", 4.160, 104.000],
-  ["M9", 4.160, 108.000],
-  ["M9", 54.160, 92.000],
-  ["M9", 54.160, 96.000],
-  ["M9", 54.160, 100.000],
-  ["M9", 54.160, 104.000],
-  ["M9", 54.160, 108.000],
-  ["M9", 104.160, 92.000],
-  ["M9", 104.160, 96.000],
-  ["M9", 104.160, 100.000],
-  ["M9", 104.160, 104.000],
-  ["M9", 104.160, 108.000],
-  ["M9", 154.160, 92.000],
-  ["M9", 154.160, 96.000],
-  ["M9", 154.160, 100.000],
-  ["M9", 154.160, 104.000],
-  ["M9", 154.160, 108.000],
-  ["M9", 204.160, 92.000],
-  ["M9", 204.160, 96.000],
-  ["M9", 204.160, 100.000],
-  ["M9", 204.160, 104.000],
-  ["M9", 204.160, 108.000],
-  ["M9", 254.160, 92.000],
-  ["M9", 254.160, 96.000],
-  ["M9", 254.160, 100.000],
-  ["M9", 254.160, 104.000],
-  ["M9", 254.160, 108.000],
-  ["M9", 304.160, 92.000],
-  ["M9", 304.160, 96.000],
-  ["M9", 304.160, 100.000],
-  ["M9", 304.160, 104.000],
-  ["M9", 304.160, 108.000],
-  ["M9", 354.160, 92.000],
-  ["M9", 354.160, 96.000],
-  ["M9", 354.160, 100.000],
-  ["M9", 354.160, 104.000],
-  ["M9", 354.160, 108.000],
-  ["M9", 404.160, 92.000],
-  ["M9", 404.160, 96.000],
-  ["M9", 404.160, 100.000],
-  ["M9", 404.160, 104.000],
-  ["M9", 404.160, 108.000],
-  ["M9", 4.160, 142.000],
-  ["M9", 4.160, 146.000],
-  ["M9", 4.160, 150.000],
-  ["M9", 4.160, 154.000],
-  ["M9", 4.160, 158.000],
-  ["M9", 54.160, 142.000],
-  ["M9", 54.160, 146.000],
-  ["M9", 54.160, 150.000],
-  ["M9", 54.160, 154.000],
-  ["M9", 54.160, 158.000],
-  ["M9", 104.160, 142.000],
-  ["M9", 104.160, 146.000],
-  ["M9", 104.160, 150.000],
-  ["M9", 104.160, 154.000],
-  ["M9", 104.160, 158.000],
-  ["M9", 154.160, 142.000],
-  ["M9", 154.160, 146.000],
-  ["M9", 154.160, 150.000],
-  ["M9", 154.160, 154.000],
-  ["M9", 154.160, 158.000],
-  ["M9", 204.160, 142.000],
-  ["M9", 204.160, 146.000],
-  ["M9", 204.160, 150.000],
-  ["M9", 204.160, 154.000],
-  ["M9", 204.160, 158.000],
-  ["M9", 254.160, 142.000],
-  ["M9", 254.160, 146.000],
-  ["M9", 254.160, 150.000],
-  ["M9", 254.160, 154.000],
-  ["M9", 254.160, 158.000],
-  ["M9", 304.160, 142.000],
-  ["M9", 304.160, 146.000],
-  ["M9", 304.160, 150.000],
-  ["M9", 304.160, 154.000],
-  ["M9", 304.160, 158.000],
-  ["M9", 354.160, 142.000],
-  ["M9", 354.160, 146.000],
-  ["M9", 354.160, 150.000],
-  ["M9", 354.160, 154.000],
-  ["M9", 354.160, 158.000],
-  ["M9", 404.160, 142.000],
-  ["M9", 404.160, 146.000],
-  ["M9", 404.160, 150.000],
-  ["M9", 404.160, 154.000],
-  ["M9", 404.160, 158.000],
-  ["M9", 4.160, 192.000],
-  ["M9", 4.160, 196.000],
-  ["M9", 4.160, 200.000],
-  ["M9", 4.160, 204.000],
-  ["M9", 4.160, 208.000],
-  ["M9", 54.160, 192.000],
-  ["M9", 54.160, 196.000],
-  ["M9", 54.160, 200.000],
-  ["M9", 54.160, 204.000],
-  ["M9", 54.160, 208.000],
-  ["M9", 104.160, 192.000],
-  ["M9", 104.160, 196.000],
-  ["M9", 104.160, 200.000],
-  ["M9", 104.160, 204.000],
-  ["M9", 104.160, 208.000],
-  ["M9", 154.160, 192.000],
-  ["M9", 154.160, 196.000],
-  ["M9", 154.160, 200.000],
-  ["M9", 154.160, 204.000],
-  ["M9", 154.160, 208.000],
-  ["M9", 204.160, 192.000],
-  ["M9", 204.160, 196.000],
-  ["M9", 204.160, 200.000],
-  ["M9", 204.160, 204.000],
-  ["M9", 204.160, 208.000],
-  ["M9", 254.160, 192.000],
-  ["M9", 254.160, 196.000],
-  ["M9", 254.160, 200.000],
-  ["M9", 254.160, 204.000],
-  ["M9", 254.160, 208.000],
-  ["M9", 304.160, 192.000],
-  ["M9", 304.160, 196.000],
-  ["M9", 304.160, 200.000],
-  ["M9", 304.160, 204.000],
-  ["M9", 304.160, 208.000],
-  ["M9", 354.160, 192.000],
-  ["M9", 354.160, 196.000],
-  ["M9", 354.160, 200.000],
-  ["M9", 354.160, 204.000],
-  ["M9", 354.160, 208.000],
-  ["M9", 404.160, 192.000],
-  ["M9", 404.160, 196.000],
-  ["M9", 404.160, 200.000],
-  ["M9", 404.160, 204.000],
-  ["M9", 404.160, 208.000],
+  ["M9", 16.660, 42.000],
+  ["M9", 16.660, 46.000],
+  ["M9", 16.660, 50.000],
+  ["M9", 16.660, 54.000],
+  ["M9", 16.660, 58.000],
+  ["M9", 66.660, 42.000],
+  ["M9", 66.660, 46.000],
+  ["M9", 66.660, 50.000],
+  ["M9", 66.660, 54.000],
+  ["M9", 66.660, 58.000],
+  ["M9", 116.660, 42.000],
+  ["M9", 116.660, 46.000],
+  ["M9", 116.660, 50.000],
+  ["M9", 116.660, 54.000],
+  ["M9", 116.660, 58.000],
+  ["M9", 166.660, 42.000],
+  ["M9", 166.660, 46.000],
+  ["M9", 166.660, 50.000],
+  ["M9", 166.660, 54.000],
+  ["M9", 166.660, 58.000],
+  ["M9", 216.660, 42.000],
+  ["M9", 216.660, 46.000],
+  ["M9", 216.660, 50.000],
+  ["M9", 216.660, 54.000],
+  ["M9", 216.660, 58.000],
+  ["M9", 266.660, 42.000],
+  ["M9", 266.660, 46.000],
+  ["M9", 266.660, 50.000],
+  ["M9", 266.660, 54.000],
+  ["M9", 266.660, 58.000],
+  ["M9", 316.660, 42.000],
+  ["M9", 316.660, 46.000],
+  ["M9", 316.660, 50.000],
+  ["M9", 316.660, 54.000],
+  ["M9", 316.660, 58.000],
+  ["M9", 366.660, 42.000],
+  ["M9", 366.660, 46.000],
+  ["M9", 366.660, 50.000],
+  ["M9", 366.660, 54.000],
+  ["M9", 366.660, 58.000],
+  ["M9", 416.660, 42.000],
+  ["M9", 416.660, 46.000],
+  ["M9", 416.660, 50.000],
+  ["M9", 416.660, 54.000],
+  ["M9", 416.660, 58.000],
+  ["M9", 16.660, 92.000],
+  ["M9", 16.660, 96.000],
+  ["M9", 16.660, 100.000],
+  ["M9", 16.660, 104.000],
+  ["M9", 16.660, 108.000],
+  ["M9", 66.660, 92.000],
+  ["M9", 66.660, 96.000],
+  ["M9", 66.660, 100.000],
+  ["M9", 66.660, 104.000],
+  ["M9", 66.660, 108.000],
+  ["M9", 116.660, 92.000],
+  ["M9", 116.660, 96.000],
+  ["M9", 116.660, 100.000],
+  ["M9", 116.660, 104.000],
+  ["M9", 116.660, 108.000],
+  ["M9", 166.660, 92.000],
+  ["M9", 166.660, 96.000],
+  ["M9", 166.660, 100.000],
+  ["M9", 166.660, 104.000],
+  ["M9", 166.660, 108.000],
+  ["M9", 216.660, 92.000],
+  ["M9", 216.660, 96.000],
+  ["M9", 216.660, 100.000],
+  ["M9", 216.660, 104.000],
+  ["M9", 216.660, 108.000],
+  ["M9", 266.660, 92.000],
+  ["M9", 266.660, 96.000],
+  ["M9", 266.660, 100.000],
+  ["M9", 266.660, 104.000],
+  ["M9", 266.660, 108.000],
+  ["M9", 316.660, 92.000],
+  ["M9", 316.660, 96.000],
+  ["M9", 316.660, 100.000],
+  ["M9", 316.660, 104.000],
+  ["M9", 316.660, 108.000],
+  ["M9", 366.660, 92.000],
+  ["M9", 366.660, 96.000],
+  ["M9", 366.660, 100.000],
+  ["M9", 366.660, 104.000],
+  ["M9", 366.660, 108.000],
+  ["M9", 416.660, 92.000],
+  ["M9", 416.660, 96.000],
+  ["M9", 416.660, 100.000],
+  ["M9", 416.660, 104.000],
+  ["M9", 416.660, 108.000],
+  ["M9", 16.660, 142.000],
+  ["M9", 16.660, 146.000],
+  ["M9", 16.660, 150.000],
+  ["M9", 16.660, 154.000],
+  ["M9", 16.660, 158.000],
+  ["M9", 66.660, 142.000],
+  ["M9", 66.660, 146.000],
+  ["M9", 66.660, 150.000],
+  ["M9", 66.660, 154.000],
+  ["M9", 66.660, 158.000],
+  ["M9", 116.660, 142.000],
+  ["M9", 116.660, 146.000],
+  ["M9", 116.660, 150.000],
+  ["M9", 116.660, 154.000],
+  ["M9", 116.660, 158.000],
+  ["M9", 166.660, 142.000],
+  ["M9", 166.660, 146.000],
+  ["M9", 166.660, 150.000],
+  ["M9", 166.660, 154.000],
+  ["M9", 166.660, 158.000],
+  ["M9", 216.660, 142.000],
+  ["M9", 216.660, 146.000],
+  ["M9", 216.660, 150.000],
+  ["M9", 216.660, 154.000],
+  ["M9", 216.660, 158.000],
+  ["M9", 266.660, 142.000],
+  ["M9", 266.660, 146.000],
+  ["M9", 266.660, 150.000],
+  ["M9", 266.660, 154.000],
+  ["M9", 266.660, 158.000],
+  ["M9", 316.660, 142.000],
+  ["M9", 316.660, 146.000],
+  ["M9", 316.660, 150.000],
+  ["M9", 316.660, 154.000],
+  ["M9", 316.660, 158.000],
+  ["M9", 366.660, 142.000],
+  ["M9", 366.660, 146.000],
+  ["M9", 366.660, 150.000],
+  ["M9", 366.660, 154.000],
+  ["M9", 366.660, 158.000],
+  ["M9", 416.660, 142.000],
+  ["M9", 416.660, 146.000],
+  ["M9", 416.660, 150.000],
+  ["M9", 416.660, 154.000],
+  ["M9", 416.660, 158.000],
+  ["M9", 16.660, 192.000],
+  ["M9", 16.660, 196.000],
+  ["M9", 16.660, 200.000],
+  ["M9", 16.660, 204.000],
+  ["M9", 16.660, 208.000],
+  ["M9", 66.660, 192.000],
+  ["M9", 66.660, 196.000],
+  ["M9", 66.660, 200.000],
+  ["M9", 66.660, 204.000],
+  ["M9", 66.660, 208.000],
+  ["M9", 116.660, 192.000],
+  ["M9", 116.660, 196.000],
+  ["M9", 116.660, 200.000],
+  ["M9", 116.660, 204.000],
+  ["M9", 116.660, 208.000],
+  ["M9", 166.660, 192.000],
+  ["M9", 166.660, 196.000],
+  ["M9", 166.660, 200.000],
+  ["M9", 166.660, 204.000],
+  ["M9", 166.660, 208.000],
+  ["M9", 216.660, 192.000],
+  ["M9", 216.660, 196.000],
+  ["M9", 216.660, 200.000],
+  ["M9", 216.660, 204.000],
+  ["M9", 216.660, 208.000],
+  ["M9", 266.660, 192.000],
+  ["M9", 266.660, 196.000],
+  ["M9", 266.660, 200.000],
+  ["M9", 266.660, 204.000],
+  ["M9", 266.660, 208.000],
+  ["M9", 316.660, 192.000],
+  ["M9", 316.660, 196.000],
+  ["M9", 316.660, 200.000],
+  ["M9", 316.660, 204.000],
+  ["M9", 316.660, 208.000],
+  ["M9", 366.660, 192.000],
+  ["M9", 366.660, 196.000],
+  ["M9", 366.660, 200.000],
+  ["M9", 366.660, 204.000],
+  ["M9", 366.660, 208.000],
+  ["M9", 416.660, 192.000],
+  ["M9", 416.660, 196.000],
+  ["M9", 416.660, 200.000],
+  ["M9", 416.660, 204.000],
+  ["M9", 416.660, 208.000],
 ]
 
 # MACROS
