@@ -198,11 +198,15 @@ $(BUILD)/$(TOP)/bump_sources.toml: $(BUILD)/$(TOP)/final.def flow/common/bump_so
 # A whole run takes about twenty minutes and much of the memory at this size,
 # so one runs at a time.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 
-.PHONY: signoff-$(PART) signoff-$(TOP)
-signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+define signoff_rule
+.PHONY: signoff-$(1)
+signoff-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
 # The project's own checks on the final databases and on the sign-off runs'
 # netlists and parasitics. Each runs even when an earlier one fails.

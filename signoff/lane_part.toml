@@ -23,8 +23,15 @@ sdc = ["constraints/lane_part_shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.375]
-output_ns = [-0.005, 0.425]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# links
+[[timing.port]]
+name = ["west_in_ready", "west_out_valid", "west_out_data*", "east_in_ready", "east_out_valid", "east_out_data*"]
+modes = ["func"]
+output_ns = [-0.005, 0.425]
 load_ff = 10
 
 # south edge
