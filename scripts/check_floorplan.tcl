@@ -266,41 +266,44 @@ if {$level eq "lane_part"} {
   check sram_columns [expr {[llength $srams] == 4 && [dict get $columns west] == 2 && [dict get $columns east] == 2 && [llength $misplaced] == 0}] \
     "[llength $srams] SRAMs, west [dict get $columns west] (MY), east [dict get $columns east] (R0); misplaced: $misplaced"
 } else {
-  # West to east: AHB, interrupt, ingress, clocks and resets, egress, scan.
+  # West to east: AHB, interrupt, ingress, clocks and resets, egress, scan,
+  # each group in the fabric's pin order.
   set groups [list $ahb_ports $irq_ports $ingress_ports $clock_ports $egress_ports $scan_ports]
   set misplaced {}
   set spans {}
   set grouped 0
-  foreach patterns $groups {
+  set ordered 1
+  set out_of_order {}
+  set previous_x ""
+  foreach names $groups {
     set low [$die xMax]
     set high [$die xMin]
-    foreach bterm $signal_ports {
-      if {![matches_any [$bterm getName] $patterns]} {
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend misplaced "no port $name"
         continue
       }
       incr grouped
       if {![on_edge $bterm bottom]} {
-        lappend misplaced [$bterm getName]
+        lappend misplaced $name
       }
+      set x [[lindex [pin_boxes $bterm] 0] xMin]
+      if {$previous_x ne "" && $x <= $previous_x} {
+        set ordered 0
+        lappend out_of_order $name
+      }
+      set previous_x $x
       foreach box [pin_boxes $bterm] {
         set low [expr {min($low, [$box xMin])}]
         set high [expr {max($high, [$box xMax])}]
       }
     }
-    if {$low > $high} {
-      lappend misplaced "no port matches $patterns"
-    }
     lappend spans [list $low $high]
-  }
-  set ordered 1
-  for {set i 1} {$i < [llength $spans]} {incr i} {
-    if {[lindex $spans $i 0] <= [lindex $spans [expr {$i - 1}] 1]} {
-      set ordered 0
-    }
   }
   check pin_sides [expr {[llength $misplaced] == 0 && $grouped == [llength $signal_ports]}] \
     "$grouped of [llength $signal_ports] ports in the six groups on the south edge; off: [lrange $misplaced 0 4]"
-  check pin_order $ordered "group spans west to east [lmap span $spans {format %.1f-%.1f [microns [lindex $span 0]] [microns [lindex $span 1]]}]"
+  check pin_order $ordered "group spans west to east [lmap span $spans {format %.1f-%.1f [microns [lindex $span 0]] [microns [lindex $span 1]]}]; out of order: [lrange $out_of_order 0 4]"
 
   # PARTITION ROW
   set partitions {}
