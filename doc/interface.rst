@@ -99,7 +99,7 @@ Pin order
 The fabric's pins run along the south edge from west to east in the order
 below, fixed at RTL freeze. A bus runs from bit 0 in the west to its top bit
 in the east. Within a group the pins are spread evenly over the span given,
-measured from the die's west edge on the 429.462 um die. The clock and reset
+measured from the die's west edge on the 429.516 um die. The clock and reset
 pins stand 1.5 um apart with `core_clk` at the middle of the edge.
 
 .. list-table::
@@ -113,27 +113,27 @@ pins stand 1.5 um apart with `core_clk` at the middle of the edge.
    * - AHB-Lite
      - `ahb_hsel`, `ahb_hready`, `ahb_htrans[1:0]`, `ahb_hwrite`, `ahb_hsize[2:0]`, `ahb_hburst[2:0]`, `ahb_hprot[3:0]`, `ahb_haddr[31:0]`, `ahb_hwdata[31:0]`, `ahb_hreadyout`, `ahb_hresp`, `ahb_hrdata[31:0]`
      - 113
-     - 2.160 to 69.361
+     - 2.160 to 69.388
    * - interrupt
      - `irq`
      - 1
-     - 69.361 to 71.361
+     - 69.388 to 71.388
    * - ingress
      - `in_valid`, `in_ready`, `in_data[127:0]`
      - 130
-     - 71.361 to 212.481
+     - 71.388 to 212.508
    * - clocks and resets
      - `core_rst_n`, `core_clk`, `fab_clk`, `fab_rst_n`
      - 4
-     - 212.481 to 218.481
+     - 212.508 to 218.508
    * - egress
      - `out_valid`, `out_ready`, `out_data[127:0]`
      - 130
-     - 218.481 to 368.577
+     - 218.508 to 368.604
    * - scan
      - `scan_mode`, `scan_en`, then `scan_in[i]` and `scan_out[i]` in turn for i = 0 to 30
      - 64
-     - 368.577 to 427.302
+     - 368.604 to 427.356
 
 The pins are on M5, and each lies on the M5 track nearest its evenly spread
 position. The floorplan script places them from this list, and stops if a
@@ -498,7 +498,11 @@ Core reset alone (`core_rst_n` low, `fab_rst_n` high):
 Fabric reset alone (`fab_rst_n` low, `core_rst_n` high):
 
 * The AHB slave returns to idle with `ahb_hreadyout` high and `irq` low. The
-  core, its sequence and its streams run on.
+  core, its sequence and its streams run on. The slave's own reset follows
+  the synchronizer by one `fab_clk` register, so it is released on the third
+  `fab_clk` edge after `fab_rst_n` rises. While the slave is in reset,
+  `ahb_hreadyout` is high unless a transfer is offered, and an offered
+  transfer waits until the slave is out of reset.
 * A transfer cut by the reset may or may not have taken effect, and its
   answer is lost.
 * Before it accepts a new transfer, the fabric side waits until the core side

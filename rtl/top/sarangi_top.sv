@@ -59,6 +59,7 @@ module sarangi_top
 
   logic              core_rst_sync_n;
   logic              fab_rst_sync_n;
+  logic              ahb_rst_n;
   logic [BLOCKS-1:0] block_rst_n;
 
   // Context broadcast
@@ -262,9 +263,16 @@ module sarangi_top
   );
 
   // REGISTER PORT, FABRIC SIDE
+  // The slave's reset is synchronous, so its assertion is also registered, as
+  // the core blocks' is. The synchronizer asserts its output as soon as the
+  // pin falls, which the slave's flip-flops would otherwise sample at random.
+  always_ff @(posedge fab_clk) begin
+    ahb_rst_n <= fab_rst_sync_n;
+  end
+
   ahb_slave u_ahb (
     .clk       (fab_clk),
-    .rst_n     (fab_rst_sync_n),
+    .rst_n     (ahb_rst_n),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
