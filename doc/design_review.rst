@@ -7,9 +7,10 @@ fixes, which the Design specification and the Interface specification now
 carry.
 R1 to R11 come from the first pass and S1 to S4 from the second. Every
 testbench run named here passes on the RTL in both simulators, including the
-cases of S1 to S4. The layout runs named for R8, R9 and R10 (scan chains of
-the routed netlist, global route of the top, flat timing) are not made yet,
-and runs/ records those that are.
+cases of S1 to S4. For R9 the top's global route ends with no overflow and
+the floorplan check finds no macro in the strip (run r07). For R10 flat
+timing and the clock insertion check of the assembled design pass at SS and
+FF (run r08). The ECO named for R8 is not made yet.
 
 .. list-table::
    :header-rows: 1

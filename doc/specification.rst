@@ -452,7 +452,10 @@ the second flip-flop. In `scan_mode` it is bypassed. The kit's scan
 flip-flops have no asynchronous reset. All other flip-flops have a synchronous
 reset or none. The synchronized core reset reaches the partitions' `rst_n`
 through a register in each station, and the four partitions leave reset in
-the same cycle.
+the same cycle. The AHB-Lite slave takes the synchronized fabric reset
+through a register too. Its reset is synchronous, and the synchronizer's
+output falls as soon as the pin does, so without that register the slave's
+flip-flops would sample the assertion at any point of the `fab_clk` cycle.
 
 Clocks and resets
 -----------------
@@ -517,16 +520,22 @@ between them for the lanes. Below the macros a band 66 um tall across the full
 width holds the rest of the lanes and the south interface. The cells fill
 about 41% of the area left beside the macros (4,000 / 9,791 um2).
 
-The netlist of run r02 gives 3,694 um2 of standard cells, and the scan swap
-adds 442 um2. With a 1.10 allowance for the clock tree and repair that is
-4,550 um2, against the 4,000 um2 planned. Taps add 70 um2 and the macros
-2,809 um2, so 54% utilization asks for a core of about 13,760 um2. The flow
-shapes it about 1.9 times as tall as wide, on whole rows and sites, which
-gives a core of 85.104 x 161.730 um (599 rows of 1,576 sites) and, with a
-1.08 um margin, a partition of 87.264 x 163.890 um. The die grows with it to
-429.300 x 218.700 um, with 11.808 um channels and a 50.256 um strip (run r02).
-These figures set the outline that is frozen at RTL freeze, after the routed
-run shows how much the tree and repair really add.
+The outline was corrected from the synthesized netlist and then frozen at
+RTL freeze. The partition's netlist gives 3,722 um2 of standard cells, and the
+scan swap adds 442 um2. With a 1.10 allowance for the clock tree and repair
+that is 4,581 um2, against the 4,000 um2 planned. Taps add 70 um2 and the
+macros 2,809 um2, so 54% utilization asks for a core of
+7,460 / 0.54 = 13,815 um2. The flow shapes it about 1.9 times as tall as wide
+on whole rows and sites, which gives a core of 85.320 x 162.270 um (601 rows
+of 1,580 sites, 13,845 um2) and, with a 1.08 um margin, a partition of
+87.480 x 164.430 um. After routing the cells, taps and macros take 7,494 um2,
+54.1% of the core, so the allowance held. The floorplan script now takes the
+frozen rows and sites whatever the netlist gives.
+
+The top follows from the partition. With a channel pitch on the 0.576 um grid
+of the M3 to M7 tracks, the partitions stand 99.072 um apart, which leaves
+11.592 um channels. The die is 429.516 x 219.240 um (ratio 1.96), with a
+50.256 um strip.
 
 Inside the partition the four macros stand in two columns of two at the north
 of the west and east edges. The kit's macros have their signal pins on the
@@ -615,18 +624,17 @@ above the strip and the north margin. The first estimate of the outlines is:
 The channels are plain, with routing and repeaters only. The floorplan script
 snaps the outlines to the 0.054 x 0.27 um placement site.
 
-The outline is corrected after the first synthesis. The corrected cell areas
-and outlines replace the figures of this section and enter the limits of each
-level in signoff/ at RTL freeze, and the record of the first synthesis run in
-runs/ gives the areas that they come from.
+The table above is the first estimate. The frozen outlines are those of the
+partition outline section: partitions at x = 27.648, 126.720, 225.792 and
+324.864 um, 87.480 x 164.430 um each, on a 429.516 x 219.240 um die.
 
 Pins
 ~~~~
 
 The top-level pins run along the south edge, west to east, in these groups:
 AHB-Lite, `irq`, ingress, clocks and resets, egress, scan. The exact order is
-fixed at RTL freeze (Interface specification, Top-level ports). There are
-113 + 1 + 130 + 4 + 130 + 52 = 430 pins on 420 um. They are spaced so that
+fixed at RTL freeze (Interface specification, Pin order). There are
+113 + 1 + 130 + 4 + 130 + 64 = 442 pins on 429.5 um. They are spaced so that
 the clock group lands at the middle of the edge, over the root of the clock
 trunk.
 
@@ -792,8 +800,12 @@ Each level has a grid:
   only power.
 
 The top is fed from a bump array with one VDD and one VSS bump in every
-50 x 50 um. Each bump is a set of points on the M9 straps under a 16 um pad.
-The die holds 8 x 4 = 32 such squares and 32 bumps of each supply.
+50 x 50 um. Each bump is a set of points on an M9 strap under a 16 um pad.
+The array has nine columns and four rows of each supply. The VDD columns stand
+on every other VDD strap from x = 20.66 um to 420.66 um and the VSS columns
+4 um east of them, with the VSS rows half a pitch above the VDD rows. The M8
+and M9 mesh starts 14.5 um in from the die's edge so that the last column
+stands over the seed SRAMs in the east column.
 
 The static IR drop limit is 3% a rail. The drops of the two levels add. We
 give 1% to the partition and 2% to the top (6.3 mV and 12.6 mV at the 0.63 V
@@ -851,15 +863,40 @@ floorplan check holds the chain lengths, and a shift simulation of the
 placed netlists pushes a pattern through all 31 chains of the flat design
 (`make scan_shift`).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6513336, the last change to rtl/, which registers
+the AHB-Lite slave's reset after its synchronizer (run r07). Later RTL changes
+need a reason from a sign-off report, a review finding or a failing test, and
+the late rounding change is made as an ECO on the routed partition.
+
+Frozen with the RTL are:
+
+* the fabric's pin order along the south edge (Interface specification, Pin
+  order)
+* the partition outline of 87.480 x 164.430 um with a core of 85.320 x
+  162.270 um (601 rows of 1,580 sites), from 54% utilization as derived under
+  Floorplan, Partition outline
+* the die of 429.516 x 219.240 um, with the partitions at x = 27.648,
+  126.720, 225.792 and 324.864 um and y = 52.416 um, all R0, and 11.592 um
+  channels
+* the partition's pins as the routed partition of r06 places them, which the
+  top's four instances and the partition's LEF view carry
+
+The signoff limits of each level have no entry for an outline, so the outline
+is held by the floorplan scripts (frozen rows and sites at the partition, the
+partition's LEF size at the top) and by the floorplan check.
+
 Targets
 -------
 
-No run has been made yet. Each target names the run that will give its
-figure.
+Each target names the run that gives its figure. Figures that rest on the
+SRAMs' typical-only models are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 24 10
+   :widths: 20 30 28 22
 
    * - target
      - value
@@ -867,60 +904,60 @@ figure.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level, flat timing
-     - not run
+     - sign-off of each level (r06, r07), flat timing (r08)
+     - met: partition +32.1 ps setup, +5.5 ps hold; flat +31.7 / +5.5 ps
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top
-     - not run
+     - sign-off of the top (r07)
+     - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level
-     - not run
+     - sign-off of each level, flat timing (r08)
+     - met: flat +722.2 ps setup, +5.5 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
-     - not run
+     - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top
-     - not run
+     - sign-off of the top (r07)
+     - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top
-     - not run
+     - sign-off of the top (r07)
+     - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top
-     - not run
+     - sign-off of the top (r07)
+     - met
    * - partition utilization
      - 54%
-     - floorplan check
-     - not run
+     - floorplan check of the routed partition (r06)
+     - 54.1%
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check
-     - not run
+     - floorplan check of the routed top (r07)
+     - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
-     - floorplan check
-     - not run
+     - floorplan check, sign-off routing check
+     - met
    * - SLVT share
      - at most 28% of the cells of each level and of the whole
-     - sign-off of each level
-     - not run
+     - SLVT share check of the final netlists
+     - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level
-     - not run
+     - sign-off of each level (r06, r07)
+     - partition 0.36% / 0.33%, top 1.63% / 1.79% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
      - workload run
-     - not run
+     - 98.04%
    * - reciprocal rate
      - results per lane, at least 95% of one every four cycles
      - recip run
-     - not run
+     - 99.33%
 
 The design adds three margins:
 
@@ -928,3 +965,8 @@ The design adds three margins:
   14-cycle limit (recip run)
 * writeback 2 keeps 200 ps of setup slack at SS (routed partition)
 * scan chains stay under 1,200 flip-flops (floorplan check)
+
+On the routed partition of r06, timed with the flow's constraints and the
+sign-off run's SS parasitics, the worst path into writeback 2
+(`u_mac.wb2_data_q`) has 659.5 ps of setup slack. The longest chain holds
+1,164 flip-flops.
