@@ -21,16 +21,16 @@ sarangi_top,bench_mac_rate_ingress_pct,98.04
 sarangi_top,bench_mac_rate_pct,98.04
 sarangi_top,bench_recip_rate_pct,99.33
 sarangi_top,bench_rsqrt_rate_pct,99.33
-sarangi_top,cell_area_um2,6034.37
-sarangi_top,core_area_um2,91107.2
-sarangi_top,die_area_um2,93887.9
-sarangi_top,excepted_endpoints,485
-sarangi_top,exceptions,15
-sarangi_top,hold_slack_ns,-0.073219
+sarangi_top,cell_area_um2,5718.33
+sarangi_top,core_area_um2,91383.1
+sarangi_top,die_area_um2,94167.1
+sarangi_top,excepted_endpoints,417
+sarangi_top,exceptions,16
+sarangi_top,hold_slack_ns,0.008494
 sarangi_top,max_delays_ns,1
 sarangi_top,period_ns,1
-sarangi_top,power_mw,138.477
-sarangi_top,setup_slack_ns,0.061104
-sarangi_top,synth_cells,21309
-sarangi_top,timed_endpoints,32132
-sarangi_top,wire_length_um,459967
+sarangi_top,power_mw,139.432
+sarangi_top,setup_slack_ns,0.065962
+sarangi_top,synth_cells,20824
+sarangi_top,timed_endpoints,32119
+sarangi_top,wire_length_um,455347
