@@ -949,7 +949,7 @@ SRAMs' typical-only models are estimates.
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
      - sign-off of each level (r06, r07)
-     - partition 0.36% / 0.33%, top 1.63% / 1.79% (VDD / VSS), estimates
+     - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
      - workload run

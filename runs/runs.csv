@@ -5,3 +5,11 @@ r01,830fb3a,sarangi_top,synthesis,-32.7,-478,,,,5519,21316,partition black-boxed
 r02,830fb3a,lane_part,detailed placement,59.1,0,,,,7104,24652,ideal clocks; utilization 51.6%
 r02,830fb3a,sarangi_top,detailed placement,103.4,0,,,,64211,28732,ideal clocks; four partition abstracts
 r05,3e590ae,flat,routed (sign-off extraction),46.0,0,6.0,,,,,func SS setup / FF hold; shift hold +6.0 after the reset pins were held
+r06,e00a572,lane_part,routed (flow),-7.0,-119.6,-8.6,0,0,13836,,budgets of 6525a54; flow's own extraction; hold misses at su_req ports
+r06,47bd7b8,lane_part,routed (flow),1.0,0,6.1,0,0,13845,28774,budgets of 95e24cd; frozen outline; 54.1% utilization
+r06,766b82c,lane_part,sign-off (whole),32.1,0,5.5,0,0,13845,28774,SIGNOFF PASS; area is the core's; 28.9 mW
+r07,a6aaf49,sarangi_top,sign-off (slack and IR only),58.4,0,2.5,0,0,91383,,IR VDD 2.42% VSS 2.70%; 40 scan-enable pins over slew
+r07,6c47ec3,sarangi_top,sign-off (slack and IR only),66.0,0,8.5,0,0,91383,,mesh moved over the east column: IR VDD 1.63% VSS 1.79%
+r07,6c47ec3,sarangi_top,sign-off (whole),66.0,0,8.5,0,0,91383,41354,SIGNOFF FAIL on crossings (AHB slave reset)
+r07,8d4b25f,sarangi_top,sign-off (whole),60.9,0,6.7,0,0,91383,41200,SIGNOFF PASS; IR VDD 1.74% VSS 1.90%; 139.4 mW
+r08,8d4b25f,flat,routed (sign-off extraction),31.6,0,5.5,,,,,func SS setup / FF hold; shift +717.8 / +5.5; partition registers 18-24 ps before the top's at SS

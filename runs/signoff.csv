@@ -21,16 +21,16 @@ sarangi_top,bench_mac_rate_ingress_pct,98.04
 sarangi_top,bench_mac_rate_pct,98.04
 sarangi_top,bench_recip_rate_pct,99.33
 sarangi_top,bench_rsqrt_rate_pct,99.33
-sarangi_top,cell_area_um2,5718.33
+sarangi_top,cell_area_um2,5742.45
 sarangi_top,core_area_um2,91383.1
 sarangi_top,die_area_um2,94167.1
-sarangi_top,excepted_endpoints,417
-sarangi_top,exceptions,16
-sarangi_top,hold_slack_ns,0.008494
+sarangi_top,excepted_endpoints,392
+sarangi_top,exceptions,15
+sarangi_top,hold_slack_ns,0.006741
 sarangi_top,max_delays_ns,1
 sarangi_top,period_ns,1
-sarangi_top,power_mw,139.432
-sarangi_top,setup_slack_ns,0.065962
-sarangi_top,synth_cells,20824
-sarangi_top,timed_endpoints,32119
-sarangi_top,wire_length_um,455347
+sarangi_top,power_mw,139.371
+sarangi_top,setup_slack_ns,0.060897
+sarangi_top,synth_cells,20827
+sarangi_top,timed_endpoints,32122
+sarangi_top,wire_length_um,463520

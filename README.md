@@ -9,45 +9,74 @@ context memory, two shared reciprocal and reciprocal-square-root units with
 256x32 seed tables, the 128-bit ingress and egress streams, and a 32-bit
 AHB-Lite register port on its own fabric clock. There are 19 SRAMs in all.
 
-![Placed top level (run r02)](runs/sarangi_top_placed.png)
+![Routed top level (run r07)](runs/sarangi_top_routed.png)
 
-**The design is not signed off.** Both levels are synthesized and placed at
-full size on the designed floorplan. Clock trees, routing, GDS and the
-sign-off runs are the next work, and the open items stand in
-`signoff/pending` once the first whole sign-off run has been made.
+**Status.** The partition (`lane_part`) is signed off: its whole sign-off run
+ends in SIGNOFF PASS (run r06). The top level (`sarangi_top`) is signed off too: its whole run ends in
+SIGNOFF PASS with the partition's PASS as its level check (run r07).
+Flat timing across both levels and the project's own checks pass (run r08).
+Both runs were made on the layouts that `make` built in one checkout, one level
+after the other. The late rounding ECO has not been made yet. No item is open,
+so `signoff/pending` does not exist.
+
+## RTL freeze
+
+The RTL is frozen at commit 6513336. The fabric's pin order along the south
+edge is given in the interface specification (Pin order). The partition
+outline is 87.480 x 164.430 um (core 85.320 x 162.270 um, 601 rows of 1,580
+sites), which the partition's 7,460 um2 of cells after repair, taps and SRAMs
+fill to 54% (54.1% measured after routing). The die is 429.516 x 219.240 um,
+with the four partitions in R0 at x = 27.648, 126.720, 225.792 and
+324.864 um and 11.592 um channels. The design specification (Floorplan, RTL
+freeze) gives the derivation. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit 830fb3a (runs r01 and r02 under `runs/`, and the
-testbench at that commit). Placed slacks are taken with ideal clocks and the
-SRAMs' typical-only models, so they are estimates.
+Figures come from the runs named, made at the commits in `runs/runs.csv`
+(sign-off of the partition at 766b82c, of the top at 8d4b25f). Slack, power and IR
+figures rest on the SRAMs' typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1.0 GHz, 30 ps uncertainty | partition +59.1 ps, top +103.4 ps after placement | r02 |
-| fabric clock | 400 MHz | met with over 800 ps at placement | r02 |
-| hold at FF, 10 ps uncertainty | no violation | not run (no clock tree yet) | |
+| core clock at SS (0.63 V, 100 C), setup, 30 ps uncertainty | 1.0 GHz | partition +32.1 ps, top +60.9 ps, flat +31.7 ps | r06, r07, r08 |
+| hold at FF, 10 ps uncertainty | no violation | partition +5.5 ps, top +6.7 ps, flat +5.5 ps | r06, r07, r08 |
+| fabric clock | 400 MHz | met (top sign-off) | r07 |
+| shift mode, both clocks at 100 MHz | no violation | flat +722.2 ps setup, +5.5 ps hold | r08 |
+| port delays: ingress 400 ps in, egress 450 ps out, AHB-Lite 1,100 ps | met | met (top sign-off) | r07 |
 | MAC rate, sustained kernel on all eight lanes | at least 95% | 98.04% | testbench `workload` |
 | reciprocal rate, all eight lanes | at least 95% | 99.33% | testbench `recip` |
-| shared-unit latency without contention | at most 14 cycles | 12 cycles by design, asserted in the RTL | testbench `recip` |
-| partition utilization | 54% | 51.6% after placement, before tree and repair | r02 |
-| channels between partitions | at most 12 um | 11.808 um | r02 |
-| routing layers | partition M1-M6, top M1-M7 | set in the flow and checked at placement | r02 |
-| SLVT share | at most 28% of cells | 0% (no SLVT used yet) | r02 |
-| static IR drop | 1% partition, 2% top | not run | |
-| partition cells (planned 26,000) | | 23,669 | r01 |
-| top's own cells (planned 16,000) | | 21,316 | r01 |
-| scan chains under 1,200 flip-flops | | 6 x 1,011 a partition; top 6 core and 1 fabric chain | r02 |
+| shared-unit latency without contention | at most 14 cycles | 12 cycles, asserted for every lane | testbench `recip` |
+| partition utilization | 54% | 54.1% after routing | r06 |
+| channels between partitions | at most 12 um | 11.592 um | r07 |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | met (floorplan check, sign-off routing) | r06, r07 |
+| SLVT share | at most 28% of cells | 0% at each level and overall | SLVT check, r08 |
+| static IR drop, a rail | 1% partition, 2% top (3% in all) | partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS) | r06, r07 |
+| clock at the partition pins | registers within 30 ps of the top's | -13.0 to -6.5 ps at SS, -4.0 to +2.6 ps at FF | r08 |
+| scan chains under 1,200 flip-flops, shifted end to end | | 31 chains, longest 1,164; all pass | r08 |
+| power, workload at TT | | partition 28.9 mW, top 139.4 mW | r06, r07 |
+| partition cells (planned 26,000) | | 23,911 synthesized, 28,774 placed | r06 |
+| top's own cells (planned 16,000) | | 20,827 synthesized, 41,200 placed | r07 |
 
 ## Building and testing
 
 The landing checks run with `bash scripts/ci_checks.sh`: the testbench with
-mutants, the testbench in the four-state simulator, the partition's flow
-through detailed placement with its stage and floorplan checks, equivalence of
-that netlist to the RTL, and early sign-off at both levels. `make` builds both
-levels to detailed placement and the partition's abstract views; each stage has
-its own target (`make lane_part-6_detail_place`), and a stage reruns only when
-the content of its sources changes.
+mutants and coverage, the testbench in the four-state simulator, the
+partition's flow through detailed placement with its stage and floorplan
+checks, equivalence of that netlist to the RTL, and early sign-off at both
+levels.
+
+`make` builds both levels to GDS and the partition's LEF and Liberty views;
+each stage has its own target (`make lane_part-9_detailed_route`), and a stage
+reruns only when the content of its sources changes. The hand-off views are
+in `build/LEVEL/`: `final.gds`, `final.def`, `final.v` (netlist), `final.spef`,
+`lane_part.lef` and `lane_part_{slow,typical,fast}.lib`, with the constraints
+in `constraints/`. `make signoff` runs the sign-off of the partition, then of
+the top, and then the project's own checks (`make final_checks`): the
+four-state reset runs, the scan shift through all 31 chains of the final
+netlists, the SLVT share, flat timing, the clock insertion at the partition
+pins and the floorplan checks of both final databases. `make port_budgets`
+measures the partition's port budgets on the signed-off pair.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
 listed in `tools/README.rst`, which also says which tool runs each step. The
@@ -60,10 +89,10 @@ flow reads the ASAP7 platform from `$FLOW_HOME`.
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `part/` (the partition), `top/` |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | reference model and self-checking testbench |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the partition's generated port budgets |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool command lines, synthesis and equivalence scripts |
-| `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | own checks (floorplan, landing checks) |
+| `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
+| `scripts/` | own checks (floorplan, scan shift, SLVT share, flat timing, clock insertion, port budgets, landing checks) |
 | `doc/` | design specification, interface specification, design review |
-| `runs/` | run table, run records, pictures |
+| `runs/` | run table, run records, pictures, sign-off excerpts |
