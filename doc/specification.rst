@@ -905,7 +905,7 @@ SRAMs' typical-only models are estimates.
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
      - sign-off of each level (r06, r07), flat timing (r08)
-     - met: partition +32.1 ps setup, +5.5 ps hold; flat +31.7 / +5.5 ps
+     - met: partition +32.1 ps setup, +5.5 ps hold; flat +31.6 / +5.5 ps
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
      - sign-off of the top (r07)
@@ -913,7 +913,7 @@ SRAMs' typical-only models are estimates.
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
      - sign-off of each level, flat timing (r08)
-     - met: flat +722.2 ps setup, +5.5 ps hold
+     - met: flat +717.8 ps setup, +5.5 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level

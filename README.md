@@ -12,8 +12,9 @@ AHB-Lite register port on its own fabric clock. There are 19 SRAMs in all.
 ![Routed top level (run r07)](runs/sarangi_top_routed.png)
 
 **Status.** The partition (`lane_part`) is signed off: its whole sign-off run
-ends in SIGNOFF PASS (run r06). The top level (`sarangi_top`) is signed off too: its whole run ends in
-SIGNOFF PASS with the partition's PASS as its level check (run r07).
+ends in SIGNOFF PASS (run r06). The top level (`sarangi_top`) is signed off
+too: its whole run ends in SIGNOFF PASS, with the partition's PASS as its
+level check (run r07).
 Flat timing across both levels and the project's own checks pass (run r08).
 Both runs were made on the layouts that `make` built in one checkout, one level
 after the other. The late rounding ECO has not been made yet. No item is open,
@@ -39,10 +40,10 @@ figures rest on the SRAMs' typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup, 30 ps uncertainty | 1.0 GHz | partition +32.1 ps, top +60.9 ps, flat +31.7 ps | r06, r07, r08 |
+| core clock at SS (0.63 V, 100 C), setup, 30 ps uncertainty | 1.0 GHz | partition +32.1 ps, top +60.9 ps, flat +31.6 ps | r06, r07, r08 |
 | hold at FF, 10 ps uncertainty | no violation | partition +5.5 ps, top +6.7 ps, flat +5.5 ps | r06, r07, r08 |
 | fabric clock | 400 MHz | met (top sign-off) | r07 |
-| shift mode, both clocks at 100 MHz | no violation | flat +722.2 ps setup, +5.5 ps hold | r08 |
+| shift mode, both clocks at 100 MHz | no violation | flat +717.8 ps setup, +5.5 ps hold | r08 |
 | port delays: ingress 400 ps in, egress 450 ps out, AHB-Lite 1,100 ps | met | met (top sign-off) | r07 |
 | MAC rate, sustained kernel on all eight lanes | at least 95% | 98.04% | testbench `workload` |
 | reciprocal rate, all eight lanes | at least 95% | 99.33% | testbench `recip` |
@@ -52,7 +53,7 @@ figures rest on the SRAMs' typical-only models and are estimates.
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | met (floorplan check, sign-off routing) | r06, r07 |
 | SLVT share | at most 28% of cells | 0% at each level and overall | SLVT check, r08 |
 | static IR drop, a rail | 1% partition, 2% top (3% in all) | partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS) | r06, r07 |
-| clock at the partition pins | registers within 30 ps of the top's | -13.0 to -6.5 ps at SS, -4.0 to +2.6 ps at FF | r08 |
+| clock at the partition pins | registers within 30 ps of the top's | -23.9 to -18.1 ps at SS, -9.7 to -3.9 ps at FF | r08 |
 | scan chains under 1,200 flip-flops, shifted end to end | | 31 chains, longest 1,164; all pass | r08 |
 | power, workload at TT | | partition 28.9 mW, top 139.4 mW | r06, r07 |
 | partition cells (planned 26,000) | | 23,911 synthesized, 28,774 placed | r06 |
