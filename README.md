@@ -69,7 +69,11 @@ levels.
 
 `make` builds both levels to GDS and the partition's LEF and Liberty views;
 each stage has its own target (`make lane_part-9_detailed_route`), and a stage
-reruns only when the content of its sources changes. The hand-off views are
+reruns only when the content of its sources changes. Results repeat exactly at
+a fixed thread count. The signed-off layouts were built with
+`make NUM_THREADS=6 abstract build/lane_part/final.gds` and then
+`make NUM_THREADS=8 gds`; from a clean clone these commands gave the same
+DEF, netlists and views, and GDS files that differ only in their dates. The hand-off views are
 in `build/LEVEL/`: `final.gds`, `final.def`, `final.v` (netlist), `final.spef`,
 `lane_part.lef` and `lane_part_{slow,typical,fast}.lib`, with the constraints
 in `constraints/`. `make signoff` runs the sign-off of the partition, then of
