@@ -846,8 +846,8 @@ The design has full scan. A chain holds fewer than 1,200 flip-flops.
   partition has six chains of 1,010 to 1,011 (run r02).
 * Each partition chain ends on a separate top-level port pair, 24 in all.
 * The chains of the top level are split by clock domain, six on `core_clk`
-  (6,984 flip-flops, 1,163 or 1,164 a chain) and one on `fab_clk` (96). The
-  two clocks do not share a chain.
+  (6,982 flip-flops, 1,163 or 1,164 a chain) and one on `fab_clk` (97, with
+  the AHB slave's reset register). The two clocks do not share a chain.
 * No chain ends on the first stage of a synchronizer.
 * The reset synchronizers are the only flip-flops outside the chains. They
   are bypassed in `scan_mode`.

@@ -16,8 +16,9 @@ ends in SIGNOFF PASS (run r06). The top level (`sarangi_top`) is signed off
 too: its whole run ends in SIGNOFF PASS, with the partition's PASS as its
 level check (run r07).
 Flat timing across both levels and the project's own checks pass (run r08).
-Both runs were made on the layouts that `make` built in one checkout, one level
-after the other. The late rounding ECO has not been made yet. No item is open,
+`make signoff` in a clean clone at commit 7ee702a, on layouts rebuilt there,
+gave SIGNOFF PASS at both levels (the top's record check included) and passed
+every own check, in 47 minutes. The late rounding ECO has not been made yet. No item is open,
 so `signoff/pending` does not exist.
 
 ## RTL freeze
