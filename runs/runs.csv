@@ -13,3 +13,4 @@ r07,6c47ec3,sarangi_top,sign-off (slack and IR only),66.0,0,8.5,0,0,91383,,mesh 
 r07,6c47ec3,sarangi_top,sign-off (whole),66.0,0,8.5,0,0,91383,41354,SIGNOFF FAIL on crossings (AHB slave reset)
 r07,8d4b25f,sarangi_top,sign-off (whole),60.9,0,6.7,0,0,91383,41200,SIGNOFF PASS; IR VDD 1.74% VSS 1.90%; 139.4 mW
 r08,8d4b25f,flat,routed (sign-off extraction),31.6,0,5.5,,,,,func SS setup / FF hold; shift +717.8 / +5.5; partition registers 18-24 ps before the top's at SS
+r09,7ee702a,both,make signoff (clean clone),31.6,0,5.5,0,0,,,SIGNOFF PASS at both levels and every own check; flat figures; layouts identical to r06 and r07

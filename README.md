@@ -17,9 +17,11 @@ too: its whole run ends in SIGNOFF PASS, with the partition's PASS as its
 level check (run r07).
 Flat timing across both levels and the project's own checks pass (run r08).
 `make signoff` in a clean clone at commit 7ee702a, on layouts rebuilt there,
-gave SIGNOFF PASS at both levels (the top's record check included) and passed
-every own check, in 47 minutes. The late rounding ECO has not been made yet. No item is open,
-so `signoff/pending` does not exist.
+gave SIGNOFF PASS at both levels (the record checks included) and passed
+every own check, in 47 minutes (run r09). No sign-off check is open.
+`signoff/pending` lists three items under the project's own keys: the late
+rounding ECO, which has not been made, and two points where the locked limits
+differ from the requirements (cells at twice the estimates, no outline key).
 
 ## RTL freeze
 
@@ -36,7 +38,8 @@ a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named, made at the commits in `runs/runs.csv`
-(sign-off of the partition at 766b82c, of the top at 8d4b25f). Slack, power and IR
+(sign-off of the partition at 766b82c, of the top at 8d4b25f, both repeated
+from a clean clone at 7ee702a in r09). Slack, power and IR
 figures rest on the SRAMs' typical-only models and are estimates.
 
 | target | limit | measured | run |
@@ -55,7 +58,7 @@ figures rest on the SRAMs' typical-only models and are estimates.
 | SLVT share | at most 28% of cells | 0% at each level and overall | SLVT check, r08 |
 | static IR drop, a rail | 1% partition, 2% top (3% in all) | partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS) | r06, r07 |
 | clock at the partition pins | registers within 30 ps of the top's | -23.9 to -18.1 ps at SS, -9.7 to -3.9 ps at FF | r08 |
-| scan chains under 1,200 flip-flops, shifted end to end | | 31 chains, longest 1,164; all pass | r08 |
+| scan chains under 1,200 flip-flops, shifted end to end | | 31 chains, longest 1,164; all pass | r08, r09 |
 | power, workload at TT | | partition 28.9 mW, top 139.4 mW | r06, r07 |
 | partition cells (planned 26,000) | | 23,911 synthesized, 28,774 placed | r06 |
 | top's own cells (planned 16,000) | | 20,827 synthesized, 41,200 placed | r07 |
