@@ -88,3 +88,8 @@ min = 95.0
 [[goal]]
 figure = "bench_recip_rate_pct"
 min = 95.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 94160.0
+max = 94175.0
