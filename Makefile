@@ -232,3 +232,4 @@ clean-layout:
 	  $(BUILD)/$(level)/final.*)
 
 include scripts/checks.mk
+include eco/eco.mk

@@ -262,7 +262,7 @@ next. Unused bits are written as zero.
      - written as zero
    * - 127
      - `rnd_even`
-     - writeback rounding select; carried to writeback stage 1 and not yet used, so results are truncated
+     - writeback rounding: 0 truncates, 1 rounds half to even (see Writeback rounding)
 
 Lane operations
 ~~~~~~~~~~~~~~~
@@ -286,9 +286,9 @@ For element `k` = 0 to `count` - 1 of lane `l`:
   accumulator per part (I and Q), which wraps on overflow. The last group may
   be shorter when `count` is not a multiple of `group + 1`; it still gives a
   result.
-* Writeback of result `j` shifts each part arithmetically right by `shift`
-  (the bits shifted out are dropped, so the result is rounded toward minus
-  infinity), then saturates it to 16 bits (32,767 and -32,768).
+* Writeback of result `j` shifts each part arithmetically right by `shift`,
+  rounds it as `rnd_even` selects, then saturates it to 16 bits (32,767 and
+  -32,768).
 
 Results go to the result stream (`dst` = 0) or the register file (`dst` = 1).
 On the stream, results `2m` and `2m + 1` form word `r_base + l * lane_off + m`,
@@ -307,6 +307,38 @@ partition in `part_mask` that has a neighbour in that direction sends `count`
 words, from `a_base` upward, to it. The neighbour writes them from `r_base`
 upward, whether or not it is in `part_mask` itself. Partition 3 sends nothing
 east and partition 0 nothing west. Lanes are idle during a link operation.
+
+Writeback rounding
+~~~~~~~~~~~~~~~~~~
+
+Each part of a lane result is rounded on its own. Let `acc` be the part's
+40-bit accumulator as a two's-complement integer after any wrap, and `s` the
+context's `shift`. The exact result is `v = acc / 2^s`. The kept value
+`t = floor(v)` is the arithmetic right shift, and the remainder
+`d = acc - t * 2^s` lies in 0 to `2^s - 1`.
+
+* With `rnd_even` = 0 the result is `t` (truncation toward minus infinity).
+* With `rnd_even` = 1 the result is `t + 1` when `d > 2^(s-1)`, or when
+  `d = 2^(s-1)` and `t` is odd; otherwise it is `t`. This is round half to
+  even on the exact value, for negative values as for positive ones:
+  -2.5 gives -2, -1.5 gives -2, -0.5 gives 0, 0.5 gives 0, 1.5 gives 2.
+* With `shift` = 0 nothing is dropped and both settings give `acc`.
+* Rounding comes before saturation. A rounded value above 32,767 gives
+  32,767, so a kept 32,767 with a remainder of one half or more saturates.
+  A rounded value below -32,768 gives -32,768. An exact value from -32,768.5
+  up to -32,768 rounds to -32,768 itself, so the result is -32,768 either way.
+
+In hardware terms the guard bit is bit `s - 1` of `acc` and the sticky bit is
+the OR of bits `s - 2` to 0 (both zero when `s` = 0). The result is rounded up
+when `rnd_even`, guard and (sticky or bit `s` of `acc`) are all set.
+
+`rnd_even` applies to `MUL`, `ABS2` and `MOVE` results, to the result stream
+and to the register file alike. `RECIP` and `RSQRT` results and the link
+operations do not use it. Each result is rounded by the `rnd_even` of the
+context that computed it. The sequencer sends a new context only after every
+partition has reported the current one done, and a partition reports done
+only when its last result is written, so no result is ever in flight across a
+change of context. The first result of a new context takes the new setting.
 
 Register file and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,104 @@
+include = "signoff/lane_part.limits.toml"
+design = "designs/lane_part_eco.json"
+
+# The resynthesized patched RTL, and the routed partition after the ECO.
+[files]
+synth = "build/eco/lane_part/synth.v"
+def = "build/eco/lane_part/final.def"
+gds = "build/eco/lane_part/final.gds"
+
+# FROZEN
+# The ECO starts from the signed-off routed partition.
+[frozen]
+start = "build/lane_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "late rounding change taken on the routed partition, with its outline and pins untouched"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_part_shift.sdc"]
+
+# PORT BUDGETS
+# Functional budgets by port group, as constraints/lane_part_budgets.sdc sets
+# them. A named entry can only tighten the default, so the links, which have
+# the smallest budgets, take the default entry.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# links
+[[timing.port]]
+name = ["west_in_ready", "west_out_valid", "west_out_data*", "east_in_ready", "east_out_valid", "east_out_data*"]
+modes = ["func"]
+output_ns = [-0.005, 0.425]
+load_ff = 10
+
+# south edge
+[[timing.port]]
+name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*", "su_credit*", "su_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.695]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done", "su_req_*"]
+modes = ["func"]
+output_ns = [-0.05, 0.645]
+load_ff = 10
+
+# scan
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.005, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.845]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/sim/macros/fakeram_256x64.v"]
+
+# The partition is tested inside the top's testbench, which also needs the top's memories.
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/sim/macros/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ctx_word[126]"]
+reason = "spare bit of the context word, written as zero; no partition logic reads it"

@@ -1,0 +1,455 @@
+include = "signoff/sarangi_top.limits.toml"
+design = "designs/sarangi_top_eco.json"
+
+[files]
+synth = "build/sarangi_top/synth.v"
+def = "build/sarangi_top/final.def"
+gds = "build/eco/sarangi_top/final.gds"
+
+# FROZEN
+# The top is not touched by the ECO. Its GDS is merged again with the ECO'd
+# partition's layout.
+[frozen]
+start = "build/sarangi_top/final.def"
+keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the rounding ECO changes the partition only"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sarangi_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sarangi_top_shift.sdc"]
+
+# POWER
+# Supply bumps stand 50 um apart on each rail under 16 um pads, and feed the
+# M9 straps below them. The points are written by flow/common/bump_sources.py
+# from the routed DEF (make build/sarangi_top/bump_sources.toml).
+[power]
+sources.VDD = [
+  ["M9", 20.660, 17.000],
+  ["M9", 20.660, 21.000],
+  ["M9", 20.660, 25.000],
+  ["M9", 20.660, 29.000],
+  ["M9", 20.660, 33.000],
+  ["M9", 70.660, 17.000],
+  ["M9", 70.660, 21.000],
+  ["M9", 70.660, 25.000],
+  ["M9", 70.660, 29.000],
+  ["M9", 70.660, 33.000],
+  ["M9", 120.660, 17.000],
+  ["M9", 120.660, 21.000],
+  ["M9", 120.660, 25.000],
+  ["M9", 120.660, 29.000],
+  ["M9", 120.660, 33.000],
+  ["M9", 170.660, 17.000],
+  ["M9", 170.660, 21.000],
+  ["M9", 170.660, 25.000],
+  ["M9", 170.660, 29.000],
+  ["M9", 170.660, 33.000],
+  ["M9", 220.660, 17.000],
+  ["M9", 220.660, 21.000],
+  ["M9", 220.660, 25.000],
+  ["M9", 220.660, 29.000],
+  ["M9", 220.660, 33.000],
+  ["M9", 270.660, 17.000],
+  ["M9", 270.660, 21.000],
+  ["M9", 270.660, 25.000],
+  ["M9", 270.660, 29.000],
+  ["M9", 270.660, 33.000],
+  ["M9", 320.660, 17.000],
+  ["M9", 320.660, 21.000],
+  ["M9", 320.660, 25.000],
+  ["M9", 320.660, 29.000],
+  ["M9", 320.660, 33.000],
+  ["M9", 370.660, 17.000],
+  ["M9", 370.660, 21.000],
+  ["M9", 370.660, 25.000],
+  ["M9", 370.660, 29.000],
+  ["M9", 370.660, 33.000],
+  ["M9", 420.660, 17.000],
+  ["M9", 420.660, 21.000],
+  ["M9", 420.660, 25.000],
+  ["M9", 420.660, 29.000],
+  ["M9", 420.660, 33.000],
+  ["M9", 20.660, 67.000],
+  ["M9", 20.660, 71.000],
+  ["M9", 20.660, 75.000],
+  ["M9", 20.660, 79.000],
+  ["M9", 20.660, 83.000],
+  ["M9", 70.660, 67.000],
+  ["M9", 70.660, 71.000],
+  ["M9", 70.660, 75.000],
+  ["M9", 70.660, 79.000],
+  ["M9", 70.660, 83.000],
+  ["M9", 120.660, 67.000],
+  ["M9", 120.660, 71.000],
+  ["M9", 120.660, 75.000],
+  ["M9", 120.660, 79.000],
+  ["M9", 120.660, 83.000],
+  ["M9", 170.660, 67.000],
+  ["M9", 170.660, 71.000],
+  ["M9", 170.660, 75.000],
+  ["M9", 170.660, 79.000],
+  ["M9", 170.660, 83.000],
+  ["M9", 220.660, 67.000],
+  ["M9", 220.660, 71.000],
+  ["M9", 220.660, 75.000],
+  ["M9", 220.660, 79.000],
+  ["M9", 220.660, 83.000],
+  ["M9", 270.660, 67.000],
+  ["M9", 270.660, 71.000],
+  ["M9", 270.660, 75.000],
+  ["M9", 270.660, 79.000],
+  ["M9", 270.660, 83.000],
+  ["M9", 320.660, 67.000],
+  ["M9", 320.660, 71.000],
+  ["M9", 320.660, 75.000],
+  ["M9", 320.660, 79.000],
+  ["M9", 320.660, 83.000],
+  ["M9", 370.660, 67.000],
+  ["M9", 370.660, 71.000],
+  ["M9", 370.660, 75.000],
+  ["M9", 370.660, 79.000],
+  ["M9", 370.660, 83.000],
+  ["M9", 420.660, 67.000],
+  ["M9", 420.660, 71.000],
+  ["M9", 420.660, 75.000],
+  ["M9", 420.660, 79.000],
+  ["M9", 420.660, 83.000],
+  ["M9", 20.660, 117.000],
+  ["M9", 20.660, 121.000],
+  ["M9", 20.660, 125.000],
+  ["M9", 20.660, 129.000],
+  ["M9", 20.660, 133.000],
+  ["M9", 70.660, 117.000],
+  ["M9", 70.660, 121.000],
+  ["M9", 70.660, 125.000],
+  ["M9", 70.660, 129.000],
+  ["M9", 70.660, 133.000],
+  ["M9", 120.660, 117.000],
+  ["M9", 120.660, 121.000],
+  ["M9", 120.660, 125.000],
+  ["M9", 120.660, 129.000],
+  ["M9", 120.660, 133.000],
+  ["M9", 170.660, 117.000],
+  ["M9", 170.660, 121.000],
+  ["M9", 170.660, 125.000],
+  ["M9", 170.660, 129.000],
+  ["M9", 170.660, 133.000],
+  ["M9", 220.660, 117.000],
+  ["M9", 220.660, 121.000],
+  ["M9", 220.660, 125.000],
+  ["M9", 220.660, 129.000],
+  ["M9", 220.660, 133.000],
+  ["M9", 270.660, 117.000],
+  ["M9", 270.660, 121.000],
+  ["M9", 270.660, 125.000],
+  ["M9", 270.660, 129.000],
+  ["M9", 270.660, 133.000],
+  ["M9", 320.660, 117.000],
+  ["M9", 320.660, 121.000],
+  ["M9", 320.660, 125.000],
+  ["M9", 320.660, 129.000],
+  ["M9", 320.660, 133.000],
+  ["M9", 370.660, 117.000],
+  ["M9", 370.660, 121.000],
+  ["M9", 370.660, 125.000],
+  ["M9", 370.660, 129.000],
+  ["M9", 370.660, 133.000],
+  ["M9", 420.660, 117.000],
+  ["M9", 420.660, 121.000],
+  ["M9", 420.660, 125.000],
+  ["M9", 420.660, 129.000],
+  ["M9", 420.660, 133.000],
+  ["M9", 20.660, 167.000],
+  ["M9", 20.660, 171.000],
+  ["M9", 20.660, 175.000],
+  ["M9", 20.660, 179.000],
+  ["M9", 20.660, 183.000],
+  ["M9", 70.660, 167.000],
+  ["M9", 70.660, 171.000],
+  ["M9", 70.660, 175.000],
+  ["M9", 70.660, 179.000],
+  ["M9", 70.660, 183.000],
+  ["M9", 120.660, 167.000],
+  ["M9", 120.660, 171.000],
+  ["M9", 120.660, 175.000],
+  ["M9", 120.660, 179.000],
+  ["M9", 120.660, 183.000],
+  ["M9", 170.660, 167.000],
+  ["M9", 170.660, 171.000],
+  ["M9", 170.660, 175.000],
+  ["M9", 170.660, 179.000],
+  ["M9", 170.660, 183.000],
+  ["M9", 220.660, 167.000],
+  ["M9", 220.660, 171.000],
+  ["M9", 220.660, 175.000],
+  ["M9", 220.660, 179.000],
+  ["M9", 220.660, 183.000],
+  ["M9", 270.660, 167.000],
+  ["M9", 270.660, 171.000],
+  ["M9", 270.660, 175.000],
+  ["M9", 270.660, 179.000],
+  ["M9", 270.660, 183.000],
+  ["M9", 320.660, 167.000],
+  ["M9", 320.660, 171.000],
+  ["M9", 320.660, 175.000],
+  ["M9", 320.660, 179.000],
+  ["M9", 320.660, 183.000],
+  ["M9", 370.660, 167.000],
+  ["M9", 370.660, 171.000],
+  ["M9", 370.660, 175.000],
+  ["M9", 370.660, 179.000],
+  ["M9", 370.660, 183.000],
+  ["M9", 420.660, 167.000],
+  ["M9", 420.660, 171.000],
+  ["M9", 420.660, 175.000],
+  ["M9", 420.660, 179.000],
+  ["M9", 420.660, 183.000],
+]
+sources.VSS = [
+  ["M9", 16.660, 42.000],
+  ["M9", 16.660, 46.000],
+  ["M9", 16.660, 50.000],
+  ["M9", 16.660, 54.000],
+  ["M9", 16.660, 58.000],
+  ["M9", 66.660, 42.000],
+  ["M9", 66.660, 46.000],
+  ["M9", 66.660, 50.000],
+  ["M9", 66.660, 54.000],
+  ["M9", 66.660, 58.000],
+  ["M9", 116.660, 42.000],
+  ["M9", 116.660, 46.000],
+  ["M9", 116.660, 50.000],
+  ["M9", 116.660, 54.000],
+  ["M9", 116.660, 58.000],
+  ["M9", 166.660, 42.000],
+  ["M9", 166.660, 46.000],
+  ["M9", 166.660, 50.000],
+  ["M9", 166.660, 54.000],
+  ["M9", 166.660, 58.000],
+  ["M9", 216.660, 42.000],
+  ["M9", 216.660, 46.000],
+  ["M9", 216.660, 50.000],
+  ["M9", 216.660, 54.000],
+  ["M9", 216.660, 58.000],
+  ["M9", 266.660, 42.000],
+  ["M9", 266.660, 46.000],
+  ["M9", 266.660, 50.000],
+  ["M9", 266.660, 54.000],
+  ["M9", 266.660, 58.000],
+  ["M9", 316.660, 42.000],
+  ["M9", 316.660, 46.000],
+  ["M9", 316.660, 50.000],
+  ["M9", 316.660, 54.000],
+  ["M9", 316.660, 58.000],
+  ["M9", 366.660, 42.000],
+  ["M9", 366.660, 46.000],
+  ["M9", 366.660, 50.000],
+  ["M9", 366.660, 54.000],
+  ["M9", 366.660, 58.000],
+  ["M9", 416.660, 42.000],
+  ["M9", 416.660, 46.000],
+  ["M9", 416.660, 50.000],
+  ["M9", 416.660, 54.000],
+  ["M9", 416.660, 58.000],
+  ["M9", 16.660, 92.000],
+  ["M9", 16.660, 96.000],
+  ["M9", 16.660, 100.000],
+  ["M9", 16.660, 104.000],
+  ["M9", 16.660, 108.000],
+  ["M9", 66.660, 92.000],
+  ["M9", 66.660, 96.000],
+  ["M9", 66.660, 100.000],
+  ["M9", 66.660, 104.000],
+  ["M9", 66.660, 108.000],
+  ["M9", 116.660, 92.000],
+  ["M9", 116.660, 96.000],
+  ["M9", 116.660, 100.000],
+  ["M9", 116.660, 104.000],
+  ["M9", 116.660, 108.000],
+  ["M9", 166.660, 92.000],
+  ["M9", 166.660, 96.000],
+  ["M9", 166.660, 100.000],
+  ["M9", 166.660, 104.000],
+  ["M9", 166.660, 108.000],
+  ["M9", 216.660, 92.000],
+  ["M9", 216.660, 96.000],
+  ["M9", 216.660, 100.000],
+  ["M9", 216.660, 104.000],
+  ["M9", 216.660, 108.000],
+  ["M9", 266.660, 92.000],
+  ["M9", 266.660, 96.000],
+  ["M9", 266.660, 100.000],
+  ["M9", 266.660, 104.000],
+  ["M9", 266.660, 108.000],
+  ["M9", 316.660, 92.000],
+  ["M9", 316.660, 96.000],
+  ["M9", 316.660, 100.000],
+  ["M9", 316.660, 104.000],
+  ["M9", 316.660, 108.000],
+  ["M9", 366.660, 92.000],
+  ["M9", 366.660, 96.000],
+  ["M9", 366.660, 100.000],
+  ["M9", 366.660, 104.000],
+  ["M9", 366.660, 108.000],
+  ["M9", 416.660, 92.000],
+  ["M9", 416.660, 96.000],
+  ["M9", 416.660, 100.000],
+  ["M9", 416.660, 104.000],
+  ["M9", 416.660, 108.000],
+  ["M9", 16.660, 142.000],
+  ["M9", 16.660, 146.000],
+  ["M9", 16.660, 150.000],
+  ["M9", 16.660, 154.000],
+  ["M9", 16.660, 158.000],
+  ["M9", 66.660, 142.000],
+  ["M9", 66.660, 146.000],
+  ["M9", 66.660, 150.000],
+  ["M9", 66.660, 154.000],
+  ["M9", 66.660, 158.000],
+  ["M9", 116.660, 142.000],
+  ["M9", 116.660, 146.000],
+  ["M9", 116.660, 150.000],
+  ["M9", 116.660, 154.000],
+  ["M9", 116.660, 158.000],
+  ["M9", 166.660, 142.000],
+  ["M9", 166.660, 146.000],
+  ["M9", 166.660, 150.000],
+  ["M9", 166.660, 154.000],
+  ["M9", 166.660, 158.000],
+  ["M9", 216.660, 142.000],
+  ["M9", 216.660, 146.000],
+  ["M9", 216.660, 150.000],
+  ["M9", 216.660, 154.000],
+  ["M9", 216.660, 158.000],
+  ["M9", 266.660, 142.000],
+  ["M9", 266.660, 146.000],
+  ["M9", 266.660, 150.000],
+  ["M9", 266.660, 154.000],
+  ["M9", 266.660, 158.000],
+  ["M9", 316.660, 142.000],
+  ["M9", 316.660, 146.000],
+  ["M9", 316.660, 150.000],
+  ["M9", 316.660, 154.000],
+  ["M9", 316.660, 158.000],
+  ["M9", 366.660, 142.000],
+  ["M9", 366.660, 146.000],
+  ["M9", 366.660, 150.000],
+  ["M9", 366.660, 154.000],
+  ["M9", 366.660, 158.000],
+  ["M9", 416.660, 142.000],
+  ["M9", 416.660, 146.000],
+  ["M9", 416.660, 150.000],
+  ["M9", 416.660, 154.000],
+  ["M9", 416.660, 158.000],
+  ["M9", 16.660, 192.000],
+  ["M9", 16.660, 196.000],
+  ["M9", 16.660, 200.000],
+  ["M9", 16.660, 204.000],
+  ["M9", 16.660, 208.000],
+  ["M9", 66.660, 192.000],
+  ["M9", 66.660, 196.000],
+  ["M9", 66.660, 200.000],
+  ["M9", 66.660, 204.000],
+  ["M9", 66.660, 208.000],
+  ["M9", 116.660, 192.000],
+  ["M9", 116.660, 196.000],
+  ["M9", 116.660, 200.000],
+  ["M9", 116.660, 204.000],
+  ["M9", 116.660, 208.000],
+  ["M9", 166.660, 192.000],
+  ["M9", 166.660, 196.000],
+  ["M9", 166.660, 200.000],
+  ["M9", 166.660, 204.000],
+  ["M9", 166.660, 208.000],
+  ["M9", 216.660, 192.000],
+  ["M9", 216.660, 196.000],
+  ["M9", 216.660, 200.000],
+  ["M9", 216.660, 204.000],
+  ["M9", 216.660, 208.000],
+  ["M9", 266.660, 192.000],
+  ["M9", 266.660, 196.000],
+  ["M9", 266.660, 200.000],
+  ["M9", 266.660, 204.000],
+  ["M9", 266.660, 208.000],
+  ["M9", 316.660, 192.000],
+  ["M9", 316.660, 196.000],
+  ["M9", 316.660, 200.000],
+  ["M9", 316.660, 204.000],
+  ["M9", 316.660, 208.000],
+  ["M9", 366.660, 192.000],
+  ["M9", 366.660, 196.000],
+  ["M9", 366.660, 200.000],
+  ["M9", 366.660, 204.000],
+  ["M9", 366.660, 208.000],
+  ["M9", 416.660, 192.000],
+  ["M9", 416.660, 196.000],
+  ["M9", 416.660, 200.000],
+  ["M9", 416.660, 204.000],
+  ["M9", 416.660, 208.000],
+]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/sim/macros/fakeram7_256x32.v"]
+
+# The partitions' own banks, simulated inside their RTL.
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "lane_part"
+lef = "build/eco/lane_part/lane_part.lef"
+gds = "build/eco/lane_part/final.gds"
+lib = { slow = "build/eco/lane_part/lane_part_slow.lib", typical = "build/eco/lane_part/lane_part_typical.lib", fast = "build/eco/lane_part/lane_part_fast.lib" }
+report = "build/signoff/lane_part_eco/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_ahb.flush"]
+reason = "request and flush of the register port handshake, into two-flop synchronizers on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_regs.flush_ack", "u_regs.alive", "u_regs.irq_level"]
+reason = "acknowledges, the core's out-of-reset flag and the interrupt level, into two-flop synchronizers on fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cmd_write", "u_ahb.cmd_addr", "u_ahb.cmd_wdata"]
+reason = "command held steady while the request is high, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "answer held steady while the acknowledge is high, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hburst says, ignores hprot, and treats NONSEQ and SEQ alike, as the interface specification states"
