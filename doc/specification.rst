@@ -959,6 +959,12 @@ SRAMs' typical-only models are estimates.
      - recip run
      - 99.33%
 
+The planned sizes are 26,000 cells a partition and 16,000 of the top's own,
+about 120,000 for the block, and the README measures against them. The
+`cells` figure of the sign-off limits (52,000 and 32,000) is a ceiling, not
+the planned size. It is twice each level's estimate, because synthesis
+settings alone move a cell count by about half.
+
 The design adds three margins:
 
 * the shared-unit latency stays at 12 cycles without contention, within the
