@@ -330,7 +330,10 @@ context's `shift`. The exact result is `v = acc / 2^s`. The kept value
 
 In hardware terms the guard bit is bit `s - 1` of `acc` and the sticky bit is
 the OR of bits `s - 2` to 0 (both zero when `s` = 0). The result is rounded up
-when `rnd_even`, guard and (sticky or bit `s` of `acc`) are all set.
+when `rnd_even`, guard and (sticky or bit `s` of `acc`) are all set. The
+low 16 bits of `t + 1` then replace those of `t`, and the carry out of 32,767
+saturates only when `t` is within the range. A `t` below -32,768 gives
+-32,768 whatever its low 16 bits read.
 
 `rnd_even` applies to `MUL`, `ABS2` and `MOVE` results, to the result stream
 and to the register file alike. `RECIP` and `RSQRT` results and the link

@@ -119,7 +119,7 @@ Each stage is one `core_clk` cycle.
      - arithmetic right shift by `shift`, guard and sticky bits, range flags
      - low 16 kept bits, above and below range flags, guard, sticky, `rnd_even`
    * - writeback 2
-     - saturation to 16 bits by the flags, truncation
+     - round half to even when `rnd_even` is set (after the ECO), saturation to 16 bits by the flags
      - result register
 
 Address generation and bank arbitration take the cycle before the read stage
@@ -167,23 +167,30 @@ Writeback 1 shifts each accumulator right by `shift` and registers the low 16
 kept bits, two flags that tell whether the kept value lies above 32,767 or
 below -32,768, the guard bit (the highest bit shifted out), the sticky bit
 (the OR of the bits below it) and `rnd_even` from the context word.
-Writeback 2 saturates by the flags and truncates, so it is a selection
-only.
+In the design as frozen, writeback 2 saturates by the flags and truncates, so
+it is a selection only, and nothing reads guard, sticky or `rnd_even`.
 
-Today nothing reads guard, sticky or `rnd_even`. A later change will make
-writeback 2 round half to even when `rnd_even` is set. It will be made as an
-ECO on the routed partition, with the outline, the pins and the top left
-untouched. So that the ECO finds what it needs:
+The late change makes writeback 2 round half to even when `rnd_even` is set
+(Interface specification, Writeback rounding). It is made as an ECO on the
+routed partition, with the outline, the pins and the top untouched. So that
+the ECO finds what it needs:
 
 * the three registers are marked to be kept through synthesis and stand in
   the scan chains, which also keeps the top's path to `ctx_word[127]` timed
-  (the first synthesis netlist will show that they survive)
-* writeback 2 keeps at least 200 ps of setup slack at SS for the rounding
-  increment and its carry into the saturation check
+  (the first synthesis netlist showed that they survive)
 * the flow reports the writeback 2 paths as a separate group, and the margin
   can be read at each stage of the flow
 
-The slack will come from the routed partition's timing at SS.
+After the change, writeback 2 adds one to the 16 kept bits when `rnd_even`,
+guard and (sticky or the kept LSB) are set. A kept 32,767 that is rounded up
+saturates to 32,767. Below the range the kept bits can also read 0x7fff
+(a kept value of -32,769, say), so the carry into saturation is taken only
+with the below-range flag clear, and the result stays -32,768. The added
+logic is a 16-bit increment, a compare with 0x7fff and a wider select. An
+estimate with ideal clocks and no wires puts it at about 210 ps at SS, so the
+200 ps margin first planned for it is too small. The routed partition of r06
+had 659.5 ps of setup slack into writeback 2, which covers it, and the ECO
+records the slack before and after.
 
 Operand streams and word buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -969,7 +976,7 @@ The design adds three margins:
 
 * the shared-unit latency stays at 12 cycles without contention, within the
   14-cycle limit (recip run)
-* writeback 2 keeps 200 ps of setup slack at SS (routed partition)
+* writeback 2 keeps at least 350 ps of setup slack at SS before the ECO, for the rounding logic (routed partition)
 * scan chains stay under 1,200 flip-flops (floorplan check)
 
 On the routed partition of r06, timed with the flow's constraints and the

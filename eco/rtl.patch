@@ -1,5 +1,5 @@
 diff --git a/rtl/part/lane_mac.sv b/rtl/part/lane_mac.sv
-index b452f0d..0546d69 100644
+index b452f0d..bee5eb5 100644
 --- a/rtl/part/lane_mac.sv
 +++ b/rtl/part/lane_mac.sv
 @@ -211,14 +211,11 @@ module lane_mac
@@ -24,7 +24,7 @@ index b452f0d..0546d69 100644
 +  // Round half to even adds one to the kept value when the dropped part is
 +  // above one half, or exactly one half with an odd kept value. Rounding comes
 +  // before saturation, so 32,767 rounded up saturates. Below the range the
-+  // result is -32,768 whether or not it is rounded up.
++  // kept bits can also read 0x7fff, and the result must stay -32,768.
    function automatic logic [15:0] saturate(input logic [15:0] value, input logic over, input logic under);
      if (over)
        return 16'h7fff;
@@ -43,8 +43,8 @@ index b452f0d..0546d69 100644
 +  assign round_up_imag = wb1_rnd_even_q && wb1_guard_imag_q && (wb1_sticky_imag_q || wb1_imag_q[0]);
 +  assign rounded_real = wb1_real_q + 16'(round_up_real);
 +  assign rounded_imag = wb1_imag_q + 16'(round_up_imag);
-+  assign carry_over_real = round_up_real && (wb1_real_q == 16'h7fff);
-+  assign carry_over_imag = round_up_imag && (wb1_imag_q == 16'h7fff);
++  assign carry_over_real = round_up_real && (wb1_real_q == 16'h7fff) && !wb1_under_real_q;
++  assign carry_over_imag = round_up_imag && (wb1_imag_q == 16'h7fff) && !wb1_under_imag_q;
 +
    logic               wb2_valid_q;
    logic [31:0]        wb2_data_q;
