@@ -53,7 +53,7 @@ port_budgets:
 # The partitions' clock pins and registers against the top's registers in the
 # assembled design, one corner a session.
 .PHONY: clock_insertion
-clock_insertion: clock_insertion-slow clock_insertion-fast
+clock_insertion: clock_insertion-slow clock_insertion-typical clock_insertion-fast
 
 clock_insertion-%: FORCE
 	@mkdir -p $(BUILD)/flat

@@ -4,6 +4,9 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+# The sign-off runs of the two levels, by folder name (the ECO'd design has its own).
+set part_run [expr {[info exists ::env(PART_RUN)] ? $::env(PART_RUN) : "lane_part"}]
+set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "sarangi_top"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner_tag [dict get {slow SS fast FF} $corner]
 set partitions {u_part0 u_part1 u_part2 u_part3}
@@ -29,8 +32,8 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 }
 
 # NETLISTS AND PARASITICS
-read_verilog [need $out/lane_part/layout/final.v]
-read_verilog [need $out/sarangi_top/layout/final.v]
+read_verilog [need $out/$part_run/layout/final.v]
+read_verilog [need $out/$top_run/layout/final.v]
 link_design sarangi_top
 
 set ::clock_tree_built 1
@@ -39,9 +42,9 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc [need $sdc]
 set_propagated_clock [all_clocks]
 
-read_spef [need $out/sarangi_top/parasitics/$corner_tag.spef]
+read_spef [need $out/$top_run/parasitics/$corner_tag.spef]
 foreach instance $partitions {
-  read_spef -path $instance [need $out/lane_part/parasitics/$corner_tag.spef]
+  read_spef -path $instance [need $out/$part_run/parasitics/$corner_tag.spef]
 }
 
 # REPORTS

@@ -1,4 +1,7 @@
 set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+# The sign-off runs of the two levels, by folder name (the ECO'd design has its own).
+set part_run [expr {[info exists ::env(PART_RUN)] ? $::env(PART_RUN) : "lane_part"}]
+set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "sarangi_top"}]
 set budgets [expr {[info exists ::env(BUDGETS)] ? $::env(BUDGETS) : "constraints/lane_part_budgets.sdc"}]
 set corner $::env(CORNER)
 set corner_tag [dict get {slow SS fast FF} $corner]
@@ -23,12 +26,12 @@ proc need {path} {
 # The top's sign-off run writes its report last, so its views are complete once
 # the report exists. The runs are named by the hash of their DEF.
 set runs {}
-foreach level {lane_part sarangi_top} {
-  set channel [open [need $out/$level/report.json]]
+foreach {level run} [list lane_part $part_run sarangi_top $top_run] {
+  set channel [open [need $out/$run/report.json]]
   set report [read $channel]
   close $channel
-  if {![regexp "\"build/$level/final.def\": \"(\[0-9a-f\]{8})" $report -> hash]} {
-    fail "no final.def in the inputs of $out/$level/report.json"
+  if {![regexp "\"build/(eco/)?$level/final.def\": \"(\[0-9a-f\]{8})" $report -> - hash]} {
+    fail "no final.def in the inputs of $out/$run/report.json"
   }
   lappend runs "$level (DEF $hash)"
 }
@@ -46,8 +49,8 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 }
 
 # NETLISTS
-read_verilog [need $out/lane_part/layout/final.v]
-read_verilog [need $out/sarangi_top/layout/final.v]
+read_verilog [need $out/$part_run/layout/final.v]
+read_verilog [need $out/$top_run/layout/final.v]
 link_design sarangi_top
 
 # A cell without a timing view would time as a black box, so stop instead.
@@ -67,9 +70,9 @@ set ::env(SIGNOFF_MODE) func
 read_sdc [need constraints/sarangi_top.sdc]
 set_propagated_clock [all_clocks]
 
-read_spef [need $out/sarangi_top/parasitics/$corner_tag.spef]
+read_spef [need $out/$top_run/parasitics/$corner_tag.spef]
 foreach instance $partitions {
-  read_spef -path $instance [need $out/lane_part/parasitics/$corner_tag.spef]
+  read_spef -path $instance [need $out/$part_run/parasitics/$corner_tag.spef]
 }
 
 # Dangling nets (unused AHB address bits, adder carries) have no parasitics
@@ -122,8 +125,8 @@ proc spef_nets {path} {
   return $nets
 }
 
-set top_nets [spef_nets $out/sarangi_top/parasitics/$corner_tag.spef]
-set part_nets [spef_nets $out/lane_part/parasitics/$corner_tag.spef]
+set top_nets [spef_nets $out/$top_run/parasitics/$corner_tag.spef]
+set part_nets [spef_nets $out/$part_run/parasitics/$corner_tag.spef]
 foreach instance $partitions {
   foreach pin [get_pins $instance/*] {
     set port [get_property $pin lib_pin_name]

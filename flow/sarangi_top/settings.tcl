@@ -86,6 +86,12 @@ set clock_cluster_size 24
 set macro_clock_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_offset 3.0   ;# um from the pin toward the core
 set macro_clock_candidates 8
+set block_clock_pin clk
+set trunk_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# root, branch, leaf
+set trunk_depth 3.0          ;# um from the partitions' south edge down to the trunk row
+set trunk_pad_buffer BUFx4f_ASAP7_75t_L
+set trunk_pad_pitch 0.6      ;# um between padding buffers
+set trunk_pad_limit 12
 
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps

@@ -1,0 +1,382 @@
+source flow/common/setup.tcl
+open_checkpoint 6_detail_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform estimates clock wires at a resistance near M3's. The tree is
+# routed on M5 and above, so it is estimated with M5's values.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, which clocks them
+# well ahead of the registers. Their pins come off the clock net here and are
+# hung on the register tree once it stands.
+set macro_clock_pins {}
+set macro_clock_ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set iterm [$inst findITerm $macro_clock_pin]
+  foreach bterm [[$iterm getNet] getBTerms] {
+    dict set macro_clock_ports [$bterm getName] 1
+  }
+  lappend macro_clock_pins $iterm
+  $iterm disconnect
+}
+if {[dict size $macro_clock_ports] != 1} {
+  error "macro clock pins hang on ports [dict keys $macro_clock_ports], not on one clock port"
+}
+set macro_clock_port [lindex [dict keys $macro_clock_ports] 0]
+
+# PARTITION CLOCK PINS
+# The partitions get a trunk of their own, built after the register tree.
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} {
+    continue
+  }
+  set iterm [$inst findITerm $block_clock_pin]
+  set bterms [[$iterm getNet] getBTerms]
+  if {[llength $bterms] != 1 || [[lindex $bterms 0] getName] ne $macro_clock_port} {
+    error "[$inst getName]/$block_clock_pin is not on the clock port $macro_clock_port"
+  }
+  lappend partition_clock_pins $iterm
+  $iterm disconnect
+}
+if {[llength $partition_clock_pins] != 4} {
+  error "expected four partition clock pins, found [llength $partition_clock_pins]"
+}
+
+# REGISTER TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a buffer of its own beside its clock pin. Its feed is the net
+# of the ungated tree, among those whose drivers stand nearest, that brings
+# the SRAM's clock closest to the registers' mean arrival at the slow corner.
+proc ungated {net port} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+          return 0
+        }
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc rise_arrival {pin {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni [concat $clock_buffers $clock_root_buffer]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[ungated $net $macro_clock_port]} {
+    lappend tree_drivers $inst
+  }
+}
+puts "CTS [llength $tree_drivers] buffers of the ungated tree"
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+  if {$macro_clock_port in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+    set macro_clock $clock
+  }
+}
+set target [mean_clock_arrival $macro_clock slow]
+puts [format "CTS mean register arrival %.1f ps at the slow corner" $target]
+
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set index 0
+foreach iterm $macro_clock_pins {
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set ranked {}
+  foreach driver $tree_drivers {
+    lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
+  }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 [expr {$macro_clock_candidates - 1}]]
+
+  set macro [[$iterm getInst] getName]
+  $iterm connect [[[lindex $candidates 0 1] findITerm Y] getNet]
+  set side [expr {$pin_x < $core_middle ? 1 : -1}]
+  set location [list [expr {double($pin_x) / $dbu + $side * $macro_clock_offset}] [expr {double($pin_y) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro/$macro_clock_pin] \
+    -location $location -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+
+  set best ""
+  foreach candidate $candidates {
+    set feed [[[lindex $candidate 1] findITerm Y] getNet]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set gap [expr {abs([rise_arrival [get_pins $macro/$macro_clock_pin]] - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $feed
+      set best_gap $gap
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "CTS %s fed from %s, %.1f ps from the mean" $macro [$best getName] $best_gap]
+  incr index
+}
+
+# PARTITION INSERTION
+# The routed partition's timing view gives the delay from its clock pin to its
+# registers as the two clock-tree-path arcs of the pin. Their mean, at the
+# slew that the trunk gives the pin, is the insertion that the trunk must lead
+# the top's registers by.
+proc liberty_insertion {path pin slew} {
+  set text [read [set channel [open $path]]][close $channel]
+  set templates {}
+  foreach {- name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$path has no pin $pin"
+  }
+  set total 0.0
+  set count 0
+  foreach {- kind template values} [regexp -all -inline -start $start \
+      {timing_type : (min|max)_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text] {
+    set slews [dict get $templates $template]
+    set delays [split $values ,]
+    set delay [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set low [lindex $slews [expr {$i - 1}]]
+        set fraction [expr {($slew - $low) / ($high - $low)}]
+        set delay [expr {[lindex $delays [expr {$i - 1}]] + $fraction * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+        break
+      }
+    }
+    set total [expr {$total + $delay}]
+    incr count
+    if {$count == 2} {
+      break
+    }
+  }
+  if {$count != 2} {
+    error "$path: no clock-tree-path arcs on pin $pin"
+  }
+  return [expr {$total / 2}]
+}
+
+proc rise_slew {pin scene} {
+  with_output_to_variable text {report_slews -scenes $scene $pin}
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising slew at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# PARTITION TRUNK
+# A balanced H from one root to the four partition clock pins: the root sits
+# under the middle of the pins, each branch buffer halfway between its pair,
+# and each leaf buffer right under its pin, all on one row of the strip, so
+# the four paths are mirror images.
+proc trunk_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setOrigin [expr {round($x * $::dbu - $width / 2)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc build_branch {pins level feed name} {
+  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $::dbu}]
+  set master [lindex $::trunk_buffers $level]
+  set inst [trunk_buffer clkbuf_trunk_$name $master $x $::trunk_y]
+  [$inst findITerm A] connect $feed
+  set net [trunk_net clknet_trunk_$name]
+  [$inst findITerm Y] connect $net
+  if {[llength $pins] == 1} {
+    [lindex $pins 0] connect $net
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  build_branch [lrange $pins 0 [expr {$half - 1}]] [expr {$level + 1}] $net ${name}0
+  build_branch [lrange $pins $half end] [expr {$level + 1}] $net ${name}1
+}
+
+set partition_clock_pins [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+}}} $partition_clock_pins]
+set pin_y [lindex [[lindex $partition_clock_pins 0] getAvgXY] 2]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$row_height getHeight]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set trunk_y [expr {$core_y + $row_height * floor((double($pin_y) / $dbu - $trunk_depth - $core_y) / $row_height)}]
+
+set port_net [[$block findBTerm $macro_clock_port] getNet]
+build_branch $partition_clock_pins 0 $port_net root
+
+# LEAD
+# Padding buffers of the partition's own leaf type, at the trunk's root or at
+# the register tree's root, bring the trunk's lead over the top's registers to
+# the partition's insertion. The count is the one that leaves the smallest
+# error at the worse of the slow and fast corners.
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_trunk_root"} {
+    lappend register_roots $iterm
+  }
+}
+if {[llength $register_roots] != 1} {
+  error "expected one register tree root on [$port_net getName], found [llength $register_roots]"
+}
+set register_root [lindex $register_roots 0]
+set trunk_root [[$block findInst clkbuf_trunk_root] findITerm A]
+
+proc pad_chain {name count load} {
+  lassign [lrange [$load getAvgXY] 1 2] x y
+  set previous $::port_net
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [trunk_buffer clkbuf_${name}_$i $::trunk_pad_buffer \
+      [expr {double($x) / $::dbu - $::trunk_pad_pitch * ($count - $i)}] [expr {double($y) / $::dbu}]]
+    [$inst findITerm A] connect $previous
+    set previous [trunk_net clknet_${name}_$i]
+    [$inst findITerm Y] connect $previous
+  }
+  $load disconnect
+  $load connect $previous
+}
+
+proc remove_pads {name load} {
+  foreach inst [$::block getInsts] {
+    if {[string match clkbuf_${name}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[string match clknet_${name}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $load disconnect
+  $load connect $::port_net
+}
+
+proc set_pads {count} {
+  remove_pads trunk_pad $::trunk_root
+  remove_pads register_pad $::register_root
+  pad_chain trunk_pad [expr {max($count, 0)}] $::trunk_root
+  pad_chain register_pad [expr {max(-$count, 0)}] $::register_root
+}
+
+proc lead_error {scene} {
+  estimate_parasitics -placement
+  set registers [mean_clock_arrival $::macro_clock $scene]
+  set arrivals {}
+  set slews {}
+  foreach iterm $::partition_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/$::block_clock_pin]
+    lappend arrivals [rise_arrival $pin $scene]
+    lappend slews [rise_slew $pin $scene]
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set arrival [expr {($earliest + $latest) / 2}]
+  set slew [tcl::mathfunc::max {*}$slews]
+  set insertion [liberty_insertion $::env(BUILD_DIR)/$::partition_master/${::partition_master}_$scene.lib \
+    $::block_clock_pin $slew]
+  return [list [expr {$registers - $arrival - $insertion}] $registers $arrival $insertion [expr {$latest - $earliest}]]
+}
+
+set best ""
+for {set count -$trunk_pad_limit} {$count <= $trunk_pad_limit} {incr count} {
+  set_pads $count
+  set worst 0.0
+  set line "CTS pads $count"
+  foreach scene $corners {
+    lassign [lead_error $scene] error registers arrival insertion skew
+    append line [format " | %s registers %.1f pins %.1f insertion %.1f error %.1f" $scene $registers $arrival $insertion $error]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  puts $line
+  if {$best eq "" || $worst < $best_worst} {
+    set best $count
+    set best_worst $worst
+  }
+}
+set_pads $best
+puts [format "CTS trunk pads %d, worst lead error %.1f ps" $best $best_worst]
+global_connect
+detailed_placement
+foreach scene $corners {
+  lassign [lead_error $scene] error registers arrival insertion skew
+  puts [format "CTS LEAD %s registers %.1f ps, partition pins %.1f ps, insertion %.1f ps, error %.1f ps, pin skew %.1f ps" \
+    $scene $registers $arrival $insertion $error $skew]
+}
+
+# PORT BUDGETS
+# The SDC measures the port delays from the registers' mean clock arrival,
+# which exists only once the tree is built.
+read_sdc $build/synth.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_electrical
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_clock_latency
+report_clock_skew
+foreach scene $corners {
+  puts "CORNER $scene"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+report_check_types -max_slew -max_capacitance -violators
+
+save_checkpoint 7_cts
