@@ -58,7 +58,7 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload+round_toggle",
       "+test=recip",
       "+test=conflict",
       "+test=eltwise",
@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=links",
-      "+test=saturate",
+      "+test=saturate+rounding",
       "+test=ahb",
       "+test=hazards",
       "+test=link_rate"

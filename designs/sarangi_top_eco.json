@@ -69,7 +69,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload+round_toggle",
       "+test=recip",
       "+test=conflict",
       "+test=eltwise",
@@ -77,7 +77,7 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=links",
-      "+test=saturate",
+      "+test=saturate+rounding",
       "+test=ahb",
       "+test=hazards",
       "+test=link_rate"
