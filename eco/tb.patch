@@ -13,7 +13,7 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
      longint v;
      v = wrap40(acc) >>> shift;
      if (v > 32767)
-@@ -211,6 +214,60 @@
+@@ -211,6 +214,65 @@
      return v[15:0];
    endfunction
  
@@ -47,6 +47,11 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
 +    return t;
 +  endfunction
 +
++  // A kept 32,767 that rounds up, so that only saturation keeps it at 32,767.
++  function automatic bit carries_to_saturation(longint acc, bit [4:0] shift);
++    return (wrap40(acc) >>> shift) == 32767 && rounded(acc, shift, 1) == 32768;
++  endfunction
++
 +  function automatic bit [15:0] writeback(longint acc, bit [4:0] shift, bit rnd_even = 1'b0);
 +    return sat16(rounded(acc, shift, rnd_even));
 +  endfunction
@@ -74,7 +79,7 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
    // SHARED UNITS
    function automatic int leading_one(bit [15:0] x);
      for (int b = 15; b >= 0; b--)
-@@ -332,6 +389,7 @@
+@@ -332,6 +394,7 @@
      int         unit_results;
      bit         collect_seeds;             // probe copy: record seed words, report nothing
      bit         seed_used [SEED_WORDS];
@@ -82,7 +87,7 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
  
      function new();
        forget_all();
-@@ -437,6 +495,112 @@
+@@ -437,6 +500,121 @@
        return seed[0][i];
      endfunction
  
@@ -101,11 +106,14 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
 +    endfunction
 +
 +    // Checks one part's writeback against the frozen truncation and the hardware-terms rule,
-+    // and counts the rounding case that it falls into.
-+    function bit [15:0] lane_writeback(ctx_t c, longint acc, bit first);
++    // and counts the rounding cases that it falls into: each case by name, again with _q when it
++    // is the Q part, and a few by lane.
++    function bit [15:0] lane_writeback(ctx_t c, longint acc, bit first, bit is_q, int lane);
 +      bit [15:0] y;
 +      longint t, d, half;
++      bit up;
 +      string sign;
++      string hit [$];
 +      y = writeback(acc, c.shift, c.rnd_even);
 +      if (!c.rnd_even && y !== writeback_trunc(acc, c.shift))
 +        fail($sformatf("writeback with rnd_even clear %h differs from truncation %h (acc %0d shift %0d)",
@@ -118,6 +126,7 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
 +
 +      writeback_parts(acc, c.shift, t, d);
 +      half = (c.shift == 0) ? 0 : longint'(1) <<< (int'(c.shift) - 1);
++      up = (rounded(acc, c.shift, 1) != t);     // the value that rnd_even set would give differs
 +      if (t < 0)
 +        sign = "neg";
 +      else
@@ -125,77 +134,82 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
 +      count_case(c.rnd_even ? "results_rnd" : "results_trunc");
 +      if (c.shift == 0) begin
 +        if (c.rnd_even) begin
-+          count_case("shift0_rnd");
++          hit.push_back("shift0_rnd");
 +          if (acc > 32767 || acc < -32768)
-+            count_case("shift0_rnd_saturated");
++            hit.push_back("shift0_rnd_saturated");
 +        end
-+        return y;
-+      end
-+      // the first result of a context, where a setting left over from the context before would show
-+      if (first && rounded(acc, c.shift, 1) != t)
-+        count_case(c.rnd_even ? "first_result_rounded_up" : "first_result_truncated_where_rounding_differs");
-+      if (!c.rnd_even) begin
-+        if (rounded(acc, c.shift, 1) != t)
-+          count_case("clear_truncates_where_rounding_differs");
++      end else if (!c.rnd_even) begin
++        // the first result of a context, where a setting left over from the context before would show
++        if (first && up)
++          hit.push_back("first_result_truncated_where_rounding_differs");
++        if (up)
++          hit.push_back("clear_truncates_where_rounding_differs");
 +        if (d == half)
-+          count_case("clear_tie");
-+        return y;
++          hit.push_back("clear_tie");
++      end else begin
++        if (first && up)
++          hit.push_back("first_result_rounded_up");
++        if (up) begin
++          hit.push_back("rounded_up");
++          hit.push_back(c.dst ? "rounded_up_regfile" : "rounded_up_stream");
++          case (c.op)
++            OP_MUL:  hit.push_back("rounded_up_mul");
++            OP_ABS2: hit.push_back("rounded_up_abs2");
++            OP_MOVE: hit.push_back("rounded_up_move");
++            default: ;
++          endcase
++          count_case($sformatf("rounded_up_at_shift_%0d", c.shift));
++          count_case($sformatf("rounded_up_lane_%0d", lane));
++        end
++        if (d == half) begin
++          if ((t & 1) != 0)
++            hit.push_back({"tie_odd_", sign});
++          else
++            hit.push_back({"tie_even_", sign});
++          count_case($sformatf("tie_at_shift_%0d", c.shift));
++          count_case($sformatf("tie_lane_%0d", lane));
++        end
++        if (c.shift >= 2 && d == half + 1 && (t & 1) == 0)
++          hit.push_back({"just_above_half_even_", sign});
++        if (c.shift >= 2 && d == half - 1 && (t & 1) != 0)
++          hit.push_back({"just_below_half_odd_", sign});
++        if (c.shift >= 3 && d == half + (half >> 1))
++          hit.push_back("sticky_top_bit_only");
++        if (t == 32767 && d == half)
++          hit.push_back("carry_into_saturation_tie");
++        if (t == 32767 && d > half)
++          hit.push_back("carry_into_saturation_above");
++        if (t == 32767 && d > 0 && d < half)
++          hit.push_back("kept_32767_below_half");
++        if (t == 32766 && d > half)
++          hit.push_back("kept_32766_up_to_32767");
++        if (t == -32768 && d > half)
++          hit.push_back("kept_minus32768_up_to_minus32767");
++        if (t == -32768 && d == half)
++          hit.push_back("kept_minus32768_tie_stays");
++        if (t == -32769 && d == half)
++          hit.push_back("exact_minus32768_5_to_minus32768");
++        if (t == -32769 && d > half)
++          hit.push_back("kept_minus32769_up_to_minus32768");
++        if (t == -32769 && d > 0 && d < half)
++          hit.push_back("kept_minus32769_saturates");
++        if (t >= 32768 && d >= half)
++          hit.push_back("above_range_rounds_then_saturates");
++        if (t < -32769 && d >= half)
++          hit.push_back("far_below_rounds_then_saturates");
 +      end
-+
-+      if (rounded(acc, c.shift, 1) != t) begin
-+        count_case("rounded_up");
-+        count_case(c.dst ? "rounded_up_regfile" : "rounded_up_stream");
-+        case (c.op)
-+          OP_MUL:  count_case("rounded_up_mul");
-+          OP_ABS2: count_case("rounded_up_abs2");
-+          OP_MOVE: count_case("rounded_up_move");
-+          default: ;
-+        endcase
++      foreach (hit[i]) begin
++        count_case(hit[i]);
++        if (is_q)
++          count_case({hit[i], "_q"});
 +      end
-+      if (rounded(acc, c.shift, 1) != t)
-+        count_case($sformatf("rounded_up_at_shift_%0d", c.shift));
-+      if (d == half) begin
-+        if ((t & 1) != 0)
-+          count_case({"tie_odd_", sign});
-+        else
-+          count_case({"tie_even_", sign});
-+        count_case($sformatf("tie_at_shift_%0d", c.shift));
-+      end
-+      if (c.shift >= 2 && d == half + 1 && (t & 1) == 0)
-+        count_case($sformatf("just_above_half_even_%s", sign));
-+      if (c.shift >= 2 && d == half - 1 && (t & 1) != 0)
-+        count_case($sformatf("just_below_half_odd_%s", sign));
-+      if (c.shift >= 3 && d > half && d < 2 * half && (d - half) == (half >> 1))
-+        count_case("sticky_top_bit_only");
-+      if (t == 32767 && d == half)
-+        count_case("carry_into_saturation_tie");
-+      if (t == 32767 && d > half)
-+        count_case("carry_into_saturation_above");
-+      if (t == 32767 && d > 0 && d < half)
-+        count_case("kept_32767_below_half");
-+      if (t == 32766 && d > half)
-+        count_case("kept_32766_up_to_32767");
-+      if (t == -32768 && d > half)
-+        count_case("kept_minus32768_up_to_minus32767");
-+      if (t == -32768 && d == half)
-+        count_case("kept_minus32768_tie_stays");
-+      if (t == -32769 && d == half)
-+        count_case("exact_minus32768_5_to_minus32768");
-+      if (t == -32769 && d > half)
-+        count_case("kept_minus32769_up_to_minus32768");
-+      if (t == -32769 && d > 0 && d < half)
-+        count_case("kept_minus32769_saturates");
-+      if (t >= 32768 && d >= half)
-+        count_case("above_range_rounds_then_saturates");
-+      if (t < -32769 && d >= half)
-+        count_case("far_below_rounds_then_saturates");
 +      return y;
 +    endfunction
 +
      // LANE OPERATIONS
      function void run_lane(ctx_t c, int part, int local_lane);
        int lane;
-@@ -475,6 +639,8 @@
+@@ -475,6 +653,8 @@
            y = unit_result(rsqrt, a[15:0], c.shift, word);
            write_reg(lane, (int'(c.reg_d) + (c.reg_step ? k : 0)) % 16, {16'h0, y});
            unit_results++;
@@ -204,16 +218,23 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
            continue;
          end
  
-@@ -495,7 +661,7 @@
+@@ -495,7 +675,14 @@
  
          if (in_group == group_size || k == int'(c.count) - 1) begin
            bit [31:0] value;
 -          value = {writeback(acc_im, c.shift), writeback(acc_re, c.shift)};
-+          value = {lane_writeback(c, acc_im, result == 0), lane_writeback(c, acc_re, result == 0)};
++          value = {lane_writeback(c, acc_im, result == 0, 1, lane), lane_writeback(c, acc_re, result == 0, 0, lane)};
++          // one part carries into saturation while the other does not round
++          if (c.rnd_even && !collect_seeds) begin
++            if (carries_to_saturation(acc_re, c.shift) && rounded(acc_im, c.shift, 1) == (wrap40(acc_im) >>> c.shift))
++              count_case("carry_i_while_q_not_rounded");
++            if (carries_to_saturation(acc_im, c.shift) && rounded(acc_re, c.shift, 1) == (wrap40(acc_re) >>> c.shift))
++              count_case("carry_q_while_i_not_rounded");
++          end
            if (c.dst)
              write_reg(lane, (int'(c.reg_d) + (c.reg_step ? result : 0)) % 16, value);
            else
-@@ -518,6 +684,8 @@
+@@ -518,6 +705,8 @@
      function void run_link(ctx_t c);
        bit [63:0] sent [PARTS][$];
        int to_part [PARTS];
@@ -249,7 +270,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
          list.push_back(ctx_egress(order, count, first_word + done, beats));
        end
        run_contexts(list, none, 0);
-@@ -2259,6 +2262,477 @@
+@@ -2259,6 +2262,501 @@
        ahb_write(REG_IRQ_EN, 32'h0);
      endtask
  
@@ -277,9 +298,20 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +                "rounded_up_stream", "rounded_up_regfile", "rounded_up_mul", "rounded_up_abs2",
 +                "rounded_up_move", "unit_result_with_rnd_even", "link_with_rnd_even",
 +                "first_result_rounded_up", "first_result_truncated_where_rounding_differs"};
++      // the Q part's own cases, and the carry of one part while the other does not round
++      foreach (names[i])
++        if (names[i] != "unit_result_with_rnd_even" && names[i] != "link_with_rnd_even" &&
++            names[i] != "rounded_up_abs2")
++          names.push_back({names[i], "_q"});
++      names.push_back("carry_i_while_q_not_rounded");
++      names.push_back("carry_q_while_i_not_rounded");
 +      for (int s = 1; s < 32; s++) begin
 +        names.push_back($sformatf("tie_at_shift_%0d", s));
 +        names.push_back($sformatf("rounded_up_at_shift_%0d", s));
++      end
++      for (int l = 0; l < ALL_LANES; l++) begin
++        names.push_back($sformatf("tie_lane_%0d", l));
++        names.push_back($sformatf("rounded_up_lane_%0d", l));
 +      end
 +    endfunction
 +
@@ -378,8 +410,10 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +        targets.push_back(v);
 +    endfunction
 +
-+    // Accumulator values for one shift: the directed cases first, then random fill.
-+    function automatic void round_targets(int s, int g, int slots, ref longint targets [$]);
++    // Accumulator values for one shift: the directed cases first, then random fill. The Q part
++    // takes the directed list turned by about half its length, so that each case meets both parts
++    // and a partner that is not the one it has in I.
++    function automatic void round_targets(int s, int g, int slots, bit q_part, ref longint targets [$]);
 +      longint half, top, tmax;
 +      longint bounds [$];
 +      longint near [$];
@@ -427,6 +461,12 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +        add_round_target(s, g, -8, 1, targets);
 +      end
 +      directed = targets.size();
++      if (q_part && directed > 1) begin
++        longint turned [$];
++        for (int i = 0; i < directed; i++)
++          turned.push_back(targets[(i + directed / 2 + 1) % directed]);
++        targets = turned;
++      end
 +      if (targets.size() > slots)
 +        targets = targets[0:slots - 1];
 +      // random fill: kept values small or anywhere in range, remainders often at a half
@@ -451,26 +491,31 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +    // Operand words of one shift's kernel: A at a_word (both lanes, 62 words), B at b_word.
 +    function automatic void round_kernel_words(int s, int g, ref bit [63:0] a_words [PARTS][$],
 +                                               ref bit [63:0] b_words [PARTS][$]);
-+      longint targets [$];
++      longint targets_i [$];
++      longint targets_q [$];
 +      int results;
 +      int parts_i [$];
 +      int parts_q [$];
 +      bit [31:0] a_samples [ALL_LANES][RND_ELEMENTS];
 +      bit [31:0] b_samples [RND_ELEMENTS];
 +      results = RND_ELEMENTS / g;
-+      round_targets(s, g, ALL_LANES * results * 2, targets);
++      round_targets(s, g, ALL_LANES * results, 0, targets_i);
++      round_targets(s, g, ALL_LANES * results, 1, targets_q);
 +      foreach (a_samples[l, k])
 +        a_samples[l][k] = data_gen.next();
 +      for (int k = 0; k < RND_ELEMENTS; k++)
 +        b_samples[k] = (k < results * g) ? ((k % g == g - 1) ? sample(1, 0) : sample(-32768, 0)) : data_gen.next();
-+      // value i goes to lane i mod 8, so that every lane takes directed values
-+      for (int r = 0; r < results; r++)
-+        for (int lane = 0; lane < ALL_LANES; lane++) begin
-+          split_target(targets[(2 * r) * ALL_LANES + lane], g, parts_i);
-+          split_target(targets[(2 * r + 1) * ALL_LANES + lane], g, parts_q);
-+          for (int m = 0; m < g; m++)
-+            a_samples[lane][r * g + m] = sample(parts_i[m], parts_q[m]);
-+        end
++      // value i goes to result i / 8 of lane (i + shift) mod 8, so that the directed values land
++      // on every lane over the shifts
++      for (int i = 0; i < ALL_LANES * results; i++) begin
++        int lane, r;
++        lane = (i + s) % ALL_LANES;
++        r = i / ALL_LANES;
++        split_target(targets_i[i], g, parts_i);
++        split_target(targets_q[i], g, parts_q);
++        for (int m = 0; m < g; m++)
++          a_samples[lane][r * g + m] = sample(parts_i[m], parts_q[m]);
++      end
 +      for (int p = 0; p < PARTS; p++)
 +        for (int l = 0; l < LANES; l++)
 +          for (int w = 0; w < RND_LANE_OFF; w++) begin
@@ -727,7 +772,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
    endclass
  
    // MAIN
-@@ -2303,7 +2777,25 @@
+@@ -2303,7 +2801,25 @@
  
      tests = new();
      tests.reset_all();
@@ -754,7 +799,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
        "workload":     tests.test_workload();
        "recip":        tests.test_recip();
        "conflict":     tests.test_conflict();
-@@ -2316,10 +2808,11 @@
+@@ -2316,10 +2832,11 @@
        "saturate":     tests.test_saturate();
        "ahb":          tests.test_ahb();
        "hazards":      tests.test_hazards();
