@@ -270,7 +270,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
          list.push_back(ctx_egress(order, count, first_word + done, beats));
        end
        run_contexts(list, none, 0);
-@@ -2259,6 +2262,501 @@
+@@ -2259,6 +2262,503 @@
        ahb_write(REG_IRQ_EN, 32'h0);
      endtask
  
@@ -285,6 +285,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +
 +    // Cases that the directed run must reach; the model counts them as it computes each result.
 +    function automatic void rounding_cases_required(ref string names [$]);
++      int n;
 +      names = '{"tie_even_pos", "tie_even_neg", "tie_odd_pos", "tie_odd_neg",
 +                "just_above_half_even_pos", "just_above_half_even_neg",
 +                "just_below_half_odd_pos", "just_below_half_odd_neg", "sticky_top_bit_only",
@@ -299,7 +300,8 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 +                "rounded_up_move", "unit_result_with_rnd_even", "link_with_rnd_even",
 +                "first_result_rounded_up", "first_result_truncated_where_rounding_differs"};
 +      // the Q part's own cases, and the carry of one part while the other does not round
-+      foreach (names[i])
++      n = names.size();
++      for (int i = 0; i < n; i++)
 +        if (names[i] != "unit_result_with_rnd_even" && names[i] != "link_with_rnd_even" &&
 +            names[i] != "rounded_up_abs2")
 +          names.push_back({names[i], "_q"});
@@ -772,7 +774,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
    endclass
  
    // MAIN
-@@ -2303,7 +2801,25 @@
+@@ -2303,7 +2803,25 @@
  
      tests = new();
      tests.reset_all();
@@ -799,7 +801,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
        "workload":     tests.test_workload();
        "recip":        tests.test_recip();
        "conflict":     tests.test_conflict();
-@@ -2316,10 +2832,11 @@
+@@ -2316,10 +2834,11 @@
        "saturate":     tests.test_saturate();
        "ahb":          tests.test_ahb();
        "hazards":      tests.test_hazards();
