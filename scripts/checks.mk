@@ -59,3 +59,10 @@ clock_insertion-%: FORCE
 	@mkdir -p $(BUILD)/flat
 	@CORNER=$* $(PNR) scripts/clock_insertion.tcl > $(BUILD)/flat/clock_$*.log 2>&1; \
 	status=$$?; grep -E '^CLOCK' $(BUILD)/flat/clock_$*.log; exit $$status
+
+# PLANTED FAULTS
+# A fault's layout script damages a built database in a copy of the build.
+.PHONY: edit_layout
+edit_layout:
+	$(if $(EDIT_SCRIPT),,$(error EDIT_SCRIPT is not set))
+	$(PNR) $(EDIT_SCRIPT)

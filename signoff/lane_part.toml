@@ -94,3 +94,24 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 what = "unread_input"
 names = ["ctx_word[126]"]
 reason = "spare bit of the context word, written as zero; no partition logic reads it"
+
+# PLANTED FAULTS
+# Each own check of the partition must fail on a fault of its own kind. A
+# fault whose command has a layout among its prerequisites needs every stage
+# database below it, or make rebuilds the layout in the copy.
+
+# An SRAM turned a quarter, which the bank columns do not allow.
+[[fault]]
+name = "sram_turned"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/turn_sram.tcl"
+command = "make check_floorplan-lane_part CHECK_STAGE=final"
+says = "CHECK FAIL macro_orientation"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]
+
+# A link pin moved from the west edge to the south edge.
+[[fault]]
+name = "pin_off_side"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/move_pin.tcl"
+command = "make check_floorplan-lane_part CHECK_STAGE=final"
+says = "CHECK FAIL pin_sides"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]

@@ -444,3 +444,27 @@ reason = "asynchronous reset pins, each released through its own domain's synchr
 what = "unread_input"
 names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hburst says, ignores hprot, and treats NONSEQ and SEQ alike, as the interface specification states"
+
+# PLANTED FAULTS
+# Each own check of the top and of the assembled design must fail on a fault
+# of its own kind. A fault whose command has a layout among its prerequisites
+# needs every stage database below it, at both levels, or make rebuilds the
+# layouts in the copy.
+
+# The east partition moved 1.08 um east, past the 12 um channel limit.
+[[fault]]
+name = "channel_widened"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/widen_channel.tcl"
+command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
+says = "CHECK FAIL partition_row"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+
+# Two ingress data pins swapped against the fabric's order.
+[[fault]]
+name = "pin_order_swapped"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/swap_pins.tcl"
+command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
+says = "CHECK FAIL pin_order"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
