@@ -451,6 +451,16 @@ reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hb
 # needs every stage database below it, at both levels, or make rebuilds the
 # layouts in the copy.
 
+# Two core_clk chains of the top exchange their tails, so each scan output
+# shows the other chain's pattern.
+[[fault]]
+name = "scan_chains_crossed"
+build = "python3 tests/cases/restitch_scan.py build/sarangi_top/final.v cross --chain 25 --other 28"
+command = "make scan_shift-sarangi_top SCAN_STAGE=final"
+says = "SCAN SHIFT FAIL 2 of 31 chains"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]
+
 # The east partition moved 1.08 um east, past the 12 um channel limit.
 [[fault]]
 name = "channel_widened"
