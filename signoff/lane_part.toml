@@ -111,6 +111,13 @@ command = "make scan_shift-lane_part SCAN_STAGE=final"
 says = "SCAN SHIFT FAIL 1 of 6 chains"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v"]
 
+# A control flip-flop without reset stays unknown in the four-state runs.
+[[fault]]
+name = "busy_without_reset"
+patch = "tests/cases/busy_without_reset.patch"
+command = "make four_state"
+says = "sequence not done after 40008 fab_clk cycles"
+
 # An SRAM turned a quarter, which the bank columns do not allow.
 [[fault]]
 name = "sram_turned"

@@ -461,6 +461,13 @@ says = "SCAN SHIFT FAIL 2 of 31 chains"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
   "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]
 
+# A control flip-flop without reset leaves an AHB output unknown.
+[[fault]]
+name = "ahb_ready_without_reset"
+patch = "tests/cases/ahb_ready_without_reset.patch"
+command = "make four_state"
+says = "ahb_hreadyout is unknown"
+
 # The east partition moved 1.08 um east, past the 12 um channel limit.
 [[fault]]
 name = "channel_widened"
