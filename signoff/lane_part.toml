@@ -133,3 +133,13 @@ build = "make edit_layout EDIT_SCRIPT=tests/cases/move_pin.tcl"
 command = "make check_floorplan-lane_part CHECK_STAGE=final"
 says = "CHECK FAIL pin_sides"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]
+
+# 9,000 of the partition's 28,774 cells swapped to SLVT, 31% against a cap
+# of 28%, while the whole design stays at 23%.
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/cases/swap_to_slvt.py build/lane_part/final.v --cells 9000"
+command = "make vt_share VT_STAGE=final"
+says = "VT SHARE FAIL at most 28% SLVT"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]
