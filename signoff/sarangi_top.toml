@@ -449,7 +449,8 @@ reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hb
 # Each own check of the top and of the assembled design must fail on a fault
 # of its own kind. A fault whose command has a layout among its prerequisites
 # needs every stage database below it, at both levels, or make rebuilds the
-# layouts in the copy.
+# layouts in the copy. The flat faults run at a release only, because a clean
+# flat timing run takes over a minute.
 
 # Two core_clk chains of the top exchange their tails, so each scan output
 # shows the other chain's pattern.
@@ -485,3 +486,42 @@ command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
 says = "CHECK FAIL pin_order"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
   "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+
+# The partition's placed netlist, without its clock tree and repair, read
+# with the routed partition's parasitics. The netlist from after the clock
+# tree (7_cts.v), which lacks 514 hold buffers and 147 resized cells, is not
+# caught: read_spef warns 1,001 times, but the check counts no warnings, and
+# the slacks stay positive (26.0 ps setup, 4.9 ps hold).
+[[fault]]
+name = "flat_placed_partition"
+build = "cp --remove-destination build/lane_part/6_detail_place.v build/signoff/lane_part/layout/final.v"
+command = "make flat_timing"
+says = "FLAT func slow setup -617.0 ps"
+release = true
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
+  "build/lane_part/6_detail_place.v"]
+
+# Four buffers of a path from u_part3 into the shared-unit pool swapped for
+# the weakest hold buffer.
+[[fault]]
+name = "flat_slow_path"
+build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R rebuffer1370 load_slew12652 rebuffer1368 load_slew12916"
+command = "make flat_timing"
+says = "FLAT func slow setup -223.9 ps"
+release = true
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
+
+# The clock buffer before u_part0's clock pin swapped for the weakest hold
+# buffer, which delays that partition's clock.
+[[fault]]
+name = "partition_clock_late"
+build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R clkbuf_leaf_0_core_clk"
+command = "make clock_insertion"
+says = "CLOCK slow partition pin skew 108.5 ps (limit 30) FAIL"
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
