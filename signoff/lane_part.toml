@@ -94,3 +94,52 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 what = "unread_input"
 names = ["ctx_word[126]"]
 reason = "spare bit of the context word, written as zero; no partition logic reads it"
+
+# PLANTED FAULTS
+# Each own check of the partition must fail on a fault of its own kind. A
+# fault whose command has a layout among its prerequisites needs every stage
+# database below it, or make rebuilds the layout in the copy.
+# Flops reordered within one chain are not caught (restitch_scan.py reorder):
+# the shift sees a chain's length and continuity only, and no check compares
+# the stitched order with scan_chains.txt.
+
+# A scan chain cut in the routed netlist must stop the shift through it.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/restitch_scan.py build/lane_part/final.v cut --chain 2"
+command = "make scan_shift-lane_part SCAN_STAGE=final"
+says = "SCAN SHIFT FAIL 1 of 6 chains"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v"]
+
+# A control flip-flop without reset stays unknown in the four-state runs.
+[[fault]]
+name = "busy_without_reset"
+patch = "tests/cases/busy_without_reset.patch"
+command = "make four_state"
+says = "sequence not done after 40008 fab_clk cycles"
+
+# An SRAM turned a quarter, which the bank columns do not allow.
+[[fault]]
+name = "sram_turned"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/turn_sram.tcl"
+command = "make check_floorplan-lane_part CHECK_STAGE=final"
+says = "CHECK FAIL macro_orientation"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]
+
+# A link pin moved from the west edge to the south edge.
+[[fault]]
+name = "pin_off_side"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/move_pin.tcl"
+command = "make check_floorplan-lane_part CHECK_STAGE=final"
+says = "CHECK FAIL pin_sides"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]
+
+# 9,000 of the partition's 28,774 cells swapped to SLVT, 31% against a cap
+# of 28%, while the whole design stays at 23%.
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/cases/swap_to_slvt.py build/lane_part/final.v --cells 9000"
+command = "make vt_share VT_STAGE=final"
+says = "VT SHARE FAIL at most 28% SLVT"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]

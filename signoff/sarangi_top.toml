@@ -444,3 +444,84 @@ reason = "asynchronous reset pins, each released through its own domain's synchr
 what = "unread_input"
 names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hburst says, ignores hprot, and treats NONSEQ and SEQ alike, as the interface specification states"
+
+# PLANTED FAULTS
+# Each own check of the top and of the assembled design must fail on a fault
+# of its own kind. A fault whose command has a layout among its prerequisites
+# needs every stage database below it, at both levels, or make rebuilds the
+# layouts in the copy. The flat faults run at a release only, because a clean
+# flat timing run takes over a minute.
+
+# Two core_clk chains of the top exchange their tails, so each scan output
+# shows the other chain's pattern.
+[[fault]]
+name = "scan_chains_crossed"
+build = "python3 tests/cases/restitch_scan.py build/sarangi_top/final.v cross --chain 25 --other 28"
+command = "make scan_shift-sarangi_top SCAN_STAGE=final"
+says = "SCAN SHIFT FAIL 2 of 31 chains"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]
+
+# A control flip-flop without reset leaves an AHB output unknown.
+[[fault]]
+name = "ahb_ready_without_reset"
+patch = "tests/cases/ahb_ready_without_reset.patch"
+command = "make four_state"
+says = "ahb_hreadyout is unknown"
+
+# The east partition moved 1.08 um east, past the 12 um channel limit.
+[[fault]]
+name = "channel_widened"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/widen_channel.tcl"
+command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
+says = "CHECK FAIL partition_row"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+
+# Two ingress data pins swapped against the fabric's order.
+[[fault]]
+name = "pin_order_swapped"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/swap_pins.tcl"
+command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
+says = "CHECK FAIL pin_order"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+
+# The partition's placed netlist, without its clock tree and repair, read
+# with the routed partition's parasitics. The netlist from after the clock
+# tree (7_cts.v), which lacks 514 hold buffers and 147 resized cells, is not
+# caught: read_spef warns 1,001 times, but the check counts no warnings, and
+# the slacks stay positive (26.0 ps setup, 4.9 ps hold).
+[[fault]]
+name = "flat_placed_partition"
+build = "cp --remove-destination build/lane_part/6_detail_place.v build/signoff/lane_part/layout/final.v"
+command = "make flat_timing"
+says = "FLAT func slow setup -617.0 ps"
+release = true
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
+  "build/lane_part/6_detail_place.v"]
+
+# Four buffers of a path from u_part3 into the shared-unit pool swapped for
+# the weakest hold buffer.
+[[fault]]
+name = "flat_slow_path"
+build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R rebuffer1370 load_slew12652 rebuffer1368 load_slew12916"
+command = "make flat_timing"
+says = "FLAT func slow setup -223.9 ps"
+release = true
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
+
+# The clock buffer before u_part0's clock pin swapped for the weakest hold
+# buffer, which delays that partition's clock.
+[[fault]]
+name = "partition_clock_late"
+build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R clkbuf_leaf_0_core_clk"
+command = "make clock_insertion"
+says = "CLOCK slow partition pin skew 108.5 ps (limit 30) FAIL"
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
