@@ -5,12 +5,14 @@ Before design work the architecture of SARANGI-CGRA was worked through with
 concrete cases. The faults that could be shown are listed below with their
 fixes, which the Design specification and the Interface specification now
 carry.
-R1 to R11 come from the first pass and S1 to S4 from the second. Every
+R1 to R11 come from the first pass and S1 to S4 from the second. E1 to E4
+come from the review of the rounding ECO, which was given the requirements,
+both specifications and the patch plan. Every
 testbench run named here passes on the RTL in both simulators, including the
 cases of S1 to S4. For R9 the top's global route ends with no overflow and
 the floorplan check finds no macro in the strip (run r07). For R10 flat
 timing and the clock insertion check of the assembled design pass at SS and
-FF (run r08). The ECO named for R8 is not made yet.
+FF (run r08). The ECO named for R8 is the rounding change below.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +98,23 @@ FF (run r08). The ECO named for R8 is not made yet.
      - serious
      - A host seed access takes one grant slot of that unit in the round-robin arbiter, and no lane request reads the table in that cycle.
      - ahb: a seed access during a reciprocal kernel on all eight lanes
+   * - E1
+     - `rnd_even` = 1, `shift` = 1, accumulator -65,537 (exact value -32,768.5). The kept value -32,769 has low bits 0x7fff, so the patch took the round-up as a carry out of 32,767, and the saturation, which tests the above-range flag first, gave 32,767 in place of -32,768. The same held at shifts 1 to 23 for every kept value below the range with low bits 0x7fff.
+     - serious
+     - The carry into saturation is taken only with the below-range flag clear. The Interface specification, Writeback rounding, states it.
+     - rounding: kept -32,769 rounded up and saturated, exact -32,768.5, far below the range; the ECO mutation run
+   * - E2
+     - The plan gave writeback 2 a margin of 200 ps for the increment and its carry. With the fix of E1, an estimate with ideal clocks and no wires put the added logic at 206 to 221 ps at SS.
+     - moderate
+     - The margin is stated as at least 350 ps, and the ECO records the writeback 2 slack at SS before and after. The routed partition had 659.5 ps.
+     - ECO run record, sign-off of the ECO'd partition, flat timing
+   * - E3
+     - The patch plan placed the new cells into the routed partition with every other cell locked, but the partition is filled for sign-off, so no free site was left for them.
+     - moderate
+     - The ECO removes the fillers before placing, fills again after routing, and leaves the clock nets and the partition's insertion as they were.
+     - ECO run record (cells added, moved, clock insertion before and after), frozen and floorplan checks
+   * - E4
+     - The Design specification still said that writeback 2 truncates and that nothing reads guard, sticky or `rnd_even`, and did not say how a kept value below the range meets the carry.
+     - minor
+     - Both specifications describe the frozen design and the change.
+     - none (documents)
