@@ -60,3 +60,9 @@ build/sim/%.pass: FORCE
 	  || { tail -n 20 build/sim/$*.log; exit 1; }
 	@tail -n 1 build/sim/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 build/sim/$*.log; exit 1; }
 	@touch $@
+
+# ECO MUTANTS
+# One-line mutants of the rounding logic, each run in the four-state simulator.
+.PHONY: eco_mutants
+eco_mutants: $(BUILD)/eco/src/applied
+	tools/eco_mutants.sh $(BUILD)/eco/src

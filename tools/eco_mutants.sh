@@ -1,24 +1,7 @@
 #!/usr/bin/env bash
-# Hand-listed one-line mutants of the writeback rounding (rnd_even) in the
-# patched rtl/part/lane_mac.sv: the round-up condition, the increment, the
-# carry into saturation, the saturation select, and the guard, sticky and
-# rnd_even registers that feed them. The list is tests/cases/eco_round_mutants.tsv.
-#
-#   scripts/eco_mutants.sh [SRC]
-#
-# SRC is a patched source copy (default build/eco/src, from 'make eco-src').
-# Each mutant is applied to a copy of SRC, and the rounding runs of the ECO
-# bench go in the four-state simulator, as the Makefile's four_state rule runs
-# them. A mutant is killed when a run fails or does not end in BENCH PASS.
-#
-# Exit 0 only when the unmutated copy passes every run, every mutant applies,
-# every mutant listed as 'kill' is killed and every one listed as 'equivalent'
-# survives. Exit 2 when the unmutated copy already fails: mutants then say
-# nothing.
-#
-# ECO_MUTANTS_TESTS (default "rounding round_toggle"), ECO_MUTANTS_THREADS
-# (default 3), ECO_MUTANTS_WORK (default build/eco_mutants) and
-# ECO_MUTANTS_ONLY (ids, space-separated) change the defaults.
+# Usage: tools/eco_mutants.sh [SOURCE_COPY]
+# Mutants of the rounding logic, one line each, from tests/cases/eco_round_mutants.tsv.
+# Exit 2 when the unmutated copy already fails, since the mutants then show nothing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
