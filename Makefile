@@ -48,9 +48,12 @@ define run_stage
 	echo "$(notdir $(basename $(3))) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/stage_times.txt
 endef
 
+# A level's settings and the procedures its stages share.
+level_files = $(filter-out $(wildcard flow/$(1)/[0-9]*.tcl),$(wildcard flow/$(1)/*.tcl))
+
 # stage_rule LEVEL STAGE INPUT EXTRA [ENVIRONMENT]
 define stage_rule
-$(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON))
+$(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) $(call level_files,$(1)) $(FLOW_COMMON))
 $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef

@@ -55,6 +55,8 @@ if {[llength $partition_clock_pins] != 4} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
+source flow/sarangi_top/clock_lead.tcl
+
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own beside its clock pin. Its feed is the net
 # of the ungated tree, among those whose drivers stand nearest, that brings
@@ -77,14 +79,6 @@ proc ungated {net port} {
     set net $next
   }
   return 0
-}
-
-proc rise_arrival {pin {scene slow}} {
-  with_output_to_variable text {report_arrival -scene $scene $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
 }
 
 set tree_drivers {}
@@ -149,76 +143,11 @@ foreach iterm $macro_clock_pins {
   incr index
 }
 
-# PARTITION INSERTION
-# The routed partition's timing view gives the delay from its clock pin to its
-# registers as the two clock-tree-path arcs of the pin. Their mean, at the
-# slew that the trunk gives the pin, is the insertion that the trunk must lead
-# the top's registers by.
-proc liberty_insertion {path pin slew} {
-  set text [read [set channel [open $path]]][close $channel]
-  set templates {}
-  foreach {- name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
-    dict set templates $name [split $index ,]
-  }
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "$path has no pin $pin"
-  }
-  set total 0.0
-  set count 0
-  foreach {- kind template values} [regexp -all -inline -start $start \
-      {timing_type : (min|max)_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text] {
-    set slews [dict get $templates $template]
-    set delays [split $values ,]
-    set delay [lindex $delays end]
-    for {set i 1} {$i < [llength $slews]} {incr i} {
-      set high [lindex $slews $i]
-      if {$slew <= $high} {
-        set low [lindex $slews [expr {$i - 1}]]
-        set fraction [expr {($slew - $low) / ($high - $low)}]
-        set delay [expr {[lindex $delays [expr {$i - 1}]] + $fraction * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
-        break
-      }
-    }
-    set total [expr {$total + $delay}]
-    incr count
-    if {$count == 2} {
-      break
-    }
-  }
-  if {$count != 2} {
-    error "$path: no clock-tree-path arcs on pin $pin"
-  }
-  return [expr {$total / 2}]
-}
-
-proc rise_slew {pin scene} {
-  with_output_to_variable text {report_slews -scenes $scene $pin}
-  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising slew at [get_full_name $pin]"
-  }
-  return $late
-}
-
 # PARTITION TRUNK
 # A balanced H from one root to the four partition clock pins: the root sits
 # under the middle of the pins, each branch buffer halfway between its pair,
 # and each leaf buffer right under its pin, all on one row of the strip, so
 # the four paths are mirror images.
-proc trunk_buffer {name master x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set width [[$inst getMaster] getWidth]
-  $inst setOrigin [expr {round($x * $::dbu - $width / 2)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc trunk_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 proc build_branch {pins level feed name} {
   set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $::dbu}]
@@ -246,105 +175,21 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set trunk_y [expr {$core_y + $row_height * floor((double($pin_y) / $dbu - $trunk_depth - $core_y) / $row_height)}]
 
 set port_net [[$block findBTerm $macro_clock_port] getNet]
+set trunk_rule [$port_net getNonDefaultRule]
 build_branch $partition_clock_pins 0 $port_net root
 
 # LEAD
-# Padding buffers of the partition's own leaf type, at the trunk's root or at
-# the register tree's root, bring the trunk's lead over the top's registers to
-# the partition's insertion. The count is the one that leaves the smallest
-# error at the worse of the slow and fast corners.
-set register_roots {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_trunk_root"} {
-    lappend register_roots $iterm
-  }
-}
-if {[llength $register_roots] != 1} {
-  error "expected one register tree root on [$port_net getName], found [llength $register_roots]"
-}
-set register_root [lindex $register_roots 0]
-set trunk_root [[$block findInst clkbuf_trunk_root] findITerm A]
-
-proc pad_chain {name count load} {
-  lassign [lrange [$load getAvgXY] 1 2] x y
-  set previous $::port_net
-  for {set i 0} {$i < $count} {incr i} {
-    set inst [trunk_buffer clkbuf_${name}_$i $::trunk_pad_buffer \
-      [expr {double($x) / $::dbu - $::trunk_pad_pitch * ($count - $i)}] [expr {double($y) / $::dbu}]]
-    [$inst findITerm A] connect $previous
-    set previous [trunk_net clknet_${name}_$i]
-    [$inst findITerm Y] connect $previous
-  }
-  $load disconnect
-  $load connect $previous
-}
-
-proc remove_pads {name load} {
-  foreach inst [$::block getInsts] {
-    if {[string match clkbuf_${name}_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach net [$::block getNets] {
-    if {[string match clknet_${name}_* [$net getName]]} {
-      odb::dbNet_destroy $net
-    }
-  }
-  $load disconnect
-  $load connect $::port_net
-}
-
-proc set_pads {count} {
-  remove_pads trunk_pad $::trunk_root
-  remove_pads register_pad $::register_root
-  pad_chain trunk_pad [expr {max($count, 0)}] $::trunk_root
-  pad_chain register_pad [expr {max(-$count, 0)}] $::register_root
-}
-
-proc lead_error {scene} {
-  estimate_parasitics -placement
-  set registers [mean_clock_arrival $::macro_clock $scene]
-  set arrivals {}
-  set slews {}
-  foreach iterm $::partition_clock_pins {
-    set pin [get_pins [[$iterm getInst] getName]/$::block_clock_pin]
-    lappend arrivals [rise_arrival $pin $scene]
-    lappend slews [rise_slew $pin $scene]
-  }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set arrival [expr {($earliest + $latest) / 2}]
-  set slew [tcl::mathfunc::max {*}$slews]
-  set insertion [liberty_insertion $::env(BUILD_DIR)/$::partition_master/${::partition_master}_$scene.lib \
-    $::block_clock_pin $slew]
-  return [list [expr {$registers - $arrival - $insertion}] $registers $arrival $insertion [expr {$latest - $earliest}]]
-}
-
-set best ""
+# A first choice of padding on placement estimates. Global routing makes the
+# final one.
+find_trunk
+set counts {}
 for {set count -$trunk_pad_limit} {$count <= $trunk_pad_limit} {incr count} {
-  set_pads $count
-  set worst 0.0
-  set line "CTS pads $count"
-  foreach scene $corners {
-    lassign [lead_error $scene] error registers arrival insertion skew
-    append line [format " | %s registers %.1f pins %.1f insertion %.1f error %.1f" $scene $registers $arrival $insertion $error]
-    set worst [expr {max($worst, abs($error))}]
-  }
-  puts $line
-  if {$best eq "" || $worst < $best_worst} {
-    set best $count
-    set best_worst $worst
-  }
+  lappend counts $count
 }
-set_pads $best
-puts [format "CTS trunk pads %d, worst lead error %.1f ps" $best $best_worst]
+choose_pads $counts -placement
 global_connect
 detailed_placement
-foreach scene $corners {
-  lassign [lead_error $scene] error registers arrival insertion skew
-  puts [format "CTS LEAD %s registers %.1f ps, partition pins %.1f ps, insertion %.1f ps, error %.1f ps, pin skew %.1f ps" \
-    $scene $registers $arrival $insertion $error $skew]
-}
+report_lead -placement
 
 # PORT BUDGETS
 # The SDC measures the port delays from the registers' mean clock arrival,

@@ -16,6 +16,20 @@ report_worst_slack -min
 # The kit has no antenna rules, so no antenna repair runs here.
 global_route -start_incremental
 
+# CLOCK LEAD
+# Routed trunk wires are longer than placement estimates, so the padding
+# between the trunk and the register tree is chosen again on global routes.
+source flow/sarangi_top/clock_lead.tcl
+find_trunk
+set counts {}
+for {set count [expr {$pad_count - $lead_retune_range}]} {$count <= $pad_count + $lead_retune_range} {incr count} {
+  lappend counts $count
+}
+choose_pads $counts -global_routing
+global_connect
+detailed_placement
+report_lead -global_routing
+
 # The scan enable runs the length of the strip, so its tree is repaired again
 # on global routes, with a margin for the detailed wires.
 repair_electrical -slew_margin 30
@@ -26,6 +40,7 @@ global_route -end_incremental -verbose -congestion_report_file $build/8_congesti
 check_placement
 
 # REPORTS
+report_lead -global_routing
 estimate_parasitics -global_routing
 report_design_area
 report_clock_latency

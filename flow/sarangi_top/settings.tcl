@@ -92,6 +92,7 @@ set trunk_depth 3.0          ;# um from the partitions' south edge down to the t
 set trunk_pad_buffer BUFx4f_ASAP7_75t_L
 set trunk_pad_pitch 0.6      ;# um between padding buffers
 set trunk_pad_limit 12
+set lead_retune_range 3     ;# padding counts tried again on global routes
 
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps
