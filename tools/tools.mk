@@ -60,3 +60,30 @@ build/sim/%.pass: FORCE
 	  || { tail -n 20 build/sim/$*.log; exit 1; }
 	@tail -n 1 build/sim/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 build/sim/$*.log; exit 1; }
 	@touch $@
+
+# ECO SYNTHESIS
+# The ECO's patched copy of the partition (designs/lane_part_eco.json, files
+# under build/eco/src) is synthesized by the same script with the same settings.
+# The script writes into build/LEVEL and reads constraints/ from its working
+# folder, so it runs in build/eco/synth, where build/lane_part leads to
+# build/eco/lane_part and constraints/ to the project's own: the frozen netlist
+# in build/lane_part stays as it is.
+RTL_lane_part_eco := $(call design_files,lane_part_eco)
+ECO_SYNTH_RUN := build/eco/synth
+
+$(eval $(call content_stamp,synth-eco-lane_part,designs/lane_part_eco.json constraints/lane_part.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part_eco)))
+# The patched sources exist only once the patches are applied.
+$(call stamp,synth-eco-lane_part): build/eco/src/applied
+
+build/eco/lane_part/synth.v build/eco/lane_part/synth.sdc &: $(call stamp,synth-eco-lane_part)
+	rm -rf $(ECO_SYNTH_RUN)
+	mkdir -p build/eco/lane_part $(ECO_SYNTH_RUN)/build
+	ln -s $(abspath build/eco/lane_part) $(ECO_SYNTH_RUN)/build/lane_part
+	ln -s $(abspath constraints) $(ECO_SYNTH_RUN)/constraints
+	cd $(ECO_SYNTH_RUN) && SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) $(abspath tools/synth.tcl) lane_part \
+	  $(abspath $(RTL_lane_part_eco)) > $(abspath build/eco/lane_part/synth.log) 2>&1 \
+	  || { tail -n 30 $(abspath build/eco/lane_part/synth.log); exit 1; }
+	grep -A 9 '^cells' build/eco/lane_part/synth.log
+
+.PHONY: eco-synth
+eco-synth: build/eco/lane_part/synth.v
