@@ -5,6 +5,7 @@ SYNTH := gatesyn
 PNR   := laypnr -threads $(NUM_THREADS) -exit
 SIM   := poppy sim
 EQUIV := tools/equiv.sh
+NETLIST_EQUIV := tools/netlist_equiv.sh
 
 # SOURCES
 # Each level's RTL is the file list of its design JSON, so the list stands in one place.
