@@ -19,3 +19,145 @@ $(ECO)/src/applied: $(call stamp,eco-src)
 
 .PHONY: eco-src
 eco-src: $(ECO)/src/applied
+
+# ECO OF THE ROUTED PARTITION
+# The patched RTL's netlist ($(ECO)/lane_part/synth.v, synthesized by the rule in
+# tools/tools.mk) goes into the signed-off routed partition as an ECO: a formal
+# comparison of the frozen and the patched netlists names the registers whose
+# next state changed, and the stages in flow/eco/ patch, route, repair and
+# finish the layout in $(ECO)/lane_part, with the file names of the frozen
+# build. Each stage saves its database and reruns only when its input or the
+# content of its scripts changes.
+ECO_PART := $(ECO)/$(PART)
+ECO_START := $(BUILD)/$(PART)/final.odb
+ECO_COMMON := flow/eco/setup.tcl flow/$(PART)/settings.tcl $(FLOW_COMMON)
+
+# The frozen partition is an input by its content alone, so that nothing here
+# asks for it to be made again.
+$(eval $(call content_stamp,eco-start,$(ECO_START) $(BUILD)/$(PART)/final.spef $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/synth.v))
+
+# run_eco_stage SCRIPT LOG [ENVIRONMENT]
+define run_eco_stage
+	@mkdir -p $(ECO_PART)
+	@echo "eco $(PART): $(notdir $(basename $(2)))"
+	@start=$$SECONDS; \
+	$(3) LEVEL=$(PART) BUILD_DIR=$(ECO) ECO_START=$(ECO_START) $(PNR) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
+	echo "$(notdir $(basename $(2))) $$((SECONDS - start)) s" >> $(ECO_PART)/stage_times.txt
+endef
+
+# CHANGED REGISTERS
+# eqcheck pairs the registers of both netlists by name and lists every point
+# (a register's next state, an output) whose function differs. The list is
+# replaced only when its content changes, so that the layout stages rerun only
+# then.
+$(ECO_PART)/diff.done: $(ECO_PART)/synth.v $(call stamp,eco-start) tools/netlist_equiv.sh
+	@mkdir -p $(ECO_PART)
+	@start=$$SECONDS; \
+	EQUIV_THREADS=$(NUM_THREADS) $(NETLIST_EQUIV) --differences $(ECO_PART)/changed_points.new $(ECO_PART)/diff \
+	  $(ECO_PART)/synth.libs $(PART) $(BUILD)/$(PART)/synth.v $(ECO_PART)/synth.v > $(ECO_PART)/diff.log 2>&1 \
+	  || { tail -n 20 $(ECO_PART)/diff.log; exit 1; }; \
+	echo "0_diff $$((SECONDS - start)) s" >> $(ECO_PART)/stage_times.txt
+	@cmp -s $(ECO_PART)/changed_points.new $(ECO_PART)/changed_points.txt && rm -f $(ECO_PART)/changed_points.new \
+	  || mv $(ECO_PART)/changed_points.new $(ECO_PART)/changed_points.txt
+	@tail -n 1 $(ECO_PART)/diff.log
+	@touch $@
+
+$(ECO_PART)/changed_points.txt: $(ECO_PART)/diff.done ;
+
+# LAYOUT STAGES
+# eco_stage_rule STAGE INPUTS
+define eco_stage_rule
+$(call content_stamp,eco-$(1),flow/eco/$(1).tcl $(ECO_COMMON))
+$(ECO_PART)/$(1).odb: $(2) $(call stamp,eco-$(1))
+	$$(call run_eco_stage,flow/eco/$(1).tcl,$(ECO_PART)/$(1).log,$(TREE_CORNERS))
+endef
+
+$(eval $(call eco_stage_rule,1_patch,$(call stamp,eco-start) $(ECO_PART)/synth.v $(ECO_PART)/changed_points.txt flow/eco/netlist.tcl))
+$(eval $(call eco_stage_rule,2_route,$(ECO_PART)/1_patch.odb))
+$(eval $(call eco_stage_rule,3_repair,$(ECO_PART)/2_route.odb))
+
+# FINAL VIEWS
+# As the frozen flow's 10_final: database, DEF, netlist and parasitics.
+$(eval $(call content_stamp,eco-final,flow/eco/4_final.tcl $(ECO_COMMON)))
+
+$(ECO_PART)/final.odb $(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.spef &: \
+    $(ECO_PART)/3_repair.odb $(call stamp,eco-final)
+	$(call run_eco_stage,flow/eco/4_final.tcl,$(ECO_PART)/4_final.log,$(TREE_CORNERS))
+
+# GDS, streamed as the frozen partition's.
+$(ECO_PART)/final.gds: $(ECO_PART)/final.def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --def $(ECO_PART)/final.def --top $(PART) --output $@ --allow-empty 'fakeram.*' \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(PART)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(ECO_PART)/stream.log 2>&1 \
+	  || { tail -n 20 $(ECO_PART)/stream.log; exit 1; }
+	@grep -E '^(STREAM|note)' $(ECO_PART)/stream.log
+
+# PARTITION VIEWS
+# The frozen flow's 11_abstract on the ECO's build folder, one corner a session.
+ECO_VIEWS := $(ECO_PART)/$(PART).lef $(ECO_PART)/$(PART)_slow.lib
+ECO_LIBS := $(ECO_PART)/$(PART)_slow.lib $(ECO_PART)/$(PART)_typical.lib $(ECO_PART)/$(PART)_fast.lib
+$(eval $(call content_stamp,eco-abstract,flow/common/11_abstract.tcl $(FLOW_COMMON)))
+
+$(ECO_VIEWS) &: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(call stamp,eco-abstract)
+	$(call run_eco_stage,flow/common/11_abstract.tcl,$(ECO_PART)/11_abstract_slow.log,CORNER=slow)
+
+$(ECO_PART)/$(PART)_typical.lib: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(call stamp,eco-abstract)
+	$(call run_eco_stage,flow/common/11_abstract.tcl,$(ECO_PART)/11_abstract_typical.log,CORNER=typical)
+
+$(ECO_PART)/$(PART)_fast.lib: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(call stamp,eco-abstract)
+	$(call run_eco_stage,flow/common/11_abstract.tcl,$(ECO_PART)/11_abstract_fast.log,CORNER=fast)
+
+# EQUIVALENCE
+# The ECO'd netlist against the resynthesized patched netlist, register by
+# register, scan held off.
+$(ECO_PART)/equiv.pass: $(ECO_PART)/final.v $(ECO_PART)/synth.v tools/netlist_equiv.sh
+	@rm -f $@
+	EQUIV_THREADS=$(NUM_THREADS) $(NETLIST_EQUIV) $(ECO_PART)/equiv $(ECO_PART)/synth.libs \
+	  $(PART) $(ECO_PART)/synth.v $(ECO_PART)/final.v
+	@touch $@
+
+# FIGURES
+# Writeback stage 2's worst setup and hold slack, before (the frozen final
+# database) and after the ECO, each corner in a session of its own; and the
+# cells and nets that the ECO changed.
+$(eval $(call content_stamp,eco-report,flow/eco/wb2_slack.tcl flow/eco/compare.py $(ECO_COMMON)))
+
+$(ECO_PART)/wb2_slack.tsv: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(call stamp,eco-start) $(call stamp,eco-report)
+	@rm -f $@.new
+	@for case in "frozen $(BUILD)/$(PART)" "eco $(ECO_PART)"; do \
+	  set -- $$case; \
+	  for corner in slow fast; do \
+	    CORNER=$$corner LEVEL=$(PART) BUILD_DIR=$(ECO) SLACK_LABEL=$$1 SLACK_DB=$$2/final.odb \
+	      SLACK_SPEF=$$2/final.spef SLACK_OUT=$@.new $(PNR) flow/eco/wb2_slack.tcl \
+	      > $(ECO_PART)/wb2_slack_$$1_$$corner.log 2>&1 || { tail -n 20 $(ECO_PART)/wb2_slack_$$1_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+$(ECO_PART)/eco_figures.txt: $(ECO_PART)/final.def $(call stamp,eco-start) $(call stamp,eco-report)
+	$(PYTHON_EXE) flow/eco/compare.py $(BUILD)/$(PART)/final.def $(ECO_PART)/final.def > $@
+	@cat $@
+
+# TARGETS
+.PHONY: eco-lane_part eco-changed eco-patch eco-route eco-repair eco-final eco-gds eco-views eco-equiv eco-report
+eco-changed: $(ECO_PART)/diff.done
+eco-patch: $(ECO_PART)/1_patch.odb
+eco-route: $(ECO_PART)/2_route.odb
+eco-repair: $(ECO_PART)/3_repair.odb
+eco-final: $(ECO_PART)/final.def
+eco-gds: $(ECO_PART)/final.gds
+eco-views: $(ECO_VIEWS) $(ECO_LIBS)
+eco-equiv: $(ECO_PART)/equiv.pass
+eco-report: $(ECO_PART)/wb2_slack.tsv $(ECO_PART)/eco_figures.txt
+eco-lane_part: eco-gds eco-views eco-equiv eco-report
+
+# QUICK SIGN-OFF
+# The ECO'd partition's checks that need no whole run; a whole run is made on
+# its own, one at a time on the machine.
+ECO_SIGNOFF_ONLY ?= frozen,goals,equiv,slack,electrical,placement,routing
+
+.PHONY: eco-signoff-quick
+eco-signoff-quick: $(ECO_PART)/final.def $(ECO_PART)/final.gds
+	signoff run signoff/lane_part_eco.toml --only $(ECO_SIGNOFF_ONLY) --out $(BUILD)/signoff/eco_quick -j 4
