@@ -140,6 +140,26 @@ $(ECO_PART)/eco_figures.txt: $(ECO_PART)/final.def $(call stamp,eco-start) $(cal
 	$(PYTHON_EXE) flow/eco/compare.py $(BUILD)/$(PART)/final.def $(ECO_PART)/final.def > $@
 	@cat $@
 
+# OWN CHECKS
+# The frozen flow's floorplan check on the ECO'd database (outline, layers,
+# pins, macros, scan chains and enables), and a pattern shifted through every
+# chain of its netlist. The ECO keeps the chains, so their order is the frozen
+# partition's.
+.PHONY: eco-check_floorplan eco-scan_shift eco-checks
+eco-check_floorplan: $(ECO_PART)/final.odb $(call stamp,check_floorplan)
+	@LEVEL=$(PART) BUILD_DIR=$(ECO) CHECK_DB=$(ECO_PART)/final.odb \
+	  $(PNR) scripts/check_floorplan.tcl > $(ECO_PART)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(CHECK|Error)' $(ECO_PART)/check_floorplan.log; \
+	[ $$status -eq 0 ] || { echo "eco $(PART): floorplan check failed"; exit 1; }
+
+$(ECO_PART)/scan_chains.txt: $(call stamp,eco-start)
+	cp $(BUILD)/$(PART)/scan_chains.txt $@
+
+eco-scan_shift: $(ECO_PART)/final.v $(ECO_PART)/scan_chains.txt
+	SCAN_SHIFT_WORK=$(ECO)/scan_shift scripts/scan_shift/run.sh $(PART) $(ECO_PART)/final.v
+
+eco-checks: eco-check_floorplan eco-scan_shift
+
 # TARGETS
 .PHONY: eco-lane_part eco-changed eco-patch eco-route eco-repair eco-final eco-gds eco-views eco-equiv eco-report
 eco-changed: $(ECO_PART)/diff.done
