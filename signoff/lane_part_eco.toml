@@ -8,11 +8,149 @@ def = "build/eco/lane_part/final.def"
 gds = "build/eco/lane_part/final.gds"
 
 # FROZEN
-# The ECO starts from the signed-off routed partition.
+# The ECO starts from the signed-off routed partition (the DEF of its final
+# database). Ports, pins, their order and the outline stay exactly; no cell of
+# the start moves; the clock tree keeps its cells, places and sinks. The cells
+# that the ECO removed are the old writeback 2 select (an inverter and an AO21
+# a bit, with the shared inverted flags) and the two repair buffers that fed
+# only it: each is listed below with the registers it fed. The list is printed
+# by flow/eco/frozen_except.py from the patch stage's record.
 [frozen]
 start = "build/lane_part/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "late rounding change taken on the routed partition, with its outline and pins untouched"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "late rounding change taken on the routed partition, with its outline and pins untouched; the old writeback 2 select is removed"
+except = [
+  "_30798_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
+  "_30799_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0, lane 0 bit 1, lane 0 bit 2 and 13 more)
+  "_30800_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
+  "_30801_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
+  "_30802_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
+  "_30803_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
+  "_30804_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
+  "_30805_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
+  "_30806_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
+  "_30807_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
+  "_30808_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
+  "_30809_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
+  "_30810_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
+  "_30811_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
+  "_30812_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
+  "_30813_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
+  "_30814_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
+  "_30815_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
+  "_30816_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
+  "_30817_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
+  "_30818_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
+  "_30819_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
+  "_30820_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
+  "_30821_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
+  "_30822_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
+  "_30823_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
+  "_30824_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
+  "_30825_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
+  "_30826_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
+  "_30827_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
+  "_30828_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
+  "_30829_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 15)
+  "_30830_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
+  "_30831_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16, lane 0 bit 17, lane 0 bit 18 and 13 more)
+  "_30832_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
+  "_30833_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
+  "_30834_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
+  "_30835_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
+  "_30836_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
+  "_30837_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
+  "_30838_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
+  "_30839_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
+  "_30840_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
+  "_30841_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
+  "_30842_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
+  "_30843_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
+  "_30844_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
+  "_30845_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
+  "_30846_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
+  "_30847_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
+  "_30848_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
+  "_30849_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
+  "_30850_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
+  "_30851_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
+  "_30852_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
+  "_30853_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
+  "_30854_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
+  "_30855_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
+  "_30856_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
+  "_30857_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
+  "_30858_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
+  "_30859_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
+  "_30860_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
+  "_30861_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 31)
+  "_32338_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
+  "_32339_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
+  "_32340_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
+  "_32341_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
+  "_32342_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
+  "_32343_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
+  "_32344_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
+  "_32345_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
+  "_32346_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
+  "_32347_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
+  "_32348_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
+  "_32349_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
+  "_32350_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
+  "_32351_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
+  "_32352_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
+  "_32353_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
+  "_32354_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
+  "_32355_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
+  "_32356_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
+  "_32357_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
+  "_32358_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
+  "_32359_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
+  "_32360_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
+  "_32361_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
+  "_32362_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
+  "_32363_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
+  "_32364_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
+  "_32365_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
+  "_32366_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
+  "_32367_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
+  "_32368_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
+  "_32369_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 15)
+  "_32370_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
+  "_32371_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
+  "_32372_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
+  "_32373_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
+  "_32374_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
+  "_32375_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
+  "_32376_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
+  "_32377_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
+  "_32378_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
+  "_32379_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
+  "_32380_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
+  "_32381_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
+  "_32382_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
+  "_32383_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
+  "_32384_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
+  "_32385_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
+  "_32386_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
+  "_32387_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
+  "_32388_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
+  "_32389_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
+  "_32390_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
+  "_32391_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
+  "_32392_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
+  "_32393_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
+  "_32394_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
+  "_32395_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
+  "_32396_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
+  "_32397_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
+  "_32398_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
+  "_32399_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
+  "_32400_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
+  "_32401_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 31)
+  "rebuffer414",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
+  "rebuffer415",  # BUFx2_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
+]
 
 # MODES
 [[mode]]
@@ -102,3 +240,30 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 what = "unread_input"
 names = ["ctx_word[126]"]
 reason = "spare bit of the context word, written as zero; no partition logic reads it"
+
+# ECO GOALS
+# Bounds on the ECO's figures from the size of the patch (design specification,
+# RTL freeze, ECO): 64 changed registers in four 16-bit parts, about 56 new
+# cells a part (224) and 33 old ones (132), one repair cell a changed register
+# at most, no frozen cell resized or moved.
+[[goal]]
+figure = "cells_added"
+min = 64
+max = 344
+
+[[goal]]
+figure = "cells_removed"
+min = 64
+max = 196
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700
