@@ -888,6 +888,60 @@ The signoff limits of each level have no entry for an outline, so the outline
 is held by the floorplan scripts (frozen rows and sites at the partition, the
 partition's LEF size at the top) and by the floorplan check.
 
+ECO
+~~~
+
+The rounding change (`eco/rtl.patch`, Writeback above) is made on the routed
+partition by `make eco-lane_part` (`eco/eco.mk`, `flow/eco/`), starting from
+`build/lane_part/final.odb`. That database holds the same layout as
+`9_detailed_route.odb` (10_final writes it before extraction; the two DEFs are
+equal byte for byte), but it is the hand-off that sign-off approved: its DEF is
+the start of `[frozen]` and its SPEF gives the timing before the ECO.
+
+Size of the patch. Writeback 2 has four 16-bit parts (real and imaginary of
+two lanes), so 64 registers (`wb2_data_q`) change. A part gains:
+
+* the round-up decision, `rnd_even` and guard and (sticky or bit 0): 2 cells
+* the 16-bit increment: 16 sum bits and 15 carries, 31 cells
+* the carry into saturation (a kept 32,767 rounded up): about 6 cells
+* the saturation select on the new flag: 17 cells
+
+about 56 cells a part, 224 in all. It loses the old select, an inverter and an
+AO21 a bit and the shared inverted flags, about 33 cells, 132 in all. The
+repair may add one cell (hold or slew) for each changed register at most, and
+resizes or moves no frozen cell, since every cell of the start is locked. The
+nets that change pins are the new cells' outputs, the 82 register outputs that
+the new logic reads (16 kept bits, two flags, guard and sticky a part, and
+`rnd_even` a lane) and the removed cells' outputs, about 440; the router may
+move some neighbours. The goals in `signoff/lane_part_eco.toml` are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - figure
+     - bound
+     - from
+   * - cells_added
+     - 64 to 344
+     - a cell for each changed register; 1.25 x 224 + 64
+   * - cells_removed
+     - 64 to 196
+     - the old driver of each changed register; 132 + 64 buffers
+   * - cells_resized, cells_moved
+     - 0
+     - the start's cells are locked and kept
+   * - nets_rerouted
+     - at most 700
+     - 344 + 82 + 196 = 622, and a tenth for neighbours
+
+The ECO added 221 cells, removed 130 (128 gates of the old select and two
+repair buffers that fed only it), resized and moved none, and rerouted 446
+nets. The new logic is slower than the 200 ps kept for it: the synthesized
+increment is a carry chain of OR gates, and the worst path into writeback 2
+went from 659.5 ps of setup slack at SS (r06) to 36.5 ps, still above the
+partition's worst path (31.9 ps). Hold at FF is 46.2 ps there.
+
 Targets
 -------
 
