@@ -3,6 +3,8 @@ NUM_THREADS ?= 4
 # COMMANDS
 SYNTH := gatesyn
 PNR   := laypnr -threads $(NUM_THREADS) -exit
+# The same at a thread count of its own, for runs that must repeat exactly.
+pnr_at = laypnr -threads $(1) -exit
 SIM   := poppy sim
 EQUIV := tools/equiv.sh
 NETLIST_EQUIV := tools/netlist_equiv.sh
