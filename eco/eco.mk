@@ -29,6 +29,10 @@ eco-src: $(ECO)/src/applied
 # build. Each stage saves its database and reruns only when its input or the
 # content of its scripts changes.
 ECO_PART := $(ECO)/$(PART)
+# Results repeat exactly only at a fixed thread count, so the ECO's layout
+# stages run at four threads whatever NUM_THREADS says.
+ECO_THREADS := 4
+ECO_PNR := NUM_THREADS=$(ECO_THREADS) $(call pnr_at,$(ECO_THREADS))
 ECO_START := $(BUILD)/$(PART)/final.odb
 ECO_COMMON := flow/eco/setup.tcl flow/$(PART)/settings.tcl $(FLOW_COMMON)
 
@@ -41,7 +45,7 @@ define run_eco_stage
 	@mkdir -p $(ECO_PART)
 	@echo "eco $(PART): $(notdir $(basename $(2)))"
 	@start=$$SECONDS; \
-	$(3) LEVEL=$(PART) BUILD_DIR=$(ECO) ECO_START=$(ECO_START) $(PNR) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
+	$(3) LEVEL=$(PART) BUILD_DIR=$(ECO) ECO_START=$(ECO_START) $(ECO_PNR) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
 	echo "$(notdir $(basename $(2))) $$((SECONDS - start)) s" >> $(ECO_PART)/stage_times.txt
 endef
 
@@ -53,7 +57,7 @@ endef
 $(ECO_PART)/diff.done: $(ECO_PART)/synth.v $(call stamp,eco-start) tools/netlist_equiv.sh
 	@mkdir -p $(ECO_PART)
 	@start=$$SECONDS; \
-	EQUIV_THREADS=$(NUM_THREADS) $(NETLIST_EQUIV) --differences $(ECO_PART)/changed_points.new $(ECO_PART)/diff \
+	EQUIV_THREADS=$(ECO_THREADS) $(NETLIST_EQUIV) --differences $(ECO_PART)/changed_points.new $(ECO_PART)/diff \
 	  $(ECO_PART)/synth.libs $(PART) $(BUILD)/$(PART)/synth.v $(ECO_PART)/synth.v > $(ECO_PART)/diff.log 2>&1 \
 	  || { tail -n 20 $(ECO_PART)/diff.log; exit 1; }; \
 	echo "0_diff $$((SECONDS - start)) s" >> $(ECO_PART)/stage_times.txt
@@ -113,7 +117,7 @@ $(ECO_PART)/$(PART)_fast.lib: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(cal
 # register, scan held off.
 $(ECO_PART)/equiv.pass: $(ECO_PART)/final.v $(ECO_PART)/synth.v tools/netlist_equiv.sh
 	@rm -f $@
-	EQUIV_THREADS=$(NUM_THREADS) $(NETLIST_EQUIV) $(ECO_PART)/equiv $(ECO_PART)/synth.libs \
+	EQUIV_THREADS=$(ECO_THREADS) $(NETLIST_EQUIV) $(ECO_PART)/equiv $(ECO_PART)/synth.libs \
 	  $(PART) $(ECO_PART)/synth.v $(ECO_PART)/final.v
 	@touch $@
 
@@ -129,7 +133,7 @@ $(ECO_PART)/wb2_slack.tsv: $(ECO_PART)/final.odb $(ECO_PART)/final.spef $(call s
 	  set -- $$case; \
 	  for corner in slow fast; do \
 	    CORNER=$$corner LEVEL=$(PART) BUILD_DIR=$(ECO) SLACK_LABEL=$$1 SLACK_DB=$$2/final.odb \
-	      SLACK_SPEF=$$2/final.spef SLACK_OUT=$@.new $(PNR) flow/eco/wb2_slack.tcl \
+	      SLACK_SPEF=$$2/final.spef SLACK_OUT=$@.new $(ECO_PNR) flow/eco/wb2_slack.tcl \
 	      > $(ECO_PART)/wb2_slack_$$1_$$corner.log 2>&1 || { tail -n 20 $(ECO_PART)/wb2_slack_$$1_$$corner.log; exit 1; }; \
 	  done; \
 	done
@@ -148,7 +152,7 @@ $(ECO_PART)/eco_figures.txt: $(ECO_PART)/final.def $(call stamp,eco-start) $(cal
 .PHONY: eco-check_floorplan eco-scan_shift eco-checks
 eco-check_floorplan: $(ECO_PART)/final.odb $(call stamp,check_floorplan)
 	@LEVEL=$(PART) BUILD_DIR=$(ECO) CHECK_DB=$(ECO_PART)/final.odb \
-	  $(PNR) scripts/check_floorplan.tcl > $(ECO_PART)/check_floorplan.log 2>&1; \
+	  $(ECO_PNR) scripts/check_floorplan.tcl > $(ECO_PART)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(CHECK|Error)' $(ECO_PART)/check_floorplan.log; \
 	[ $$status -eq 0 ] || { echo "eco $(PART): floorplan check failed"; exit 1; }
 
