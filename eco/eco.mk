@@ -50,7 +50,7 @@ define run_eco_stage
 endef
 
 # CHANGED REGISTERS
-# eqcheck pairs the registers of both netlists by name and lists every point
+# The equivalence checker pairs the registers of both netlists by name and lists every point
 # (a register's next state, an output) whose function differs. The list is
 # replaced only when its content changes, so that the layout stages rerun only
 # then.
