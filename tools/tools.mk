@@ -19,14 +19,14 @@ RTL_sarangi_top := $(call design_files,sarangi_top)
 $(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part)))
 build/lane_part/synth.v build/lane_part/synth.sdc &: $(call stamp,synth-lane_part)
 	mkdir -p build/lane_part
-	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
+	SYNTH_THREADS=$(THREADS_lane_part) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
 	  || { tail -n 30 build/lane_part/synth.log; exit 1; }
 	grep -A 9 '^cells' build/lane_part/synth.log
 
 $(eval $(call content_stamp,synth-sarangi_top,designs/sarangi_top.json constraints/sarangi_top.sdc tools/synth.tcl $(RTL_sarangi_top)))
 build/sarangi_top/synth.v build/sarangi_top/synth.sdc &: $(call stamp,synth-sarangi_top)
 	mkdir -p build/sarangi_top
-	SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl sarangi_top $(RTL_sarangi_top) > build/sarangi_top/synth.log 2>&1 \
+	SYNTH_THREADS=$(THREADS_sarangi_top) $(SYNTH) tools/synth.tcl sarangi_top $(RTL_sarangi_top) > build/sarangi_top/synth.log 2>&1 \
 	  || { tail -n 30 build/sarangi_top/synth.log; exit 1; }
 	grep -A 9 '^cells' build/sarangi_top/synth.log
 
@@ -83,7 +83,7 @@ build/eco/lane_part/synth.v build/eco/lane_part/synth.sdc &: $(call stamp,synth-
 	mkdir -p build/eco/lane_part $(ECO_SYNTH_RUN)/build
 	ln -s $(abspath build/eco/lane_part) $(ECO_SYNTH_RUN)/build/lane_part
 	ln -s $(abspath constraints) $(ECO_SYNTH_RUN)/constraints
-	cd $(ECO_SYNTH_RUN) && SYNTH_THREADS=$(NUM_THREADS) $(SYNTH) $(abspath tools/synth.tcl) lane_part \
+	cd $(ECO_SYNTH_RUN) && SYNTH_THREADS=$(THREADS_lane_part) $(SYNTH) $(abspath tools/synth.tcl) lane_part \
 	  $(abspath $(RTL_lane_part_eco)) > $(abspath build/eco/lane_part/synth.log) 2>&1 \
 	  || { tail -n 30 $(abspath build/eco/lane_part/synth.log); exit 1; }
 	grep -A 9 '^cells' build/eco/lane_part/synth.log
