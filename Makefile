@@ -39,12 +39,17 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 FLOW_COMMON := flow/common/setup.tcl flow/common/package.tcl rtl/common/sarangi_pkg.sv
 PART_VIEWS := $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_slow.lib
 
+# Results repeat exactly only at a fixed thread count, so each level's stages
+# run at their own count whatever NUM_THREADS says.
+THREADS_$(PART) := 6
+THREADS_$(TOP) := 8
+
 # run_stage LEVEL SCRIPT LOG [ENVIRONMENT]
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(1): $(notdir $(basename $(3)))"
 	@start=$$SECONDS; \
-	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD) $(PNR) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }; \
+	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS_$(1)) $(call pnr_at,$(THREADS_$(1))) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }; \
 	echo "$(notdir $(basename $(3))) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/stage_times.txt
 endef
 
