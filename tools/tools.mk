@@ -51,17 +51,21 @@ equiv-sarangi_top: $(EQUIV_NETLIST_sarangi_top) build/sarangi_top/synth.v
 # Testbench runs in the four-state simulator: every control output must be known
 # once reset has acted, and the RTL's own assertions are live.
 FOUR_STATE_TESTS ?= recip core_reset fab_reset ahb hazards
-SIM_FILES := $(RTL_sarangi_top) $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v) tb/sarangi_model.sv tb/sarangi_tb.sv
+# SIM_ROOT points the runs at a patched copy of the sources (the ECO's).
+SIM_ROOT ?=
+SIM_RESULTS ?= build/sim
+SIM_FILES := $(addprefix $(SIM_ROOT),$(RTL_sarangi_top)) $(wildcard $(SIM_ROOT)sim/macros/*.v) \
+  $(wildcard $(SIM_ROOT)sim/cells/*.v) $(SIM_ROOT)tb/sarangi_model.sv $(SIM_ROOT)tb/sarangi_tb.sv
 
 .PHONY: four_state
-four_state: $(foreach test,$(FOUR_STATE_TESTS),build/sim/$(test).pass)
+four_state: $(foreach test,$(FOUR_STATE_TESTS),$(SIM_RESULTS)/$(test).pass)
 
-build/sim/%.pass: FORCE
-	@mkdir -p build/sim
+$(SIM_RESULTS)/%.pass: FORCE
+	@mkdir -p $(SIM_RESULTS)
 	@rm -f $@
-	$(SIM) $(SIM_FILES) --top sarangi_tb --seed 1 +test=$* +period_ns=1.0 > build/sim/$*.log 2>&1 \
-	  || { tail -n 20 build/sim/$*.log; exit 1; }
-	@tail -n 1 build/sim/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 build/sim/$*.log; exit 1; }
+	$(SIM) $(SIM_FILES) --top sarangi_tb --seed 1 +test=$* +period_ns=1.0 > $(SIM_RESULTS)/$*.log 2>&1 \
+	  || { tail -n 20 $(SIM_RESULTS)/$*.log; exit 1; }
+	@tail -n 1 $(SIM_RESULTS)/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_RESULTS)/$*.log; exit 1; }
 	@touch $@
 
 # ECO SYNTHESIS
