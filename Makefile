@@ -229,10 +229,22 @@ final_checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Every level to GDS, the ECO included, the four sign-off runs one after
+# another and the own checks of the frozen and the ECO'd design. A failure
+# does not stop the later steps; all are listed at the end.
+SIGNOFF_STEPS := signoff-$(PART) signoff-$(TOP) final_checks \
+  signoff-$(PART)_eco signoff-$(TOP)_eco final_checks_eco
+
 signoff:
-	$(MAKE) signoff-$(PART)
-	$(MAKE) signoff-$(TOP)
-	$(MAKE) final_checks
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The same with the release bars at each level, where nothing may be open.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 .PHONY: clean-layout
 clean-layout:

@@ -185,3 +185,78 @@ ECO_SIGNOFF_ONLY ?= frozen,goals,equiv,slack,electrical,placement,routing
 .PHONY: eco-signoff-quick
 eco-signoff-quick: $(ECO_PART)/final.def $(ECO_PART)/final.gds
 	signoff run signoff/lane_part_eco.toml --only $(ECO_SIGNOFF_ONLY) --out $(BUILD)/signoff/eco_quick -j 4
+
+# ECO'D TOP
+# The top is not touched. Its DEF is streamed again with the ECO'd partition's
+# layout in the four instances.
+ECO_TOP := $(ECO)/$(TOP)
+
+$(ECO_TOP)/final.gds: $(BUILD)/$(TOP)/final.def flow/common/stream_gds.py $(ECO_PART)/final.gds $(ECO_PART)/$(PART).lef
+	@mkdir -p $(ECO_TOP)
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --def $(BUILD)/$(TOP)/final.def --top $(TOP) --output $@ --allow-empty 'fakeram.*' \
+	  $(foreach lef,$(CELL_LEFS) $(filter-out $(BUILD)/$(PART)/$(PART).lef,$(MACRO_LEFS_$(TOP))) $(ECO_PART)/$(PART).lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(ECO_PART)/final.gds,--gds $(gds)) > $(ECO_TOP)/stream.log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP)/stream.log; exit 1; }
+	@grep -E '^(STREAM|note)' $(ECO_TOP)/stream.log
+
+# ECO SIGN-OFF
+# Whole runs of the ECO'd partition and of the top with it, one at a time.
+.PHONY: signoff-$(PART)_eco signoff-$(TOP)_eco
+signoff-$(PART)_eco: eco-lane_part
+	signoff run signoff/$(PART)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART)_eco
+
+signoff-$(TOP)_eco: $(ECO_TOP)/final.gds $(BUILD)/$(TOP)/final.def eco-views
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
+
+# ECO OWN CHECKS
+# Flat timing and the clock insertion with the ECO'd partition in every
+# instance, from the ECO sign-off runs, the port budgets measured again and
+# compared with the committed ones, the four-state runs of the patched RTL,
+# the SLVT share and the ECO'd partition's floorplan check and scan shift.
+ECO_FLAT := PART_RUN=$(PART)_eco TOP_RUN=$(TOP)_eco
+
+.PHONY: eco_flat_timing eco_clock_insertion eco_port_budgets eco_four_state eco_vt_share final_checks_eco
+eco_flat_timing:
+	@mkdir -p $(BUILD)/flat_eco
+	@failed=0; for case in $(FLAT_CASES); do \
+	  MODE=$${case%-*} CORNER=$${case#*-} $(ECO_FLAT) $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_eco/$$case.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^FLAT' $(BUILD)/flat_eco/$$case.log; \
+	done; exit $$failed
+
+eco_clock_insertion:
+	@mkdir -p $(BUILD)/flat_eco
+	@failed=0; for corner in slow typical fast; do \
+	  CORNER=$$corner $(ECO_FLAT) $(PNR) scripts/clock_insertion.tcl > $(BUILD)/flat_eco/clock_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^CLOCK' $(BUILD)/flat_eco/clock_$$corner.log; \
+	done; exit $$failed
+
+# The budgets are measured on the ECO'd pair into the build folder and must
+# equal the committed ones, which the partition's constraints use.
+eco_port_budgets:
+	@mkdir -p $(BUILD)/budgets_eco
+	@for corner in slow fast; do \
+	  CORNER=$$corner BUDGET_TABLES=$(BUILD)/budgets_eco BUDGETS=$(BUILD)/budgets_eco/lane_part_budgets.sdc $(ECO_FLAT) \
+	    $(PNR) scripts/port_budgets.tcl > $(BUILD)/budgets_eco/port_budgets_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^BUDGET' $(BUILD)/budgets_eco/port_budgets_$$corner.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+	@diff <(grep -v '^#' constraints/lane_part_budgets.sdc) <(grep -v '^#' $(BUILD)/budgets_eco/lane_part_budgets.sdc) \
+	  && echo "BUDGET ECO the measured budgets equal the committed ones" \
+	  || { echo "BUDGET ECO FAIL the measured budgets differ from constraints/lane_part_budgets.sdc"; exit 1; }
+
+eco_four_state: $(ECO)/src/applied
+	@$(MAKE) --no-print-directory four_state SIM_ROOT=$(ECO)/src/ SIM_RESULTS=$(BUILD)/sim_eco \
+	  FOUR_STATE_TESTS="$(FOUR_STATE_TESTS) rounding round_toggle"
+
+eco_vt_share: $(ECO_PART)/final.v $(BUILD)/$(TOP)/final.v
+	python3 scripts/check_vt_share.py $(BUILD)/$(TOP)/final.v $(ECO_PART)/final.v
+
+final_checks_eco:
+	@failed=; for check in eco_four_state eco-scan_shift eco_vt_share eco_flat_timing eco_clock_insertion \
+	    eco_port_budgets eco-check_floorplan; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
