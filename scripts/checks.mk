@@ -59,3 +59,24 @@ clock_insertion-%: FORCE
 	@mkdir -p $(BUILD)/flat
 	@CORNER=$* $(PNR) scripts/clock_insertion.tcl > $(BUILD)/flat/clock_$*.log 2>&1; \
 	status=$$?; grep -E '^CLOCK' $(BUILD)/flat/clock_$*.log; exit $$status
+
+# CELL CLASSES
+# Placed cells of each level's database by class, and of the whole block with
+# the partition's table counted once for every instance. Fails on a cell that
+# fits no class or a missing database.
+CELL_STAGE ?= final
+
+.PHONY: cell_classes cell_classes-$(PART) cell_classes-$(TOP)
+cell_classes: cell_classes-$(TOP)
+
+cell_classes-$(PART): FORCE
+	@rm -f $(BUILD)/$(PART)/cell_classes_$(CELL_STAGE).txt
+	@LEVEL=$(PART) BUILD_DIR=$(BUILD) CELL_STAGE=$(CELL_STAGE) \
+	  $(PNR) scripts/cell_classes.tcl > $(BUILD)/$(PART)/cell_classes.log 2>&1; \
+	status=$$?; grep -E '^CELLS|^Error' $(BUILD)/$(PART)/cell_classes.log; exit $$status
+
+cell_classes-$(TOP): cell_classes-$(PART)
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD) CELL_STAGE=$(CELL_STAGE) \
+	  $(PNR) scripts/cell_classes.tcl > $(BUILD)/$(TOP)/cell_classes.log 2>&1; \
+	status=$$?; grep -E '^CELLS|^Error' $(BUILD)/$(TOP)/cell_classes.log; exit $$status
+
