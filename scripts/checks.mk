@@ -80,3 +80,16 @@ cell_classes-$(TOP): cell_classes-$(PART)
 	  $(PNR) scripts/cell_classes.tcl > $(BUILD)/$(TOP)/cell_classes.log 2>&1; \
 	status=$$?; grep -E '^CELLS|^Error' $(BUILD)/$(TOP)/cell_classes.log; exit $$status
 
+# HOLD CAUSES
+# Endpoints that the hold buffers of a stage serve, and the hold slack they
+# had without them, by endpoint class and cause. HOLD_MODE is func or shift.
+HOLD_STAGE ?= 7_cts
+HOLD_MODE ?= func
+
+.PHONY: hold_causes
+hold_causes: $(foreach level,$(LEVELS),hold_causes-$(level))
+
+hold_causes-%: FORCE
+	@CORNERS="slow fast" LEVEL=$* BUILD_DIR=$(BUILD) HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$(HOLD_MODE) \
+	  $(PNR) scripts/hold_causes.tcl > $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log 2>&1; \
+	status=$$?; grep -E '^HOLD|^Error' $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log; exit $$status
