@@ -48,9 +48,12 @@ define run_stage
 	echo "$(notdir $(basename $(3))) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/stage_times.txt
 endef
 
+# Scripts that a stage sources besides the common ones.
+STAGE_SOURCES_7_cts := flow/common/scan_order.tcl
+
 # stage_rule LEVEL STAGE INPUT EXTRA [ENVIRONMENT]
 define stage_rule
-$(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON))
+$(call content_stamp,$(1)-$(2),$(call stage_script,$(1),$(2)) flow/$(1)/settings.tcl $(FLOW_COMMON) $(STAGE_SOURCES_$(2)))
 $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef

@@ -131,6 +131,13 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Reordered by
+# the tree's arrivals, few scan inputs are left that the hold repair below
+# has to pad.
+estimate_parasitics -placement
+source flow/common/scan_order.tcl
+
 # PORT BUDGETS
 # The SDC measures the port delays from the registers' mean clock arrival,
 # which exists only once the tree is built.

@@ -57,6 +57,13 @@ set macro_clock_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_offset 3.0   ;# um from the pin toward the core
 set macro_clock_candidates 8
 
+# SCAN ORDER
+# The chains are reordered by clock arrival once the tree stands.
+set scan_order_window 200        ;# flops of the old order a step may choose from
+set scan_order_share_weight 4.0  ;# um of scan wire that 1 ps of clock share is worth
+set scan_order_skip_weight 0.02  ;# um for each flop skipped ahead in the old order
+set scan_order_late_share 10.0   ;# ps, steps reported as late
+
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0         ;# ps, for flat timing at the top
