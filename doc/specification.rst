@@ -856,12 +856,16 @@ The design has full scan. A chain holds fewer than 1,200 flip-flops.
   gated through it.
 
 This gives 31 chains (`SCAN_CHAINS` in `sarangi_pkg`). The chains are stitched
-by location after global placement, and the RTL ties `scan_out` low. The
-kit's scan flip-flop has only an inverted output, and every scan input is fed
-from one, so a chain of odd length delivers its pattern inverted. The
-floorplan check holds the chain lengths, and a shift simulation of the
-placed netlists pushes a pattern through all 31 chains of the flat design
-(`make scan_shift`).
+by location after global placement, and the RTL ties `scan_out` low. Once the
+clock tree is built, each chain is reordered within its own flops, first and
+last flop kept, so that a scan input is seldom fed from a flop whose clock
+arrives earlier than its own. Stitched by location alone, the chains stepped
+between clock gates' branches, and a third of the partition's hold buffers
+served scan inputs (run r10). The kit's scan flip-flop has only an inverted
+output, and every scan input is fed from one, so a chain of odd length
+delivers its pattern inverted. The floorplan check holds the chain lengths,
+and a shift simulation of the placed netlists pushes a pattern through all 31
+chains of the flat design (`make scan_shift`).
 
 RTL freeze
 ----------

@@ -14,3 +14,6 @@ r07,6c47ec3,sarangi_top,sign-off (whole),66.0,0,8.5,0,0,91383,41354,SIGNOFF FAIL
 r07,8d4b25f,sarangi_top,sign-off (whole),60.9,0,6.7,0,0,91383,41200,SIGNOFF PASS; IR VDD 1.74% VSS 1.90%; 139.4 mW
 r08,8d4b25f,flat,routed (sign-off extraction),31.6,0,5.5,,,,,func SS setup / FF hold; shift +717.8 / +5.5; partition registers 18-24 ps before the top's at SS
 r09,7ee702a,both,make signoff (clean clone),31.6,0,5.5,0,0,,,SIGNOFF PASS at both levels and every own check; flat figures; layouts identical to r06 and r07
+r10,6b2051e,lane_part,sign-off (slack only),35.4,0,7.5,,,,28077,scan chains reordered after the tree; 1836 hold buffers against 2543; rebuilt at three threads
+r10,6b2051e,sarangi_top,sign-off (slack only),58.7,0,6.9,,,,36976,scan chains reordered; built on the reordered partition's views; 1133 hold buffers against 3891 from one placement
+r10,6b2051e,flat,routed (sign-off extraction),37.3,0,5.8,,,,,func SS setup / FF hold; shift +712.2 / +5.8; reordered layouts at both levels

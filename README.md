@@ -19,6 +19,11 @@ Flat timing across both levels and the project's own checks pass (run r08).
 `make signoff` in a clean clone at commit 7ee702a, on layouts rebuilt there,
 gave SIGNOFF PASS at both levels (the record checks included) and passed
 every own check, in 47 minutes (run r09). No sign-off check is open.
+Since run r10 the clock-tree stage reorders the scan chains by clock
+arrival. That cut the block's hold buffers from 15,155 to 8,477 in trial
+layouts of both levels, which passed slack, electrical and flat timing but
+have had no whole sign-off run; the signed-off layouts of r06 and r07 predate
+the change.
 `signoff/pending` lists three items under the project's own keys: the late
 rounding ECO, which has not been made, and two points where the locked limits
 differ from the requirements (cells at twice the estimates, no outline key).
@@ -86,6 +91,9 @@ four-state reset runs, the scan shift through all 31 chains of the final
 netlists, the SLVT share, flat timing, the clock insertion at the partition
 pins and the floorplan checks of both final databases. `make port_budgets`
 measures the partition's port budgets on the signed-off pair.
+`make cell_classes CELL_STAGE=final` counts each level's placed cells and the
+whole block's by class, and `make hold_causes HOLD_STAGE=7_cts` tells which
+endpoints a stage's hold buffers serve and why.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
 listed in `tools/README.rst`, which also says which tool runs each step. The
@@ -102,6 +110,6 @@ flow reads the ASAP7 platform from `$FLOW_HOME`.
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool command lines, synthesis and equivalence scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
-| `scripts/` | own checks (floorplan, scan shift, SLVT share, flat timing, clock insertion, port budgets, landing checks) |
+| `scripts/` | own checks (floorplan, scan shift, SLVT share, flat timing, clock insertion, port budgets, cell classes, hold causes, landing checks) |
 | `doc/` | design specification, interface specification, design review |
 | `runs/` | run table, run records, pictures, sign-off excerpts |
