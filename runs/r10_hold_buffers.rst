@@ -265,7 +265,11 @@ D inputs behind input ports and 642 serve output ports, together 95% of its
   1,836, but its sign-off FF hold fell to +4.3 ps, under the margin that
   flat timing relies on. Not adopted.
 * The repair on the top's global routes, whose slew margin buffered 9,323
-  nets, was not examined.
+  nets, was not analysed further. Of the top's 9,672 electrical repair
+  buffers after global routing, 1,477 drive scan inputs and 557 scan enables,
+  the rest ordinary logic nets. With the reorder that repair added 7,446
+  buffers instead of 9,205 from one placement, as the top's scan wire
+  shrank.
 
 Not checked
 -----------
