@@ -66,3 +66,37 @@ clock_insertion-%: FORCE
 edit_layout:
 	$(if $(EDIT_SCRIPT),,$(error EDIT_SCRIPT is not set))
 	$(PNR) $(EDIT_SCRIPT)
+
+# CELL CLASSES
+# Placed cells of each level's database by class, and of the whole block with
+# the partition's table counted once for every instance. Fails on a cell that
+# fits no class or a missing database.
+CELL_STAGE ?= final
+
+.PHONY: cell_classes cell_classes-$(PART) cell_classes-$(TOP)
+cell_classes: cell_classes-$(TOP)
+
+cell_classes-$(PART): FORCE
+	@rm -f $(BUILD)/$(PART)/cell_classes_$(CELL_STAGE).txt
+	@LEVEL=$(PART) BUILD_DIR=$(BUILD) CELL_STAGE=$(CELL_STAGE) \
+	  $(PNR) scripts/cell_classes.tcl > $(BUILD)/$(PART)/cell_classes.log 2>&1; \
+	status=$$?; grep -E '^CELLS|^Error' $(BUILD)/$(PART)/cell_classes.log; exit $$status
+
+cell_classes-$(TOP): cell_classes-$(PART)
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD) CELL_STAGE=$(CELL_STAGE) \
+	  $(PNR) scripts/cell_classes.tcl > $(BUILD)/$(TOP)/cell_classes.log 2>&1; \
+	status=$$?; grep -E '^CELLS|^Error' $(BUILD)/$(TOP)/cell_classes.log; exit $$status
+
+# HOLD CAUSES
+# Endpoints that the hold buffers of a stage serve, and the hold slack they
+# had without them, by endpoint class and cause. HOLD_MODE is func or shift.
+HOLD_STAGE ?= 7_cts
+HOLD_MODE ?= func
+
+.PHONY: hold_causes
+hold_causes: $(foreach level,$(LEVELS),hold_causes-$(level))
+
+hold_causes-%: FORCE
+	@CORNERS="slow fast" LEVEL=$* BUILD_DIR=$(BUILD) HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$(HOLD_MODE) \
+	  $(PNR) scripts/hold_causes.tcl > $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log 2>&1; \
+	status=$$?; grep -E '^HOLD|^Error' $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log; exit $$status

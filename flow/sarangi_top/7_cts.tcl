@@ -191,6 +191,14 @@ global_connect
 detailed_placement
 report_lead -placement
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Reordered by
+# the tree's arrivals, few scan inputs are left that the hold repair below
+# has to pad.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/common/scan_order.tcl
+
 # PORT BUDGETS
 # The SDC measures the port delays from the registers' mean clock arrival,
 # which exists only once the tree is built.

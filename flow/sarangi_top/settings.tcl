@@ -94,6 +94,13 @@ set trunk_pad_pitch 0.6      ;# um between padding buffers
 set trunk_pad_limit 12
 set lead_retune_range 3     ;# padding counts tried again on global routes
 
+# SCAN ORDER
+# The chains are reordered by clock arrival once the tree stands.
+set scan_order_window 200        ;# flops of the old order a step may choose from
+set scan_order_share_weight 4.0  ;# um of scan wire that 1 ps of clock share is worth
+set scan_order_skip_weight 0.02  ;# um for each flop skipped ahead in the old order
+set scan_order_late_share 10.0   ;# ps, steps reported as late
+
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0          ;# ps
