@@ -868,7 +868,10 @@ kit's scan flip-flop has only an inverted output, and every scan input is fed
 from one, so a chain of odd length delivers its pattern inverted. The
 floorplan check holds the chain lengths, and a shift simulation of the
 placed netlists pushes a pattern through all 31 chains of the flat design
-(`make scan_shift`).
+(`make scan_shift`). Because the shift sees only a chain's length and ends,
+the same check also walks every chain in the netlist, from its scan output back
+to its scan input, and requires the flip-flops in the order that the stitch
+wrote to `scan_chains.txt`.
 
 RTL freeze
 ----------

@@ -1,6 +1,8 @@
 # SCAN SHIFT
-# A pattern is shifted through every chain of a level's netlist. The top runs
-# flat, with the partition's netlist in each of its instances.
+# Every chain of a level's netlist is walked from scan_out back to scan_in and
+# must hold the flops of scan_chains.txt in their order, and then a pattern is
+# shifted through it. The top runs flat, with the partition's netlist in each
+# of its instances.
 SCAN_STAGE ?= 6_detail_place
 
 .PHONY: scan_shift scan_shift-$(PART) scan_shift-$(TOP)
