@@ -99,9 +99,6 @@ reason = "spare bit of the context word, written as zero; no partition logic rea
 # Each own check of the partition must fail on a fault of its own kind. A
 # fault whose command has a layout among its prerequisites needs every stage
 # database below it, or make rebuilds the layout in the copy.
-# Flops reordered within one chain are not caught (restitch_scan.py reorder):
-# the shift sees a chain's length and continuity only, and no check compares
-# the stitched order with scan_chains.txt.
 
 # A scan chain cut in the routed netlist must stop the shift through it.
 [[fault]]
@@ -109,6 +106,15 @@ name = "scan_chain_cut"
 build = "python3 tests/cases/restitch_scan.py build/lane_part/final.v cut --chain 2"
 command = "make scan_shift-lane_part SCAN_STAGE=final"
 says = "SCAN SHIFT FAIL 1 of 6 chains"
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v"]
+
+# Two segments of one chain exchanged in the routed netlist. The chain keeps
+# its flops and its length, so only the order check sees it.
+[[fault]]
+name = "scan_chain_reordered"
+build = "python3 tests/cases/restitch_scan.py build/lane_part/final.v reorder --chain 3"
+command = "make scan_shift-lane_part SCAN_STAGE=final"
+says = "SCAN ORDER chain 3 clk FAIL"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v"]
 
 # A control flip-flop without reset stays unknown in the four-state runs.
