@@ -44,7 +44,7 @@ set classes {
 set placed_classes {logic tie scan_flop other_flop clock_gate clock_tree port_buffer electrical timing hold}
 set repair_prefixes {
   port_buffer {input output}
-  electrical  {load_slew max_length}
+  electrical  {load_slew max_length wire}
   timing      {rebuffer remap}
 }
 
