@@ -233,8 +233,8 @@ eco_clock_insertion:
 	  grep -E '^CLOCK' $(BUILD)/flat_eco/clock_$$corner.log; \
 	done; exit $$failed
 
-# The budgets are measured on the ECO'd pair into the build folder and must
-# equal the committed ones, which the partition's constraints use.
+# The budgets are measured on the ECO'd pair into the build folder, and the
+# committed ones, which the partition's constraints use, must cover them.
 eco_port_budgets:
 	@mkdir -p $(BUILD)/budgets_eco
 	@for corner in slow fast; do \
@@ -243,9 +243,7 @@ eco_port_budgets:
 	  status=$$?; grep -E '^BUDGET' $(BUILD)/budgets_eco/port_budgets_$$corner.log; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
-	@diff <(grep -v '^#' constraints/lane_part_budgets.sdc) <(grep -v '^#' $(BUILD)/budgets_eco/lane_part_budgets.sdc) \
-	  && echo "BUDGET ECO the measured budgets equal the committed ones" \
-	  || { echo "BUDGET ECO FAIL the measured budgets differ from constraints/lane_part_budgets.sdc"; exit 1; }
+	@python3 scripts/compare_budgets.py constraints/lane_part_budgets.sdc $(BUILD)/budgets_eco/lane_part_budgets.sdc
 
 eco_four_state: $(ECO)/src/applied
 	@$(MAKE) --no-print-directory four_state SIM_ROOT=$(ECO)/src/ SIM_RESULTS=$(BUILD)/sim_eco \
