@@ -27,6 +27,8 @@ vt_share: $(BUILD)/$(TOP)/$(VT_STAGE).odb $(BUILD)/$(PART)/$(VT_STAGE).odb
 # FLAT TIMING
 # The top's netlist with the routed partition's netlist in every instance, each
 # level with the parasitics of its own sign-off run, in both modes at SS and FF.
+# A netlist that its parasitics do not match fails whatever its slack
+# (scripts/flat_design.tcl).
 FLAT_CASES := func-slow func-fast shift-slow shift-fast
 
 .PHONY: flat_timing

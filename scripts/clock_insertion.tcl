@@ -1,54 +1,12 @@
 # Clock arrival at the partition pins and at the registers on both sides of
 # them, in the assembled design with the extracted parasitics of both levels.
+set label CLOCK
 set corner $::env(CORNER)
-set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
-# The sign-off runs of the two levels, by folder name (the ECO'd design has its own).
-set part_run [expr {[info exists ::env(PART_RUN)] ? $::env(PART_RUN) : "lane_part"}]
-set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "sarangi_top"}]
+set mode func
+set case $corner
 set pin_skew_limit [expr {[info exists ::env(PIN_SKEW_LIMIT_PS)] ? $::env(PIN_SKEW_LIMIT_PS) : 30.0}]
 set lead_limit [expr {[info exists ::env(LEAD_LIMIT_PS)] ? $::env(LEAD_LIMIT_PS) : 30.0}]
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set partitions {u_part0 u_part1 u_part2 u_part3}
-
-proc fail {message} {
-  puts "CLOCK ERROR $message"
-  exit 2
-}
-
-proc need {path} {
-  if {![file readable $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
-
-# LIBRARIES
-foreach suffix {RVT LVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [need $platform/lib/NLDM/asap7sc7p5t_[format $group $suffix $corner_tag]]
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
-  read_liberty [need $platform/lib/NLDM/$macro.lib]
-}
-
-# DESIGN
-read_verilog [need $out/$part_run/layout/final.v]
-read_verilog [need $out/$top_run/layout/final.v]
-link_design sarangi_top
-
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc [need constraints/sarangi_top.sdc]
-set_propagated_clock [all_clocks]
-
-read_spef [need $out/$top_run/parasitics/$corner_tag.spef]
-foreach instance $partitions {
-  read_spef -path $instance [need $out/$part_run/parasitics/$corner_tag.spef]
-}
+source scripts/flat_design.tcl
 
 # ARRIVALS
 # Midway between early and late rising arrival, in ps.
@@ -100,7 +58,6 @@ puts [format "CLOCK %s top registers mean %.1f ps, %.1f to %.1f, %d registers" \
 
 # PARTITION PINS
 # The clock pin's arrival is taken at the first cell inside the partition.
-set failed 0
 set pin_arrivals {}
 foreach instance $partitions {
   set loads [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input"]
@@ -119,19 +76,21 @@ foreach instance $partitions {
   lassign [summary [dict get $arrivals $instance]] mean minimum maximum count
   set lead [expr {$mean - $top_mean}]
   set verdict [expr {abs($lead) <= $lead_limit ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    set failed 1
-  }
   puts [format "CLOCK %s %s pin %.1f ps, insertion %.1f ps, registers mean %.1f (%.1f to %.1f, %d), off the top's mean by %+.1f ps (limit %.0f) %s" \
     $corner $instance $pin_arrival [expr {$mean - $pin_arrival}] $mean $minimum $maximum $count $lead $lead_limit $verdict]
+  if {$verdict eq "FAIL"} {
+    puts [format "CLOCK FAIL %s %s registers off the top's mean by over %.0f ps" $corner $instance $lead_limit]
+    set failed 1
+  }
 }
 
 set pin_skew [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
 set verdict [expr {$pin_skew <= $pin_skew_limit ? "PASS" : "FAIL"}]
+puts [format "CLOCK %s partition pin skew %.1f ps (limit %.0f) %s" $corner $pin_skew $pin_skew_limit $verdict]
 if {$verdict eq "FAIL"} {
+  puts [format "CLOCK FAIL %s partition pin skew over %.0f ps" $corner $pin_skew_limit]
   set failed 1
 }
-puts [format "CLOCK %s partition pin skew %.1f ps (limit %.0f) %s" $corner $pin_skew $pin_skew_limit $verdict]
 
 set all [concat {*}[dict values $arrivals]]
 puts [format "CLOCK %s all registers %.1f to %.1f ps, spread %.1f ps" $corner \
