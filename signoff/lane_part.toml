@@ -122,7 +122,7 @@ needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/fi
 name = "busy_without_reset"
 patch = "tests/cases/busy_without_reset.patch"
 command = "make four_state"
-says = "sequence not done after 40008 fab_clk cycles"
+says = "sequence not done after"
 
 # An SRAM turned a quarter, which the bank columns do not allow.
 [[fault]]
@@ -140,11 +140,12 @@ command = "make check_floorplan-lane_part CHECK_STAGE=final"
 says = "CHECK FAIL pin_sides"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb"]
 
-# 9,000 of the partition's 28,774 cells swapped to SLVT, 31% against a cap
-# of 28%, while the whole design stays at 23%.
+# Logic cells of the partition swapped to SLVT until they make 31% of its
+# cells, against a cap of 28%. With the top's own cells counted, the whole
+# design stays under the cap, so only the level's own share catches it.
 [[fault]]
 name = "slvt_share"
-build = "python3 tests/cases/swap_to_slvt.py build/lane_part/final.v --cells 9000"
+build = "python3 tests/cases/swap_to_slvt.py build/lane_part/final.v --share 31"
 command = "make vt_share VT_STAGE=final"
 says = "VT SHARE FAIL at most 28% SLVT"
 needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",

@@ -469,7 +469,8 @@ patch = "tests/cases/ahb_ready_without_reset.patch"
 command = "make four_state"
 says = "ahb_hreadyout is unknown"
 
-# The east partition moved 1.08 um east, past the 12 um channel limit.
+# The east partition moved east until the channel west of it is 1 um wider
+# than the 12 um limit.
 [[fault]]
 name = "channel_widened"
 build = "make edit_layout EDIT_SCRIPT=tests/cases/widen_channel.tcl"
@@ -488,40 +489,40 @@ needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
   "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
 
 # The partition's placed netlist, without its clock tree and repair, read
-# with the routed partition's parasitics. The netlist from after the clock
-# tree (7_cts.v), which lacks 514 hold buffers and 147 resized cells, is not
-# caught: read_spef warns 1,001 times, but the check counts no warnings, and
-# the slacks stay positive (26.0 ps setup, 4.9 ps hold).
+# with the routed partition's parasitics. Flat timing fails on the nets,
+# pins and nodes of the SPEF that the netlist lacks, before any slack.
 [[fault]]
 name = "flat_placed_partition"
 build = "cp --remove-destination build/lane_part/6_detail_place.v build/signoff/lane_part/layout/final.v"
 command = "make flat_timing"
-says = "FLAT func slow setup -617.0 ps"
+says = "FLAT FAIL func slow parasitics"
 release = true
 needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
   "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
   "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
   "build/lane_part/6_detail_place.v"]
 
-# Four buffers of a path from u_part3 into the shared-unit pool swapped for
-# the weakest hold buffer.
+# Every buffer of the top on the worst setup path from u_part3 into the
+# shared-unit pool swapped for the weakest hold buffer. The path is found by
+# the timer in the flat design, so no cell is named here.
 [[fault]]
 name = "flat_slow_path"
-build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R rebuffer1370 load_slew12652 rebuffer1368 load_slew12916"
+build = "make edit_layout EDIT_SCRIPT=tests/cases/slow_path.tcl"
 command = "make flat_timing"
-says = "FLAT func slow setup -223.9 ps"
+says = "FLAT FAIL func slow setup"
 release = true
 needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
   "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
   "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
 
-# The clock buffer before u_part0's clock pin swapped for the weakest hold
-# buffer, which delays that partition's clock.
+# The clock buffer that drives u_part0's clock pin, the trunk's leaf, swapped
+# for the weakest hold buffer, which delays that partition's clock.
 [[fault]]
 name = "partition_clock_late"
-build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R clkbuf_leaf_0_core_clk"
+build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R --driver-of u_part0/clk"
 command = "make clock_insertion"
-says = "CLOCK slow partition pin skew 108.5 ps (limit 30) FAIL"
+says = "CLOCK FAIL slow partition pin skew"
 needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
-  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
-  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/TT.spef",
+  "build/signoff/lane_part/parasitics/FF.spef", "build/signoff/sarangi_top/parasitics/SS.spef",
+  "build/signoff/sarangi_top/parasitics/TT.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
