@@ -502,6 +502,20 @@ needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/la
   "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
   "build/lane_part/6_detail_place.v"]
 
+# The netlist from after the clock tree, which lacks the hold buffers and
+# resizing of the later stages. Its slacks can pass, so only the parasitics
+# catch it.
+[[fault]]
+name = "flat_cts_partition"
+build = "cp --remove-destination build/lane_part/7_cts.v build/signoff/lane_part/layout/final.v"
+command = "make flat_timing"
+says = "FLAT FAIL func slow parasitics"
+release = true
+needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
+  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
+  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
+  "build/lane_part/7_cts.v"]
+
 # Every buffer of the top on the worst setup path from u_part3 into the
 # shared-unit pool swapped for the weakest hold buffer. The path is found by
 # the timer in the flat design, so no cell is named here.
