@@ -40,6 +40,19 @@ read_verilog [need $out/$part_run/layout/final.v]
 read_verilog [need $out/$top_run/layout/final.v]
 link_design sarangi_top
 
+# A cell without a timing view would time as a black box, so stop instead.
+# Fillers, taps and decaps have no pins in the netlist and are left out.
+set blind {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}
+      && [llength [get_pins -quiet -of_objects $cell]]} {
+    lappend blind [get_full_name $cell]
+  }
+}
+if {[llength $blind]} {
+  fail "[llength $blind] instances have no timing view, first [lindex $blind 0]"
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
@@ -59,9 +72,11 @@ proc read_counted {args} {
   return [regexp -all -line {^\[(WARNING|ERROR)} $text]
 }
 
-set spef_warnings [read_counted [need $out/$top_run/parasitics/$corner_tag.spef]]
+set top_spef [need $out/$top_run/parasitics/$corner_tag.spef]
+set part_spef [need $out/$part_run/parasitics/$corner_tag.spef]
+set spef_warnings [read_counted $top_spef]
 foreach instance $partitions {
-  incr spef_warnings [read_counted -path $instance [need $out/$part_run/parasitics/$corner_tag.spef]]
+  incr spef_warnings [read_counted -path $instance $part_spef]
 }
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -71,31 +86,87 @@ set partial ""
 set listed 0
 set loaded {}
 foreach line [split $annotation \n] {
+  set name [string trim $line]
   if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated]} {
     set section unannotated
   } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
     set section partial
-  } elseif {[string trim $line] eq ""} {
+  } elseif {$name eq "" || $section eq "partial"} {
     continue
   } elseif {$section eq "unannotated"} {
     incr listed
-    set pin [get_pins -quiet [string trim $line]]
-    if {[llength $pin] != 1 || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
-      lappend loaded [string trim $line]
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
     }
-  } elseif {$section ne "partial"} {
+    if {$driver eq ""} {
+      fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded $name
+    }
+  } else {
     fail "unread line in the annotation report: $line"
   }
 }
 if {$unannotated eq "" || $partial eq "" || $listed != $unannotated} {
   fail "the annotation report gives no counts, or lists $listed of $unannotated unannotated drivers"
 }
-puts [format "%s %s parasitics: %d warnings from read_spef, %d of %d unannotated drivers with loads, %d partially annotated drivers" \
-  $label $case $spef_warnings [llength $loaded] $unannotated $partial]
-if {[llength $loaded]} {
-  puts "$label $case unannotated: [lrange $loaded 0 9]"
+
+# A boundary net joins the top's parasitics to the partition's. The timer
+# counts it as annotated when either level has it, so each net that crosses
+# a partition pin is looked for in both files.
+proc spef_nets {path} {
+  set names {}
+  set nets {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} continue
+    if {[string match {\*D_NET *} $line]} {
+      set name [lindex [split $line] 1]
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set nets [string map {\\ ""} $name] 1
+    } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    }
+  }
+  close $channel
+  return $nets
 }
-if {$spef_warnings > 0 || [llength $loaded] > 0 || $partial > 0} {
+
+set top_nets [spef_nets $top_spef]
+set part_nets [spef_nets $part_spef]
+set boundary {}
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin lib_pin_name]
+    set inner [get_nets -quiet [get_full_name $pin]]
+    if {$inner eq "" || ![llength [get_pins -quiet -of_objects $inner]]} continue
+    if {![dict exists $part_nets $port]} {
+      lappend boundary "$port in the partition"
+    }
+    set outer [get_nets -quiet -of_objects $pin]
+    set leaves 0
+    foreach other [get_pins -quiet -of_objects $outer] {
+      if {![get_property $other is_hierarchical]} {
+        incr leaves
+      }
+    }
+    if {$leaves && ![dict exists $top_nets [get_full_name $outer]]} {
+      lappend boundary "$instance/$port in the top"
+    }
+  }
+}
+
+puts [format "%s %s parasitics: %d warnings from read_spef, %d of %d unannotated drivers with loads, %d partially annotated drivers, %d boundary nets missing" \
+  $label $case $spef_warnings [llength $loaded] $unannotated $partial [llength $boundary]]
+if {[llength $loaded] || [llength $boundary]} {
+  puts "$label $case unannotated: [lrange [concat $loaded $boundary] 0 9]"
+}
+if {$spef_warnings > 0 || [llength $loaded] > 0 || $partial > 0 || [llength $boundary] > 0} {
   puts "$label FAIL $case parasitics"
   set failed 1
 }
