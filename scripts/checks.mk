@@ -40,6 +40,25 @@ flat_timing-%: FORCE
 	  $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1; \
 	status=$$?; grep -E '^FLAT' $(BUILD)/flat/$*.log; exit $$status
 
+# FLOW VIEWS
+# The flow's own netlists and parasitics, linked where the flat checks look
+# for a sign-off run's (SIGNOFF_OUT=build/flow_views), one SPEF for every
+# corner as in those runs. A planted fault's copy of the build was seen to
+# lack the partition's sign-off run, so the flat and clock faults time these.
+# A link is made only where nothing stands, so a fault's edited file stays.
+FLOW_VIEWS := $(BUILD)/flow_views
+
+.PHONY: flow_views
+flow_views:
+	@for level in $(LEVELS); do \
+	  mkdir -p $(FLOW_VIEWS)/$$level/layout $(FLOW_VIEWS)/$$level/parasitics; \
+	  for view in layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef; do \
+	    source=final.v; [ "$${view##*.}" = spef ] && source=final.spef; \
+	    [ -e $(FLOW_VIEWS)/$$level/$$view ] || [ -L $(FLOW_VIEWS)/$$level/$$view ] \
+	      || ln -s ../../../$$level/$$source $(FLOW_VIEWS)/$$level/$$view; \
+	  done; \
+	done
+
 # PORT BUDGETS
 # Measures the partition's port budgets on the flat routed design, setup at SS
 # and hold at FF, and writes constraints/lane_part_budgets.sdc.

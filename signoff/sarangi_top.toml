@@ -449,8 +449,10 @@ reason = "the slave decodes haddr[15:0] only, takes single transfers whatever hb
 # Each own check of the top and of the assembled design must fail on a fault
 # of its own kind. A fault whose command has a layout among its prerequisites
 # needs every stage database below it, at both levels, or make rebuilds the
-# layouts in the copy. The flat faults run at a release only, because a clean
-# flat timing run takes over a minute.
+# layouts in the copy. The flat timing faults run at a release only, because
+# each runs the whole flat timing on a clean copy as well. The flat and clock
+# faults time the flow's own netlists and parasitics (make flow_views), since
+# a fault's copy of the build was seen to lack the partition's sign-off run.
 
 # Two core_clk chains of the top exchange their tails, so each scan output
 # shows the other chain's pattern.
@@ -493,50 +495,43 @@ needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
 # pins and nodes of the SPEF that the netlist lacks, before any slack.
 [[fault]]
 name = "flat_placed_partition"
-build = "cp --remove-destination build/lane_part/6_detail_place.v build/signoff/lane_part/layout/final.v"
-command = "make flat_timing"
+build = "make flow_views && cp --remove-destination build/lane_part/6_detail_place.v build/flow_views/lane_part/layout/final.v"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow parasitics"
 release = true
-needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
-  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
-  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
-  "build/lane_part/6_detail_place.v"]
+needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/6_detail_place.v"]
 
 # The netlist from after the clock tree, which lacks the hold buffers and
 # resizing of the later stages. Its slacks can pass, so only the parasitics
 # catch it.
 [[fault]]
 name = "flat_cts_partition"
-build = "cp --remove-destination build/lane_part/7_cts.v build/signoff/lane_part/layout/final.v"
-command = "make flat_timing"
+build = "make flow_views && cp --remove-destination build/lane_part/7_cts.v build/flow_views/lane_part/layout/final.v"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow parasitics"
 release = true
-needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
-  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
-  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef",
-  "build/lane_part/7_cts.v"]
+needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/7_cts.v"]
 
 # Every buffer of the top on the worst setup path from u_part3 into the
 # shared-unit pool swapped for the weakest hold buffer. The path is found by
 # the timer in the flat design, so no cell is named here.
 [[fault]]
 name = "flat_slow_path"
-build = "make edit_layout EDIT_SCRIPT=tests/cases/slow_path.tcl"
-command = "make flat_timing"
+build = "make flow_views && SIGNOFF_OUT=build/flow_views make edit_layout EDIT_SCRIPT=tests/cases/slow_path.tcl"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow setup"
 release = true
-needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
-  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/FF.spef",
-  "build/signoff/sarangi_top/parasitics/SS.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
+needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final.spef"]
 
 # The clock buffer that drives u_part0's clock pin, the trunk's leaf, swapped
 # for the weakest hold buffer, which delays that partition's clock.
 [[fault]]
 name = "partition_clock_late"
-build = "python3 tests/cases/swap_cells.py build/signoff/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R --driver-of u_part0/clk"
-command = "make clock_insertion"
+build = "make flow_views && python3 tests/cases/swap_cells.py build/flow_views/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R --driver-of u_part0/clk"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make clock_insertion"
 says = "CLOCK FAIL slow partition pin skew"
-needs = ["build/signoff/lane_part/layout/final.v", "build/signoff/sarangi_top/layout/final.v",
-  "build/signoff/lane_part/parasitics/SS.spef", "build/signoff/lane_part/parasitics/TT.spef",
-  "build/signoff/lane_part/parasitics/FF.spef", "build/signoff/sarangi_top/parasitics/SS.spef",
-  "build/signoff/sarangi_top/parasitics/TT.spef", "build/signoff/sarangi_top/parasitics/FF.spef"]
+needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final.spef"]
