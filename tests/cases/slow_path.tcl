@@ -7,7 +7,7 @@ set netlist $out/$top_run/layout/final.v
 set weak_buffer HB1xp67_ASAP7_75t_R
 
 # PATHS
-# Setup paths from registers of the east partition, through its shared-unit
+# Setup paths from registers of u_part3, through its shared-unit
 # request pins, into the registers of the pool.
 set pool_registers {}
 foreach register [all_registers -cells] {
