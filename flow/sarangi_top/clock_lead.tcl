@@ -120,7 +120,8 @@ proc set_pads {count} {
 # LEAD ERROR
 # The top's registers' mean arrival less the partition pins' arrival and the
 # partition's insertion, in ps. Positive means the partitions' registers are
-# early.
+# early. On global routes the error reads low against sign-off's extraction
+# by a steady offset per corner, which is added back.
 proc lead_error {scene estimate} {
   estimate_parasitics $estimate
   set registers [mean_clock_arrival $::lead_clock $scene]
@@ -137,7 +138,8 @@ proc lead_error {scene estimate} {
   set slew [tcl::mathfunc::max {*}$slews]
   set insertion [liberty_insertion $::env(BUILD_DIR)/$::partition_master/${::partition_master}_$scene.lib \
     [[[lindex $::partition_clock_pins 0] getMTerm] getName] $slew]
-  return [list [expr {$registers - $arrival - $insertion}] $registers $arrival $insertion [expr {$latest - $earliest}]]
+  set offset [expr {$estimate eq "-global_routing" ? [dict get $::lead_estimate_offset $scene] : 0.0}]
+  return [list [expr {$registers - $arrival - $insertion + $offset}] $registers $arrival $insertion [expr {$latest - $earliest}]]
 }
 
 # The count that leaves the smallest error at the worse of the corners.
