@@ -25,6 +25,7 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 # none of them stops the script.
 set classes {
   logic           "logic (synthesis)"
+  eco_logic       "logic (ECO)"
   tie             "tie cells"
   scan_flop       "flip-flops, scan"
   other_flop      "flip-flops, other"
@@ -41,7 +42,7 @@ set classes {
   macro           "SRAM macros"
   partition       "partitions"
 }
-set placed_classes {logic tie scan_flop other_flop clock_gate clock_tree port_buffer electrical timing hold}
+set placed_classes {logic eco_logic tie scan_flop other_flop clock_gate clock_tree port_buffer electrical timing hold}
 set repair_prefixes {
   port_buffer {input output}
   electrical  {load_slew max_length wire}
@@ -122,6 +123,11 @@ proc classify {inst} {
         return $class
       }
     }
+  }
+
+  # The ECO stage prefixes the gates that it copies in with eco_.
+  if {[regexp {^eco_} $name]} {
+    return eco_logic
   }
 
   # Synthesis names its gates _N_; cells that keep an RTL name carry its
