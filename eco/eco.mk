@@ -200,13 +200,20 @@ $(ECO_TOP)/final.gds: $(BUILD)/$(TOP)/final.def flow/common/stream_gds.py $(ECO_
 	  || { tail -n 20 $(ECO_TOP)/stream.log; exit 1; }
 	@grep -E '^(STREAM|note)' $(ECO_TOP)/stream.log
 
+# The top's layout is not touched, so the ECO'd top's DEF is the frozen one,
+# held in a file of its own beside its GDS for the ECO's sign-off, whose
+# [frozen] table starts from the frozen top.
+$(ECO_TOP)/final.def: $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(ECO_TOP)
+	cp $< $@
+
 # ECO SIGN-OFF
 # Whole runs of the ECO'd partition and of the top with it, one at a time.
 .PHONY: signoff-$(PART)_eco signoff-$(TOP)_eco
 signoff-$(PART)_eco: eco-lane_part
 	signoff run signoff/$(PART)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART)_eco
 
-signoff-$(TOP)_eco: $(ECO_TOP)/final.gds $(BUILD)/$(TOP)/final.def eco-views
+signoff-$(TOP)_eco: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def eco-views
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
 # ECO OWN CHECKS
@@ -249,12 +256,19 @@ eco_four_state: $(ECO)/src/applied
 	@$(MAKE) --no-print-directory four_state SIM_ROOT=$(ECO)/src/ SIM_RESULTS=$(BUILD)/sim_eco \
 	  FOUR_STATE_TESTS="$(FOUR_STATE_TESTS) rounding round_toggle"
 
+# Stands in for the ECO'd top's frozen check, which sign-off cannot make on a
+# layout equal to its start (signoff/pending).
+.PHONY: eco_top_frozen
+eco_top_frozen:
+	python3 scripts/check_eco_top.py $(BUILD)/signoff/$(TOP)/report.json $(BUILD)/$(TOP)/final.def \
+	  $(BUILD)/signoff/$(TOP)_eco/report.json $(ECO_TOP)/final.def
+
 eco_vt_share: $(ECO_PART)/final.v $(BUILD)/$(TOP)/final.v
 	python3 scripts/check_vt_share.py $(BUILD)/$(TOP)/final.v $(ECO_PART)/final.v
 
 final_checks_eco:
 	@failed=; for check in eco_four_state eco-scan_shift eco_vt_share eco_flat_timing eco_clock_insertion \
-	    eco_port_budgets eco-check_floorplan; do \
+	    eco_port_budgets eco-check_floorplan eco_top_frozen; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -3,7 +3,7 @@ design = "designs/sarangi_top_eco.json"
 
 [files]
 synth = "build/sarangi_top/synth.v"
-def = "build/sarangi_top/final.def"
+def = "build/eco/sarangi_top/final.def"
 gds = "build/eco/sarangi_top/final.gds"
 
 # FROZEN
