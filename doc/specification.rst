@@ -672,14 +672,74 @@ and about 170 ps to a gated flip-flop once the port buffer and a clock gate
 are added, before any branching. We plan on an insertion delay of about 300 ps
 at SS. The routed partition will give the measured figure.
 
-The top's tree starts with a balanced trunk from the `core_clk` pin at the
-middle of the south edge to four taps in the strip under the partition clock
-pins (x = 71, 167, 263 and 359 um). The trunk reaches the taps ahead of the
-top's own registers by the routed partition's measured insertion, so that a
-partition's registers and the top's registers see the clock together. It is
-built from the same buffer types as the partition's tree, so that the early
-arrival follows the partition's insertion across corners. Flat timing checks
-it at SS and at FF.
+The top's clock stage (`flow/sarangi_top/7_cts.tcl`) builds two structures
+from the `core_clk` port, which stands at the middle of the south edge. It
+finds the four partition clock pins and the SRAM clock pins by query and
+takes them off the clock net first.
+
+* The tree builder gives the top's own registers and clock gates a tree
+  (root BUFx16f, then BUFx12f, BUFx8 and BUFx4f, 30 ps skew bound). Each SRAM
+  then gets a BUFx4f beside its clock pin, fed from the ungated net that
+  brings it nearest the registers' mean arrival.
+* A balanced H-trunk runs to the four partition pins: a BUFx16f root under
+  the middle of the pins, a BUFx12f halfway between each pair and a BUFx8
+  under each pin, all on one row 3 um below the partitions. The four paths
+  are mirror images, so the partition pins are matched by construction. The
+  trunk nets take the wide-spacing rule of the tree's root net.
+
+The trunk must lead the top's registers by the partition's insertion (the
+mean of the clock-tree-path arcs of the partition's timing view), so that the
+registers on both sides see the clock together. A chain of BUFx4f, the
+partition's own leaf type, on the trunk's root or on the register tree's root
+sets the lead. The clock stage picks the chain on placement estimates and the
+global-route stage picks it again on routed wires, each choosing the count
+that leaves the smallest error at the worse of SS and FF. The trunk and the
+padding use the partition's buffer types, so that the lead follows the
+partition's insertion across corners. Global-route estimates read the error
+9.0 ps (SS) and 5.9 ps (FF) lower than sign-off's extraction, so those
+offsets are added before the choice (run r11). The built top carries seven
+padding buffers on the register tree.
+
+Run r11 measured the built structure with sign-off's parasitics of both
+levels (`make clock_insertion`). The lead error is the partition registers'
+mean arrival less the top registers' mean, so a negative figure means that
+the partition's registers are early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - top registers, mean arrival
+     - @SS_TOP@
+     - @TT_TOP@
+     - @FF_TOP@
+   * - partition clock pins
+     - @SS_PINS@
+     - @TT_PINS@
+     - @FF_PINS@
+   * - skew among the four partition pins
+     - @SS_SKEW@
+     - @TT_SKEW@
+     - @FF_SKEW@
+   * - partition insertion, pin to registers (measured)
+     - @SS_INS@
+     - @TT_INS@
+     - @FF_INS@
+   * - lead error, partition registers less top registers
+     - @SS_ERR@
+     - @TT_ERR@
+     - @FF_ERR@
+
+The check allows 30 ps of lead error and 30 ps of pin skew at each corner.
+Without the offset, the global-route stage chose eight padding buffers, and
+the partitions' registers arrived 20.8 to 22.1 ps early at
+SS and 1.6 to 2.7 ps early at FF (run r11, first top). One padding buffer
+moves the lead by about 16 ps at SS and 10 ps at FF, which bounds how well
+the error can be centred between the corners.
 
 The macros' clock pins hang on the register tree of their level, not on a
 separate tree. The bank read stage is a full cycle from the macro's clock to
@@ -950,12 +1010,14 @@ move some neighbours. The goals in `signoff/lane_part_eco.toml` are therefore:
      - at most 700
      - 344 + 82 + 196 = 622, and a tenth for neighbours
 
-The ECO added 221 cells, removed 130 (128 gates of the old select and two
-repair buffers that fed only it), resized and moved none, and rerouted 446
-nets. The new logic is slower than the 200 ps kept for it: the synthesized
-increment is a carry chain of OR gates, and the worst path into writeback 2
-went from 659.5 ps of setup slack at SS (r06) to 36.5 ps, still above the
-partition's worst path (31.9 ps). Hold at FF is 46.2 ps there.
+On the partition of run r11 the ECO added 222 cells, removed 130 (the old
+select's gates and the repair buffers that fed only it), resized and moved
+none, and rerouted 458 nets (run r12). The new logic is slower than the
+200 ps kept for it: the synthesized increment is a carry chain of OR gates.
+With the flow's extraction, the worst path into writeback 2 went from
+628.6 ps of setup slack at SS to 23.4 ps, and hold at FF there from 30.8 ps
+to 43.1 ps. Sign-off of the ECO'd partition gives +34.7 ps of setup at SS
+and +7.5 ps of hold at FF for the whole partition (run r12).
 
 Targets
 -------
@@ -1033,6 +1095,64 @@ about 120,000 for the block, and the README measures against them. The
 `cells` figure of the sign-off limits (52,000 and 32,000) is a ceiling, not
 the planned size. It is twice each level's estimate, because synthesis
 settings alone move a cell count by about half.
+
+Placed cells by class, counted by `make cell_classes CELL_STAGE=final` on the
+final databases of run r11 (the block counts the partition four times):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - `lane_part`
+     - `sarangi_top` own
+     - block
+   * - logic from synthesis (tie cells included)
+     - 17,583
+     - 13,906
+     - 84,238
+   * - flip-flops
+     - 6,065
+     - 7,083
+     - 31,343
+   * - clock gates
+     - 88
+     - 31
+     - 383
+   * - clock tree buffers
+     - 661
+     - 435
+     - 3,079
+   * - port buffers
+     - 788
+     - 390
+     - 3,542
+   * - electrical repair
+     - 168
+     - 7,975
+     - 8,647
+   * - timing repair
+     - 888
+     - 6,040
+     - 9,592
+   * - hold buffers
+     - 1,836
+     - 1,007
+     - 8,351
+   * - **placed cells**
+     - **28,077**
+     - **36,867**
+     - **149,175**
+   * - taps and end caps (not counted above)
+     - 1,790
+     - 8,068
+     - 15,228
+
+Synthesis gives 23,915 cells a partition and 20,834 for the top's own logic.
+The partition's growth is mostly hold buffers at its ports, which the port
+budgets' minimum input delay of 0 ns requires. The top's growth is mostly
+electrical and timing repair on global routes. Run r10 traces the hold
+buffers to their causes.
 
 The design adds three margins:
 

@@ -1,0 +1,109 @@
+r11: both levels rebuilt with reordered scan chains, and the top's clock lead
+============================================================================
+
+Both levels were rebuilt at their pinned thread counts (partition 6, top 8)
+with the scan reorder of r10 in the clock-tree stage of each level, and signed
+off in whole runs. The first top (commit ea05e95) passed every sign-off check
+but the planted faults, and the clock-insertion check showed its partitions'
+registers early at every corner. The lead was then chosen again with a
+correction, and the second top (commit 9373e31) was signed off with the
+partition of the first build, which did not change.
+
+Partition
+---------
+
+`signoff run signoff/lane_part.toml --record` (whole):
+
+::
+
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  faults       6 of 6 items passed, 22 s
+    SIGNOFF PASS lane_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    figures: ... setup_slack_ns=0.035438 hold_slack_ns=0.007507 power_mw=28.893 ...
+
+IR drop is 0.36% on VDD and 0.33% on VSS. The six planted faults include the
+reordered chain, which the chain walk of the scan check now catches.
+
+Top clock lead
+--------------
+
+The trunk to the four partition pins is built as the design specification
+describes (Clock structure), and the padding between it and the register tree
+is chosen on global routes. The first top took eight padding buffers on the
+register tree. Its global-route estimate gave a lead error of +12.4 ps at SS
+and -3.7 ps at FF (partitions early when positive); sign-off's extraction
+gave +21.4 ps and +2.2 ps. The clock-insertion check on that top:
+
+::
+
+    CLOCK slow u_part1 pin 148.6 ps, insertion 190.3 ps, registers mean 338.9 (319.0 to 351.4, 6069), off the top's mean by -22.1 ps (limit 30) PASS
+    CLOCK slow partition pin skew 1.3 ps (limit 30) PASS
+    CLOCK fast u_part2 pin 91.8 ps, insertion 111.8 ps, registers mean 203.6 (192.5 to 212.3, 6069), off the top's mean by -1.6 ps (limit 30) PASS
+
+The estimate read low by 9.0 ps at SS and 5.9 ps at FF: the routed register
+tree's arrival falls by 26 ps at SS against the estimate, the trunk's by 29 ps,
+and the timing view's insertion stands 5 to 6 ps above the partition's
+measured one. Those offsets are now added to the error on global routes
+(`lead_estimate_offset`). With them the stage chose seven padding buffers
+and predicted +4.9 ps at SS and -7.2 ps at FF. The rebuilt top:
+
+@CLOCK@
+
+Top
+---
+
+@TOP@
+
+Hold buffers and placed cells
+-----------------------------
+
+`make cell_classes CELL_STAGE=final` and the clock-tree logs, against the
+signed-off layouts of r06 and r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - r06 / r07
+     - r11
+   * - partition hold buffers, clock-tree stage
+     - 2,006
+     - 1,374
+   * - partition hold buffers, final
+     - 2,543
+     - 1,836
+   * - top hold buffers, clock-tree stage
+     - 1,934
+     - 584
+   * - top hold buffers, final
+     - 4,983
+     - 894
+   * - block hold buffers, final
+     - 15,155
+     - 8,238
+   * - partition placed cells
+     - 28,774
+     - 28,077
+   * - top placed cells (own)
+     - 41,200
+     - 36,197
+   * - block placed cells
+     - 156,296
+     - 148,505
+
+The first top of this run, with eight padding buffers, had 1,007 hold buffers
+and 36,867 placed cells. Of the partition's 1,836 hold buffers, 1,103 serve
+flop inputs behind input ports and 642 output ports (r10): the port budgets
+set a minimum input delay of 0 ns, the most that the specification's port
+limits allow, so these stay. The top's placed cells are led by electrical
+repair (7,631) and timing repair (5,839), mostly from the electrical repair on
+global routes, whose 30% slew margin serves the scan enable but applies to
+every net. That repair was not changed here.
+
+Not checked
+-----------
+
+The scan reorder and the lead change were not proven by equivalence apart
+from sign-off's own equivalence check of each level, which passed. The
+slack, power and IR figures rest on the SRAMs' typical-only models and are
+estimates.
