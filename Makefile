@@ -256,3 +256,4 @@ clean-layout:
 
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
