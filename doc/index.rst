@@ -7,3 +7,6 @@ SARANGI-CGRA documents
   shared-unit arithmetic, register map and resets.
 * Design review: the faults found in the architecture before design work,
   their fixes and the tests that will cover them.
+* Integration notes: outline, pins, supply and feed points, clock insertion,
+  port budgets, resets and scan, the hand-off views and how the ECO'd views
+  differ from the frozen ones.
