@@ -82,7 +82,7 @@ reruns only when the content of its sources changes. Results repeat exactly at
 a fixed thread count. The signed-off layouts were built with
 `make NUM_THREADS=6 abstract build/lane_part/final.gds` and then
 `make NUM_THREADS=8 gds`; from a clean clone these commands gave the same
-DEF, netlists and views, and GDS files that differ only in their dates. The hand-off views are
+DEF, netlists and views, and GDS files that differ only in their dates. Each level's views are
 in `build/LEVEL/`: `final.gds`, `final.def`, `final.v` (netlist), `final.spef`,
 `lane_part.lef` and `lane_part_{slow,typical,fast}.lib`, with the constraints
 in `constraints/`. `make signoff` runs the sign-off of the partition, then of
@@ -94,6 +94,16 @@ measures the partition's port budgets on the signed-off pair.
 `make cell_classes CELL_STAGE=final` counts each level's placed cells and the
 whole block's by class, and `make hold_causes HOLD_STAGE=7_cts` tells which
 endpoints a stage's hold buffers serve and why.
+
+`make handoff` collects the views that chip integration takes, from the ECO'd
+design, into `build/handoff/` with a manifest (size, SHA-256, content and
+source of each file): both levels' GDS, the whole block's netlist in one file
+and each level's, LEF and slow, typical and fast Liberty of the partition and
+of the block, SPEF at SS, TT and FF from the ECO sign-off runs, the SDC of
+both modes, the partition's budgets and the flat timing and clock insertion
+reports. It writes only the block's LEF and Liberty itself and fails, naming
+the view, when any other view is missing or empty. The integration notes
+(`doc/integration.rst`) describe the views and what the chip must meet.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
 listed in `tools/README.rst`, which also says which tool runs each step. The
@@ -111,5 +121,5 @@ flow reads the ASAP7 platform from `$FLOW_HOME`.
 | `tools/` | tool command lines, synthesis and equivalence scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
 | `scripts/` | own checks (floorplan, scan shift, SLVT share, flat timing, clock insertion, port budgets, cell classes, hold causes, landing checks) |
-| `doc/` | design specification, interface specification, design review |
+| `doc/` | design specification, interface specification, design review, integration notes |
 | `runs/` | run table, run records, pictures, sign-off excerpts |
