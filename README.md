@@ -103,7 +103,7 @@ of the block, SPEF at SS, TT and FF from the ECO sign-off runs, the SDC of
 both modes, the partition's budgets and the flat timing and clock insertion
 reports. It writes only the block's LEF and Liberty itself and fails, naming
 the view, when any other view is missing or empty. The integration notes
-(`doc/integration.rst`) describe the views and what the chip must meet.
+describe the views and what the chip must meet.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
 listed in `tools/README.rst`, which also says which tool runs each step. The
