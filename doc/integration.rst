@@ -171,18 +171,21 @@ The static drop limit is 3% a rail, of which the partition has 1% and the top
    * - partition
      - 1%
      - 0.36% / 0.33% (run r06)
-     - **not yet measured**
+     - 0.358% / 0.326%
    * - top
      - 2%
      - 1.74% / 1.90% (run r07)
-     - **not yet measured**
+     - 1.741% / 1.898%
 
 The frozen figures come from the whole sign-off runs of the layouts of r06
 and r07. The hand-off layouts were rebuilt since, with the scan chains
-reordered by clock arrival (run r10) and with the ECO in the partition, and
-their drop will come from the whole sign-off runs of the ECO'd design
-(`make signoff-lane_part_eco` and `make signoff-sarangi_top_eco`). Every drop
-figure rests on the fixed macro powers and is an estimate.
+reordered by clock arrival (run r10) and with the ECO in the partition. Their
+figures come from the whole sign-off runs of the ECO'd design,
+`make signoff-lane_part_eco` on the partition of DEF 3692207c and
+`make signoff-sarangi_top_eco` on the top of DEF 9c705cda. The worst drop of
+both levels lies at SRAMs: at a bank macro of `u_part0` in the partition, and
+at the seed SRAMs in the east column in the top. Every drop figure rests on
+the fixed macro powers and is an estimate.
 
 Clocks
 ------
@@ -200,48 +203,61 @@ the register tree of their level.
 The chip's tree sees the block's insertion at each pin. For `core_clk` we take
 it as the mean clock arrival at the top's own registers, from the pin, which
 is also the point from which every port budget counts (Port budgets below).
-The clock insertion check (`make clock_insertion`, and `make
-eco_clock_insertion` for the ECO'd design) measures it in the assembled
-design with each level's sign-off parasitics, one corner a session.
+The clock insertion check measures it in the assembled design with each
+level's sign-off parasitics, one corner a session. The figures below come
+from `make eco_clock_insertion` on the hand-off layouts (partition DEF
+3692207c, top DEF 9c705cda), and its logs are part of the hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 39
+   :widths: 40 20 20 20
 
-   * - figure (ps)
+   * - `core_clk` figure (ps)
      - SS
      - TT
      - FF
-     - run
-   * - `core_clk`, top registers, mean
-     - 362.6
-     - not recorded
-     - 216.0
-     - r08, frozen design
-   * - `core_clk`, top registers, range
-     - 352.9 to 399.1
-     - not recorded
-     - 206.4 to 240.3
-     - r08, frozen design
-   * - `core_clk`, partitions' registers against the top's
-     - -23.9 to -18.1
-     - not recorded
-     - -9.7 to -3.9
-     - r08, frozen design (limit 30)
-   * - `core_clk`, top registers, mean
-     - **not yet measured**
-     - **not yet measured**
-     - **not yet measured**
-     - design after the ECO, `timing/clock_*.log` of the hand-off
-   * - `fab_clk`, registers, mean
-     - **not yet measured**
-     - **not yet measured**
-     - **not yet measured**
-     - no run: the clock insertion check measures `core_clk` only
+   * - top registers, mean
+     - 343.8
+     - 248.8
+     - 195.5
+   * - top registers, range
+     - 329.8 to 388.7
+     - 236.2 to 290.3
+     - 183.7 to 236.4
+   * - partition clock pins
+     - 147.9 to 149.5
+     - 110.6 to 112.0
+     - 90.3 to 91.6
+   * - partition insertion, pin to its registers' mean
+     - 190.4
+     - 140.0
+     - 111.9
+   * - partitions' registers against the top's mean (limit 30)
+     - -5.5 to -3.9
+     - +1.8 to +3.1
+     - +6.7 to +7.9
 
-The partition's own insertion, from its clock pin to the mean of its
-registers, was 190 ps at SS and 112 ps at FF (run r08). Clock uncertainty is
-30 ps for setup and 10 ps for hold in both modes.
+On the signed-off frozen layouts the top registers' mean was 362.6 ps at SS
+and 216.0 ps at FF, with the partitions' registers 18 to 24 ps early at SS
+(run r08). The top's tree was built again for the hand-off layouts, so these
+figures replace those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - `fab_clk` figure (ps)
+     - SS
+     - TT
+     - FF
+   * - registers, mean
+     - **not yet measured**
+     - **not yet measured**
+     - **not yet measured**
+
+No run measures the `fab_clk` insertion yet: the clock insertion check takes
+`core_clk` only. Clock uncertainty is 30 ps for setup and 10 ps for hold in
+both modes.
 
 Port budgets
 ------------
@@ -288,28 +304,38 @@ pins to their synchronizers.
 The partition's port budgets split the cycle between the top and the
 partition and are part of the partition's constraints
 (`constraints/lane_part_budgets.sdc`, derived in Design specification, Port
-budgets). They matter to the chip only in a hierarchical run. In force are:
+budgets). They matter to the chip only in a hierarchical run.
+`make eco_port_budgets` measures the shares again on the ECO'd pair, without
+the margins, and the committed budgets must cover them. On the hand-off
+layouts (partition DEF 3692207c, top DEF 9c705cda) every one did.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
-   * - group
-     - input max / min (ps)
-     - output max / min (ps)
-   * - south edge (context, streams, shared units, reset)
+   * - group, max / min (ps)
+     - committed
+     - measured after the ECO
+   * - south edge inputs (context, streams, shared units, reset)
      - 695 / 0
+     - 630 / 0
+   * - south edge outputs
      - 645 / -50
-   * - links to the neighbours
+     - 580 / -50
+   * - link inputs
      - 375 / 0
+     - 280 / 0
+   * - link outputs
      - 425 / -5
-   * - scan
+     - 345 / 0
+   * - scan inputs
      - 690 / -5
+     - 660 / 0
+   * - scan outputs
      - 845 / 0
+     - 770 / 0
 
-`make eco_port_budgets` measures them again on the ECO'd pair and fails if
-they differ from the committed ones. The hand-off packs its tables when that
-has run.
+The hand-off packs the measured tables when `make eco_port_budgets` has run.
 
 Resets and scan
 ---------------
@@ -411,6 +437,10 @@ A few points to note when reading the views:
   path, so it is read from the top of `build/handoff/`.
 * The SRAMs have no layout in the kit, so both GDS files hold them as
   abstracts.
+* The netlists hold the physical-only cells (taps, fill and decap), which have
+  no timing view, as the layout does.
+* One set of RC rules serves every corner, so the three SPEF files of a level
+  are equal.
 * The block's LEF and Liberty are written by the flow's abstract stage for the
   top, one corner a session, from the top's routed database and the flow's own
   extraction, with the ECO'd partition's views in the four instances. No
@@ -460,5 +490,9 @@ specification, ECO), so:
 The figures of the ECO itself (cells added and removed, nets rerouted,
 writeback 2 slack before and after) are given in Design specification, ECO.
 The whole sign-off runs of the ECO'd partition and of the block with it are
-the check of the hand-off. Until they have passed, the ECO'd design is not
-signed off.
+the check of the hand-off. On the hand-off layouts the partition's run passed.
+The block's run passed every check but its frozen check, which sign-off
+cannot make on a top left as it was, and for which `make eco_top_frozen`
+stands in. Flat timing of the ECO'd block (`make eco_flat_timing`) gave
++36.9 ps setup at SS and +6.1 ps hold at FF in func mode, and +718.4 ps and
++6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.
