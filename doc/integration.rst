@@ -297,9 +297,9 @@ pin up to its capturing register's setup.
      - 3,000 / 0
      - 3,000 / 0
 
-These budgets were met in the top's sign-off (run r07). Paths between the two
-clocks are bounded to 1,000 ps and have no hold check, and so are the reset
-pins to their synchronizers.
+These budgets were met in the top's sign-off (run r07) and in the ECO'd
+block's sign-off run on the hand-off layouts. Paths between the two clocks
+are bounded to 1,000 ps and have no hold check.
 
 The partition's port budgets split the cycle between the top and the
 partition and are part of the partition's constraints
@@ -344,8 +344,9 @@ Each clock domain has its own reset, `core_rst_n` and `fab_rst_n`, both active
 low. A reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain. The constraints bound each reset pin's path
 to its synchronizers to 1,000 ps and check no hold on it, so the chip can
-drive the resets from either clock or from none. The core reset reaches the four partitions
-through a register in each station, and they leave reset in the same cycle.
+drive the resets from either clock or from none. The core reset reaches the
+four partitions through a register in each station, and they leave reset in
+the same cycle.
 The AHB-Lite slave leaves reset on the third `fab_clk` edge after `fab_rst_n`
 rises. Each domain can be reset alone (Interface specification, Resets).
 
@@ -393,8 +394,10 @@ copied from the ECO'd build and the sign-off runs. It builds none of them
 again, except the block's LEF and Liberty, so the hand-off holds what sign-off
 judged. It fails, naming each view, if a view is missing or empty, if a
 sign-off run's folder does not exist, or if a flat timing or clock log lacks
-its result line. `manifest.tsv` in the folder gives each file's size,
-SHA-256, content and source.
+its result line or reports an error. It also fails if the flat netlist leaves
+any master undefined other than a standard cell or an SRAM, or if its top
+does not hold the four partitions. `manifest.tsv` in the folder gives each
+file's size, SHA-256, content and source, and the result lines of each log.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +433,10 @@ FF (0.77 V, 0 C), and the SPEF corners are the same three.
 
 A few points to note when reading the views:
 
-* The SDC of each mode sources `/opt/signoff/sdc.tcl`, which defines `at_mean_arrival`.
-  The chip's timer needs that procedure, or one that returns the same
-  reference (the register clock pin at the mean arrival of the clock).
+* The SDC of each mode sources `/opt/signoff/sdc.tcl`, which defines
+  `at_mean_arrival`. The chip's timer needs that procedure, or one that
+  returns the same reference (the register clock pin at the mean arrival of
+  the clock).
 * `lane_part.sdc` sources `constraints/lane_part_budgets.sdc` by that relative
   path, so it is read from the top of `build/handoff/`.
 * The SRAMs have no layout in the kit, so both GDS files hold them as
@@ -466,8 +470,8 @@ estimate:
 * power and static drop, for which each SRAM draws a fixed power (3 mW a bank
   macro, 5 mW the context macro, 2 mW a seed macro)
 
-The figures that these notes quote from runs r06, r07 and r08 are estimates
-for that reason.
+The slack, drop and power figures in these notes are estimates for that
+reason.
 
 Differences from the frozen views
 ---------------------------------
@@ -492,7 +496,7 @@ writeback 2 slack before and after) are given in Design specification, ECO.
 The whole sign-off runs of the ECO'd partition and of the block with it are
 the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
-cannot make on a top left as it was, and for which `make eco_top_frozen`
-stands in. Flat timing of the ECO'd block (`make eco_flat_timing`) gave
-+36.9 ps setup at SS and +6.1 ps hold at FF in func mode, and +718.4 ps and
-+6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.
+cannot make on a top left as it was. `make eco_top_frozen` stands in for it,
+and the ECO'd design is signed off only when that check passes too. Flat
+timing of the ECO'd block (`make eco_flat_timing`) gave +36.9 ps setup at SS
+and +6.1 ps hold at FF in func mode, and +718.4 ps and +6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.
