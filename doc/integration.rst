@@ -496,7 +496,8 @@ writeback 2 slack before and after) are given in Design specification, ECO.
 The whole sign-off runs of the ECO'd partition and of the block with it are
 the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
-cannot make on a top left as it was. `make eco_top_frozen` stands in for it,
-and the ECO'd design is signed off only when that check passes too. Flat
+cannot make on a top left as it was, so that item stays open. The own check
+that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
+the one that the frozen top's passing sign-off read (9c705cda). Flat
 timing of the ECO'd block (`make eco_flat_timing`) gave +36.9 ps setup at SS
 and +6.1 ps hold at FF in func mode, and +718.4 ps and +6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.
