@@ -170,19 +170,16 @@ The static drop limit is 3% a rail, of which the partition has 1% and the top
      - design after the ECO
    * - partition
      - 1%
-     - 0.36% / 0.33% (run r06)
-     - 0.358% / 0.326%
+     - 0.36% / 0.33% (run r11)
+     - 0.36% / 0.33% (run r12)
    * - top
      - 2%
-     - 1.74% / 1.90% (run r07)
-     - 1.741% / 1.898%
+     - 1.74% / 1.90% (run r11)
+     - 1.74% / 1.90% (run r12)
 
-The frozen figures come from the whole sign-off runs of the layouts of r06
-and r07. The hand-off layouts were rebuilt since, with the scan chains
-reordered by clock arrival (run r10) and with the ECO in the partition. Their
-figures come from the whole sign-off runs of the ECO'd design,
-`make signoff-lane_part_eco` on the partition of DEF 3692207c and
-`make signoff-sarangi_top_eco` on the top of DEF 9c705cda. The worst drop of
+The frozen figures come from the whole sign-off runs of the rebuilt layouts
+(run r11), the ECO'd ones from `make signoff-lane_part_eco` and
+`make signoff-sarangi_top_eco` on the hand-off layouts (run r12). The worst drop of
 both levels lies at SRAMs: at a bank macro of `u_part0` in the partition, and
 at the seed SRAMs in the east column in the top. Every drop figure rests on
 the fixed macro powers and is an estimate.
@@ -205,8 +202,8 @@ it as the mean clock arrival at the top's own registers, from the pin, which
 is also the point from which every port budget counts (Port budgets below).
 The clock insertion check measures it in the assembled design with each
 level's sign-off parasitics, one corner a session. The figures below come
-from `make eco_clock_insertion` on the hand-off layouts (partition DEF
-3692207c, top DEF 9c705cda), and its logs are part of the hand-off.
+from `make eco_clock_insertion` on the hand-off layouts (run r12), and its
+logs are part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -237,10 +234,7 @@ from `make eco_clock_insertion` on the hand-off layouts (partition DEF
      - +1.8 to +3.1
      - +6.7 to +7.9
 
-On the signed-off frozen layouts the top registers' mean was 362.6 ps at SS
-and 216.0 ps at FF, with the partitions' registers 18 to 24 ps early at SS
-(run r08). The top's tree was built again for the hand-off layouts, so these
-figures replace those.
+The frozen partition gives the same figures within 0.1 ps (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +245,16 @@ figures replace those.
      - TT
      - FF
    * - registers, mean
-     - **not yet measured**
-     - **not yet measured**
-     - **not yet measured**
+     - 138.3
+     - 105.8
+     - 87.7
+   * - registers, range
+     - 137.2 to 139.2
+     - 105.0 to 106.5
+     - 86.8 to 88.4
 
-No run measures the `fab_clk` insertion yet: the clock insertion check takes
-`core_clk` only. Clock uncertainty is 30 ps for setup and 10 ps for hold in
+These come from the same check on the hand-off top (run r12), over the 99
+registers of `fab_clk`. Clock uncertainty is 30 ps for setup and 10 ps for hold in
 both modes.
 
 Port budgets
@@ -297,8 +295,8 @@ pin up to its capturing register's setup.
      - 3,000 / 0
      - 3,000 / 0
 
-These budgets were met in the top's sign-off (run r07) and in the ECO'd
-block's sign-off run on the hand-off layouts. Paths between the two clocks
+These budgets were met in the top's sign-off (run r11) and in the ECO'd
+block's sign-off run on the hand-off layouts (run r12). Paths between the two clocks
 are bounded to 1,000 ps and have no hold check.
 
 The partition's port budgets split the cycle between the top and the
@@ -307,7 +305,7 @@ partition and are part of the partition's constraints
 budgets). They matter to the chip only in a hierarchical run.
 `make eco_port_budgets` measures the shares again on the ECO'd pair, without
 the margins, and the committed budgets must cover them. On the hand-off
-layouts (partition DEF 3692207c, top DEF 9c705cda) every one did.
+layouts every one did (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +496,6 @@ the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
 cannot make on a top left as it was, so that item stays open. The own check
 that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
-the one that the frozen top's passing sign-off read (9c705cda). Flat
+the one that the frozen top's passing sign-off read (run r12). Flat
 timing of the ECO'd block (`make eco_flat_timing`) gave +36.9 ps setup at SS
 and +6.1 ps hold at FF in func mode, and +718.4 ps and +6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.

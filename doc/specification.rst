@@ -870,7 +870,7 @@ The top is fed from a bump array with one VDD and one VSS bump in every
 50 x 50 um. Each bump is a set of points on an M9 strap under a 16 um pad.
 The array has nine columns and four rows of each supply. The VDD columns stand
 on every other VDD strap from x = 20.66 um to 420.66 um and the VSS columns
-4 um east of them, with the VSS rows half a pitch above the VDD rows. The M8
+4 um west of them, with the VSS rows half a pitch above the VDD rows. The M8
 and M9 mesh starts 14.5 um in from the die's edge so that the last column
 stands over the seed SRAMs in the east column.
 

@@ -92,6 +92,22 @@ if {$verdict eq "FAIL"} {
   set failed 1
 }
 
+# FABRIC CLOCK
+# The AHB-Lite side has no partition to match; its insertion is reported for
+# the chip's tree.
+set fabric {}
+foreach pin [all_registers -rise_clock fab_clk -edge_triggered -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend fabric [arrival $pin]
+  }
+}
+if {![llength $fabric]} {
+  fail "no fab_clk registers"
+}
+lassign [summary $fabric] fabric_mean fabric_min fabric_max fabric_count
+puts [format "CLOCK %s fab_clk registers mean %.1f ps, %.1f to %.1f, %d registers" \
+  $corner $fabric_mean $fabric_min $fabric_max $fabric_count]
+
 set all [concat {*}[dict values $arrivals]]
 puts [format "CLOCK %s all registers %.1f to %.1f ps, spread %.1f ps" $corner \
   [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
