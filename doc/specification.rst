@@ -714,30 +714,31 @@ the partition's registers are early.
      - TT
      - FF
    * - top registers, mean arrival
-     - @SS_TOP@
-     - @TT_TOP@
-     - @FF_TOP@
+     - 343.8
+     - 248.8
+     - 195.5
    * - partition clock pins
-     - @SS_PINS@
-     - @TT_PINS@
-     - @FF_PINS@
+     - 147.9 to 149.5
+     - 110.6 to 112.0
+     - 90.3 to 91.6
    * - skew among the four partition pins
-     - @SS_SKEW@
-     - @TT_SKEW@
-     - @FF_SKEW@
+     - 1.6
+     - 1.4
+     - 1.3
    * - partition insertion, pin to registers (measured)
-     - @SS_INS@
-     - @TT_INS@
-     - @FF_INS@
+     - 190.3
+     - 140.0
+     - 111.8
    * - lead error, partition registers less top registers
-     - @SS_ERR@
-     - @TT_ERR@
-     - @FF_ERR@
+     - -5.6 to -4.0
+     - +1.7 to +3.1
+     - +6.6 to +7.9
 
 The check allows 30 ps of lead error and 30 ps of pin skew at each corner.
 Without the offset, the global-route stage chose eight padding buffers, and
 the partitions' registers arrived 20.8 to 22.1 ps early at
-SS and 1.6 to 2.7 ps early at FF (run r11, first top). One padding buffer
+SS and 1.6 to 2.7 ps early at FF (run r11, first top). The ECO'd partition
+gives the same figures within 0.1 ps (run r12). One padding buffer
 moves the lead by about 16 ps at SS and 10 ps at FF, which bounds how well
 the error can be centred between the corners.
 
@@ -1035,39 +1036,39 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level (r06, r07), flat timing (r08)
-     - met: partition +32.1 ps setup, +5.5 ps hold; flat +31.6 / +5.5 ps
+     - sign-off of each level (r11, r12), flat timing (r11, r12)
+     - met: partition +35.4 ps setup, +7.5 ps hold (+34.7 / +7.5 after the ECO); top +90.5 / +5.8 ps; flat +37.3 / +6.1 ps (+36.9 / +6.1 after the ECO)
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r07)
+     - sign-off of the top (r11)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r08)
-     - met: flat +717.8 ps setup, +5.5 ps hold
+     - sign-off of each level, flat timing (r11)
+     - met: flat +718.4 ps setup, +6.1 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r07)
+     - sign-off of the top (r11)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r07)
+     - sign-off of the top (r11)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r07)
+     - sign-off of the top (r11)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r06)
-     - 54.1%
+     - floorplan check of the routed partition (r11)
+     - 53.8% (53.9% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r07)
+     - floorplan check of the routed top (r11)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1079,7 +1080,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r06, r07)
+     - sign-off of each level (r11, r12)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1161,7 +1162,7 @@ The design adds three margins:
 * writeback 2 keeps at least 350 ps of setup slack at SS before the ECO, for the rounding logic (routed partition)
 * scan chains stay under 1,200 flip-flops (floorplan check)
 
-On the routed partition of r06, timed with the flow's constraints and the
-sign-off run's SS parasitics, the worst path into writeback 2
-(`u_mac.wb2_data_q`) has 659.5 ps of setup slack. The longest chain holds
+On the routed partition of r11, timed with the flow's constraints and its own
+extraction, the worst path into writeback 2 (`u_mac.wb2_data_q`) has
+628.6 ps of setup slack at SS before the ECO. The longest chain holds
 1,164 flip-flops.

@@ -47,12 +47,71 @@ measured one. Those offsets are now added to the error on global routes
 (`lead_estimate_offset`). With them the stage chose seven padding buffers
 and predicted +4.9 ps at SS and -7.2 ps at FF. The rebuilt top:
 
-@CLOCK@
+::
+
+    CLOCK slow u_part1 pin 147.9 ps, insertion 190.3 ps, registers mean 338.2 (318.3 to 350.7, 6069), off the top's mean by -5.6 ps (limit 30) PASS
+    CLOCK slow partition pin skew 1.6 ps (limit 30) PASS
+    CLOCK typical u_part2 pin 112.0 ps, insertion 140.0 ps, registers mean 251.9 (237.7 to 261.6, 6069), off the top's mean by +3.1 ps (limit 30) PASS
+    CLOCK fast u_part2 pin 91.6 ps, insertion 111.8 ps, registers mean 203.4 (192.2 to 212.0, 6069), off the top's mean by +7.9 ps (limit 30) PASS
+    CLOCK fast partition pin skew 1.3 ps (limit 30) PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - partitions' registers against the top's mean (ps)
+     - SS
+     - TT
+     - FF
+   * - first top, eight padding buffers
+     - -22.1 to -20.8
+     - -10.3 to -9.1
+     - -2.7 to -1.6
+   * - second top, seven padding buffers
+     - -5.6 to -4.0
+     - +1.7 to +3.1
+     - +6.6 to +7.9
+
+The error is now centred between the corners within one padding buffer,
+which moves it by about 16 ps at SS and 10 ps at FF. The skew among the four
+partition pins is 1.3 to 1.6 ps at every corner: the trunk's four paths are
+mirror images. The design specification (Clock structure) gives the full
+figures.
 
 Top
 ---
 
-@TOP@
+`signoff run signoff/sarangi_top.toml --record` (whole) on the second top:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       5 of 5 items passed, 53 s
+    SIGNOFF PASS sarangi_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    figures: ... power_mw=139.07 setup_slack_ns=0.090455 hold_slack_ns=0.005783 ...
+
+Setup at SS is +90.5 ps and hold at FF +5.8 ps (both modes); IR drop is
+1.74% on VDD and 1.90% on VSS. The first top's whole run had passed every
+check but the faults (+74.9 ps, +4.9 ps): the clean copy of the late-clock
+fault had no partition sign-off outputs, and the flat and clock faults now
+time the flow's own netlists and parasitics (`make flow_views`).
+
+`make final_checks` on the pair (frozen partition, second top):
+
+::
+
+    SCAN SHIFT PASS 6 chains
+    SCAN SHIFT PASS 31 chains
+    VT SHARE PASS at most 28% SLVT
+    FLAT func slow setup 37.3 ps
+    FLAT func fast hold 6.1 ps
+    FLAT shift slow setup 718.4 ps
+    FLAT shift fast hold 6.1 ps
+    CHECK RESULT lane_part: 0 failed
+    CHECK RESULT sarangi_top: 0 failed
+
+The four-state runs and the clock insertion check passed too.
 
 Hold buffers and placed cells
 -----------------------------
