@@ -275,3 +275,10 @@ final_checks_eco:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURE
+# The ECO'd top's merged GDS, with the partitions' own layouts drawn in.
+runs/$(TOP)_eco.png: $(ECO_TOP)/final.gds flow/common/gds_picture.py
+	$(PYTHON_EXE) flow/common/gds_picture.py --gds $< --layers $(PLATFORM)/KLayout/asap7.lyp \
+	  --output $(ECO_TOP)/picture_full.png
+	convert $(ECO_TOP)/picture_full.png -resize 600x600 -colors 64 $@
