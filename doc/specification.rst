@@ -1110,8 +1110,8 @@ final databases of run r11 (the block counts the partition four times):
      - block
    * - logic from synthesis (tie cells included)
      - 17,583
-     - 13,906
-     - 84,238
+     - 13,897
+     - 84,229
    * - flip-flops
      - 6,065
      - 7,083
@@ -1122,32 +1122,35 @@ final databases of run r11 (the block counts the partition four times):
      - 383
    * - clock tree buffers
      - 661
-     - 435
-     - 3,079
+     - 434
+     - 3,078
    * - port buffers
      - 788
-     - 390
-     - 3,542
+     - 388
+     - 3,540
    * - electrical repair
      - 168
-     - 7,975
-     - 8,647
+     - 7,631
+     - 8,303
    * - timing repair
      - 888
-     - 6,040
-     - 9,592
+     - 5,839
+     - 9,391
    * - hold buffers
      - 1,836
-     - 1,007
-     - 8,351
+     - 894
+     - 8,238
    * - **placed cells**
      - **28,077**
-     - **36,867**
-     - **149,175**
+     - **36,197**
+     - **148,505**
    * - taps and end caps (not counted above)
      - 1,790
      - 8,068
      - 15,228
+
+The ECO adds 222 gates and removes 130 in each partition, which gives 28,169
+placed cells a partition and 148,873 for the block (run r12).
 
 Synthesis gives 23,915 cells a partition and 20,834 for the top's own logic.
 The partition's growth is mostly hold buffers at its ports, which the port

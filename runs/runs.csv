@@ -17,3 +17,10 @@ r09,7ee702a,both,make signoff (clean clone),31.6,0,5.5,0,0,,,SIGNOFF PASS at bot
 r10,6b2051e,lane_part,sign-off (slack only),35.4,0,7.5,,,,28077,scan chains reordered after the tree; 1836 hold buffers against 2543; rebuilt at three threads
 r10,6b2051e,sarangi_top,sign-off (slack only),58.7,0,6.9,,,,36976,scan chains reordered; built on the reordered partition's views; 1133 hold buffers against 3891 from one placement
 r10,6b2051e,flat,routed (sign-off extraction),37.3,0,5.8,,,,,func SS setup / FF hold; shift +712.2 / +5.8; reordered layouts at both levels
+r11,ea05e95,lane_part,sign-off (whole),35.4,0,7.5,0,0,13845,28077,SIGNOFF PASS with 6 faults caught; 1836 hold buffers; IR 0.36% / 0.33%; 28.9 mW
+r11,ea05e95,sarangi_top,sign-off (whole),74.9,0,4.9,0,0,91383,36867,first top (8 padding buffers): every check but the faults passed; partitions 20.8-22.1 ps early at SS
+r11,9373e31,sarangi_top,sign-off (whole),90.5,0,5.8,0,0,91383,36197,SIGNOFF PASS with 5 faults caught; 7 padding buffers; partitions -5.6..-4.0 ps at SS and +6.6..+7.9 at FF; 894 hold buffers
+r11,9373e31,flat,routed (sign-off extraction),37.3,0,6.1,,,,,func SS setup / FF hold; shift +718.4 / +6.1; rebuilt layouts
+r12,9373e31,lane_part_eco,sign-off (whole),34.7,0,7.5,0,0,13845,28169,SIGNOFF PASS; 222 cells added and 130 removed; 458 nets rerouted; writeback 2 SS slack 628.6 to 23.4 ps (flow extraction)
+r12,9373e31,sarangi_top_eco,sign-off (whole),90.5,0,5.8,0,0,91383,36197,every check passed but frozen (refused on an untouched top; pending tool row); IR 1.74% / 1.90%
+r12,9373e31,flat,routed (sign-off extraction),36.9,0,6.1,,,,,ECO'd partition in all four instances; shift +718.4 / +6.1; budgets covered

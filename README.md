@@ -9,24 +9,25 @@ context memory, two shared reciprocal and reciprocal-square-root units with
 256x32 seed tables, the 128-bit ingress and egress streams, and a 32-bit
 AHB-Lite register port on its own fabric clock. There are 19 SRAMs in all.
 
-![Routed top level (run r07)](runs/sarangi_top_routed.png)
+![The ECO'd top with the partitions' layouts merged in (run r12)](runs/sarangi_top_eco.png)
 
-**Status.** The partition (`lane_part`) is signed off: its whole sign-off run
-ends in SIGNOFF PASS (run r06). The top level (`sarangi_top`) is signed off
-too: its whole run ends in SIGNOFF PASS, with the partition's PASS as its
-level check (run r07).
-Flat timing across both levels and the project's own checks pass (run r08).
-`make signoff` in a clean clone at commit 7ee702a, on layouts rebuilt there,
-gave SIGNOFF PASS at both levels (the record checks included) and passed
-every own check, in 47 minutes (run r09). No sign-off check is open.
-Since run r10 the clock-tree stage reorders the scan chains by clock
-arrival. That cut the block's hold buffers from 15,155 to 8,477 in trial
-layouts of both levels, which passed slack, electrical and flat timing but
-have had no whole sign-off run; the signed-off layouts of r06 and r07 predate
-the change.
-`signoff/pending` lists three items under the project's own keys: the late
-rounding ECO, which has not been made, and two points where the locked limits
-differ from the requirements (cells at twice the estimates, no outline key).
+**Status.** @RELEASE@
+
+The frozen design (commit e87665d, layouts of run r11) ends in SIGNOFF PASS
+at both levels in whole runs, with its planted faults caught, and passes
+every own check: flat timing, clock insertion, scan shift and chain order,
+four-state reset runs, SLVT share and the floorplan checks. The late rounding
+ECO (round half to even on `CTX_RND_EVEN`, run r12) was made on the routed
+partition. The ECO'd partition ends in SIGNOFF PASS. The top with the ECO'd
+partition in its four instances passes every sign-off check but one: the
+frozen check, which sign-off refuses to make on a layout equal to its start,
+and the ECO leaves the top untouched. That item stands in `signoff/pending`
+as a fault of the sign-off command (a 'tool:' row), and an own check stands in
+for it (`make eco_top_frozen`: the ECO'd top's DEF is, by SHA-256, the one the
+frozen top's passing sign-off read). The ECO'd top is therefore SIGNOFF OPEN,
+not SIGNOFF PASS, and `signoff run --release` of that configuration fails on
+this item. Flat timing, clock insertion and the port-budget check pass with
+the ECO'd partition.
 
 ## RTL freeze
 
@@ -42,31 +43,54 @@ a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, made at the commits in `runs/runs.csv`
-(sign-off of the partition at 766b82c, of the top at 8d4b25f, both repeated
-from a clean clone at 7ee702a in r09). Slack, power and IR
-figures rest on the SRAMs' typical-only models and are estimates.
+Figures come from the runs named, made at the commits in `runs/runs.csv`:
+the whole sign-off runs of the rebuilt layouts (r11, commit e87665d's flow)
+and of the ECO'd design (r12). Slack, power and IR figures rest on the SRAMs'
+typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup, 30 ps uncertainty | 1.0 GHz | partition +32.1 ps, top +60.9 ps, flat +31.6 ps | r06, r07, r08 |
-| hold at FF, 10 ps uncertainty | no violation | partition +5.5 ps, top +6.7 ps, flat +5.5 ps | r06, r07, r08 |
-| fabric clock | 400 MHz | met (top sign-off) | r07 |
-| shift mode, both clocks at 100 MHz | no violation | flat +717.8 ps setup, +5.5 ps hold | r08 |
-| port delays: ingress 400 ps in, egress 450 ps out, AHB-Lite 1,100 ps | met | met (top sign-off) | r07 |
+| core clock at SS (0.63 V, 100 C), setup, 30 ps uncertainty | 1.0 GHz | partition +35.4 ps (+34.7 after the ECO), top +90.5 ps, flat +37.3 ps (+36.9) | r11, r12 |
+| hold at FF, 10 ps uncertainty | no violation | partition +7.5 ps, top +5.8 ps, flat +6.1 ps (+6.1 after the ECO) | r11, r12 |
+| fabric clock | 400 MHz | met (top sign-off) | r11 |
+| shift mode, both clocks at 100 MHz | no violation | flat +718.4 ps setup, +6.1 ps hold | r11 |
+| port delays: ingress 400 ps in, egress 450 ps out, AHB-Lite 1,100 ps | met | met (top sign-off) | r11 |
 | MAC rate, sustained kernel on all eight lanes | at least 95% | 98.04% | testbench `workload` |
 | reciprocal rate, all eight lanes | at least 95% | 99.33% | testbench `recip` |
 | shared-unit latency without contention | at most 14 cycles | 12 cycles, asserted for every lane | testbench `recip` |
-| partition utilization | 54% | 54.1% after routing | r06 |
-| channels between partitions | at most 12 um | 11.592 um | r07 |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | met (floorplan check, sign-off routing) | r06, r07 |
-| SLVT share | at most 28% of cells | 0% at each level and overall | SLVT check, r08 |
-| static IR drop, a rail | 1% partition, 2% top (3% in all) | partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS) | r06, r07 |
-| clock at the partition pins | registers within 30 ps of the top's | -23.9 to -18.1 ps at SS, -9.7 to -3.9 ps at FF | r08 |
-| scan chains under 1,200 flip-flops, shifted end to end | | 31 chains, longest 1,164; all pass | r08, r09 |
-| power, workload at TT | | partition 28.9 mW, top 139.4 mW | r06, r07 |
-| partition cells (planned 26,000) | | 23,911 synthesized, 28,774 placed | r06 |
-| top's own cells (planned 16,000) | | 20,827 synthesized, 41,200 placed | r07 |
+| writeback rounding after the ECO | round half to even on `CTX_RND_EVEN` | 143 directed cases and the toggle run pass; 24 rounding mutants killed | r12 |
+| partition utilization | 54% | 53.8% after routing (53.9% after the ECO) | r11, r12 |
+| channels between partitions | at most 12 um | 11.592 um | r11 |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | met (floorplan check, sign-off routing) | r11 |
+| SLVT share | at most 28% of cells | 0% at each level and overall | r11, r12 |
+| static IR drop, a rail | 1% partition, 2% top (3% in all) | partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS) | r11, r12 |
+| clock at the partition pins | registers within 30 ps of the top's | -5.6 to -4.0 ps at SS, +1.7 to +3.1 at TT, +6.6 to +7.9 at FF; pin skew 1.3 to 1.6 ps | r11 |
+| scan chains under 1,200 flip-flops, shifted end to end in stitched order | | 31 chains, longest 1,164; all pass | r11 |
+| power, workload at TT | | partition 28.9 mW (29.2 after the ECO), top 139.1 mW | r11, r12 |
+| partition cells (planned 26,000) | | 23,915 synthesized, 28,077 placed (28,169 after the ECO) | r11, r12 |
+| top's own cells (planned 16,000) | | 20,834 synthesized, 36,197 placed | r11 |
+| block cells (planned about 120,000) | | 116,494 synthesized, 148,505 placed (148,873 after the ECO) | r11, r12 |
+
+Placed cells by class (`make cell_classes CELL_STAGE=final`, run r11; the
+design specification's Targets gives the full table):
+
+| class | partition | top's own | block |
+|---|---|---|---|
+| logic and ties from synthesis | 17,583 | 13,897 | 84,229 |
+| flip-flops | 6,065 | 7,083 | 31,343 |
+| clock gates | 88 | 31 | 383 |
+| clock tree | 661 | 434 | 3,078 |
+| port buffers | 788 | 388 | 3,540 |
+| electrical repair | 168 | 7,631 | 8,303 |
+| timing repair | 888 | 5,839 | 9,391 |
+| hold buffers | 1,836 | 894 | 8,238 |
+| placed cells | 28,077 | 36,197 | 148,505 |
+
+The scan reorder of r10 took the block's hold buffers from 15,155 to 8,238.
+Most of the partition's remaining hold buffers serve its ports, whose
+minimum input delay of 0 ns the port limits set. Most of the top's growth over
+synthesis is electrical repair on global routes, whose slew margin serves
+the scan enable but applies to every net (r11, not changed).
 
 ## Building and testing
 
