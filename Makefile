@@ -66,7 +66,8 @@ $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef
 
-level_inputs = $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
+# The top's stages read the partition's slow and fast timing views.
+level_inputs = $(if $(filter $(TOP),$(1)),$(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib)
 
 # From the clock tree on, setup and hold are repaired at both corners at once.
 TREE_CORNERS := CORNERS="slow fast"
@@ -235,8 +236,13 @@ final_checks:
 # Every level to GDS, the ECO included, the four sign-off runs one after
 # another and the own checks of the frozen and the ECO'd design. A failure
 # does not stop the later steps; all are listed at the end.
-SIGNOFF_STEPS := signoff-$(PART) signoff-$(TOP) final_checks \
+SIGNOFF_STEPS := layouts signoff-$(PART) signoff-$(TOP) final_checks \
   signoff-$(PART)_eco signoff-$(TOP)_eco final_checks_eco
+
+# Every layout and view is built first, since the planted faults of one
+# level's run may check the other level's results in their copies.
+.PHONY: layouts
+layouts: gds abstract eco-lane_part $(BUILD)/eco/$(TOP)/final.gds $(BUILD)/eco/$(TOP)/final.def
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
