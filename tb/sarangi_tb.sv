@@ -647,13 +647,15 @@ module sarangi_tb;
       fab_cycles(10);
     endtask
 
-    // Core reset drops every beat inside the design and leaves the banks and registers uncertain.
-    task automatic pulse_core_reset(int core_edges);
+    // Core reset drops every beat inside the design and leaves the banks and registers uncertain,
+    // unless it falls while the core is idle, when it cuts no access and they are kept.
+    task automatic pulse_core_reset(int core_edges, bit idle = 0);
       #(0.29);
       core_rst_n = 1'b0;
       in_queue.delete();
       seq_active = 0;
-      model.forget_all();
+      if (!idle)
+        model.forget_all();
       repeat (core_edges) @(posedge core_clk);
       @(posedge fab_clk);
       #(0.31);
@@ -2170,6 +2172,57 @@ module sarangi_tb;
       fab_cycles(20);
       ahb_expect(CTX_BASE + 16 * 200 + 4, 32'hffff_ffff, old_value, "context word after a write refused in core reset");
       check_reset_values("core reset");
+
+      idle_core_reset();
+    endtask
+
+    // A core reset while idle keeps the banks and the register files. Before it, the last
+    // ingress word of every partition is rewritten by a lane, and the last context is a
+    // kernel that accumulates pairs into registers, so that stale write or operand state
+    // acting as the reset ends shows in the words and registers read back.
+    task automatic idle_core_reset();
+      ctx_t list [$];
+      ctx_t c;
+      bit [127:0] none [$];
+
+      // words 640..655 by ingress, 655 last
+      load_random(4'hf, 640, 16);
+      fill_registers(4'hf, 640);
+
+      // lane 0 writes 654 and 655, lane 1 656 and 657
+      c = ctx_none();
+      c.op        = OP_MOVE;
+      c.conj_a    = 1;
+      c.count     = 4;
+      c.a_base    = 640;
+      c.a_stride  = 1;
+      c.r_base    = 654;
+      c.lane_off  = 2;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+
+      // r0..r3 of every lane, each the sum of two products
+      c = ctx_none();
+      c.op        = OP_MUL;
+      c.shift     = 15;
+      c.group     = 1;
+      c.count     = 8;
+      c.a_base    = 644;
+      c.a_stride  = 1;
+      c.b_base    = 648;
+      c.b_stride  = 1;
+      c.dst       = 1;
+      c.reg_step  = 1;
+      c.lane_off  = 4;
+      c.part_mask = 4'hf;
+      list.push_back(c);
+      run_contexts(list, none, 16);
+
+      pulse_core_reset(4, 1);
+      fab_cycles(20);
+      check_reset_values("core reset while idle");
+      check_words(4'hf, 640, 18);
+      check_registers(4'hf, 672);
     endtask
 
     task automatic test_fab_reset();
