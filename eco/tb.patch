@@ -270,7 +270,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
          list.push_back(ctx_egress(order, count, first_word + done, beats));
        end
        run_contexts(list, none, 0);
-@@ -2259,6 +2262,503 @@
+@@ -2312,6 +2315,503 @@
        ahb_write(REG_IRQ_EN, 32'h0);
      endtask
  
@@ -774,7 +774,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
    endclass
  
    // MAIN
-@@ -2303,7 +2803,25 @@
+@@ -2356,7 +2856,25 @@
  
      tests = new();
      tests.reset_all();
@@ -801,7 +801,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
        "workload":     tests.test_workload();
        "recip":        tests.test_recip();
        "conflict":     tests.test_conflict();
-@@ -2316,10 +2834,11 @@
+@@ -2369,10 +2887,11 @@
        "saturate":     tests.test_saturate();
        "ahb":          tests.test_ahb();
        "hazards":      tests.test_hazards();
