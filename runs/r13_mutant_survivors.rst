@@ -59,8 +59,8 @@ With each of these applied, all twelve runs pass in both simulators.
 Results
 -------
 
-`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` at commit
-e8144f8, with the same draws as before:
+`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` on the bench of
+commit 5148006, with the same draws as before:
 
 .. list-table::
    :header-rows: 1
