@@ -25,3 +25,4 @@ r12,9373e31,lane_part_eco,sign-off (whole),34.7,0,7.5,0,0,13845,28169,SIGNOFF PA
 r12,9373e31,sarangi_top_eco,sign-off (whole),90.5,0,5.8,0,0,91383,36197,every check passed but frozen (refused on an untouched top; pending tool row); IR 1.74% / 1.90%
 r12,9373e31,flat,routed (sign-off extraction),36.9,0,6.1,,,,,ECO'd partition in all four instances; shift +718.4 / +6.1; budgets covered
 r13,5148006,both,sign-off (function only),,,,,,,,mutants: partition 29/30 and 20/20 (was 28/30 and 19/20); top 30/30 and 19/20; two survivors equivalent at the top's ports
+r14,5e912e4,all,make release (clean clone),37.3,0,6.1,0,0,,,SIGNOFF PASS lane_part sarangi_top lane_part_eco; sarangi_top_eco fails only its frozen check (pending tool row); every own check passes; 14 faults caught; make handoff 33 views
