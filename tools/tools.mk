@@ -72,7 +72,7 @@ $(SIM_RESULTS)/%.pass: FORCE
 # The ECO's patched copy of the partition (designs/lane_part_eco.json, files
 # under build/eco/src) is synthesized by the same script with the same settings.
 # The script writes into build/LEVEL and reads constraints/ from its working
-# folder, so it runs in build/eco/synth, where build/lane_part leads to
+# folder, so it runs in build/eco/synth, where build/lane_part points to
 # build/eco/lane_part and constraints/ to the project's own: the frozen netlist
 # in build/lane_part stays as it is.
 RTL_lane_part_eco := $(call design_files,lane_part_eco)
