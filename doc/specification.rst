@@ -687,21 +687,21 @@ takes them off the clock net first.
   are mirror images, so the partition pins are matched by construction. The
   trunk nets take the wide-spacing rule of the tree's root net.
 
-The trunk must lead the top's registers by the partition's insertion (the
+The trunk must run ahead of the top's registers by the partition's insertion (the
 mean of the clock-tree-path arcs of the partition's timing view), so that the
 registers on both sides see the clock together. A chain of BUFx4f, the
 partition's own leaf type, on the trunk's root or on the register tree's root
-sets the lead. The clock stage picks the chain on placement estimates and the
+sets that advance. The clock stage picks the chain on placement estimates and the
 global-route stage picks it again on routed wires, each choosing the count
 that leaves the smallest error at the worse of SS and FF. The trunk and the
-padding use the partition's buffer types, so that the lead follows the
+padding use the partition's buffer types, so that the advance follows the
 partition's insertion across corners. Global-route estimates read the error
 9.0 ps (SS) and 5.9 ps (FF) lower than sign-off's extraction, so those
 offsets are added before the choice (run r11). The built top carries seven
 padding buffers on the register tree.
 
 Run r11 measured the built structure with sign-off's parasitics of both
-levels (`make clock_insertion`). The lead error is the partition registers'
+levels (`make clock_insertion`). The advance error is the partition registers'
 mean arrival less the top registers' mean, so a negative figure means that
 the partition's registers are early.
 
@@ -729,17 +729,17 @@ the partition's registers are early.
      - 190.3
      - 140.0
      - 111.8
-   * - lead error, partition registers less top registers
+   * - advance error, partition registers less top registers
      - -5.6 to -4.0
      - +1.7 to +3.1
      - +6.6 to +7.9
 
-The check allows 30 ps of lead error and 30 ps of pin skew at each corner.
+The check allows 30 ps of advance error and 30 ps of pin skew at each corner.
 Without the offset, the global-route stage chose eight padding buffers, and
 the partitions' registers arrived 20.8 to 22.1 ps early at
 SS and 1.6 to 2.7 ps early at FF (run r11, first top). The ECO'd partition
 gives the same figures within 0.1 ps (run r12). One padding buffer
-moves the lead by about 16 ps at SS and 10 ps at FF, which bounds how well
+moves the advance by about 16 ps at SS and 10 ps at FF, which bounds how well
 the error can be centred between the corners.
 
 The macros' clock pins hang on the register tree of their level, not on a

@@ -1,11 +1,11 @@
-r11: both levels rebuilt with reordered scan chains, and the top's clock lead
-============================================================================
+r11: both levels rebuilt with reordered scan chains, and the top's clock advance
+===============================================================================
 
 Both levels were rebuilt at their pinned thread counts (partition 6, top 8)
 with the scan reorder of r10 in the clock-tree stage of each level, and signed
 off in whole runs. The first top (commit ea05e95) passed every sign-off check
 but the planted faults, and the clock-insertion check showed its partitions'
-registers early at every corner. The lead was then chosen again with a
+registers early at every corner. The trunk's advance was then chosen again with a
 correction, and the second top (commit 9373e31) was signed off with the
 partition of the first build, which did not change.
 
@@ -24,13 +24,13 @@ Partition
 IR drop is 0.36% on VDD and 0.33% on VSS. The six planted faults include the
 reordered chain, which the chain walk of the scan check now catches.
 
-Top clock lead
---------------
+Top clock advance
+-----------------
 
 The trunk to the four partition pins is built as the design specification
 describes (Clock structure), and the padding between it and the register tree
 is chosen on global routes. The first top took eight padding buffers on the
-register tree. Its global-route estimate gave a lead error of +12.4 ps at SS
+register tree. Its global-route estimate gave an advance error of +12.4 ps at SS
 and -3.7 ps at FF (partitions early when positive); sign-off's extraction
 gave +21.4 ps and +2.2 ps. The clock-insertion check on that top:
 
@@ -154,7 +154,7 @@ The first top of this run, with eight padding buffers, had 1,007 hold buffers
 and 36,867 placed cells. Of the partition's 1,836 hold buffers, 1,103 serve
 flop inputs behind input ports and 642 output ports (r10): the port budgets
 set a minimum input delay of 0 ns, the most that the specification's port
-limits allow, so these stay. The top's placed cells are led by electrical
+limits allow, so these stay. Most of the top's placed cells beyond synthesis come from electrical
 repair (7,631) and timing repair (5,839), mostly from the electrical repair on
 global routes, whose 30% slew margin serves the scan enable but applies to
 every net. That repair was not changed here.
@@ -162,7 +162,7 @@ every net. That repair was not changed here.
 Not checked
 -----------
 
-The scan reorder and the lead change were not proven by equivalence apart
+The scan reorder and the padding change were not proven by equivalence apart
 from sign-off's own equivalence check of each level, which passed. The
 slack, power and IR figures rest on the SRAMs' typical-only models and are
 estimates.

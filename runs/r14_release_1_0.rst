@@ -69,8 +69,12 @@ The hand-off:
 The landing checks (`bash .ci/run`) ran in a second clean clone of the same
 commit with an empty home and passed, 10 of 10.
 
-Release 1.0 is tagged `v1.0` on the commit that records this run. The commits
-after 5e912e4 change only the README, the run records, the run table and the
-sign-off excerpts. The block is not signed off in full: the ECO'd top's frozen
+Release 1.0 is tagged `v1.0` on a later commit. The commits after 5e912e4
+change the README, the run records, the run table and the sign-off excerpts,
+and, in the top's clock scripts, the clock insertion check and a make
+include, only comments, log labels and variable names. The top rebuilt from
+those scripts gave the same DEF and netlist (SHA-256 9c705cda and 1baea279),
+and the clock insertion check gave the same figures and still fails on a
+tightened limit. The block is not signed off in full: the ECO'd top's frozen
 check stays open as above. The slack, power and IR figures rest on the SRAMs'
 typical-only models and are estimates.

@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 set mode func
 set case $corner
 set pin_skew_limit [expr {[info exists ::env(PIN_SKEW_LIMIT_PS)] ? $::env(PIN_SKEW_LIMIT_PS) : 30.0}]
-set lead_limit [expr {[info exists ::env(LEAD_LIMIT_PS)] ? $::env(LEAD_LIMIT_PS) : 30.0}]
+set offset_limit [expr {[info exists ::env(OFFSET_LIMIT_PS)] ? $::env(OFFSET_LIMIT_PS) : 30.0}]
 source scripts/flat_design.tcl
 
 # ARRIVALS
@@ -74,12 +74,12 @@ foreach instance $partitions {
   lappend pin_arrivals $pin_arrival
 
   lassign [summary [dict get $arrivals $instance]] mean minimum maximum count
-  set lead [expr {$mean - $top_mean}]
-  set verdict [expr {abs($lead) <= $lead_limit ? "PASS" : "FAIL"}]
+  set offset [expr {$mean - $top_mean}]
+  set verdict [expr {abs($offset) <= $offset_limit ? "PASS" : "FAIL"}]
   puts [format "CLOCK %s %s pin %.1f ps, insertion %.1f ps, registers mean %.1f (%.1f to %.1f, %d), off the top's mean by %+.1f ps (limit %.0f) %s" \
-    $corner $instance $pin_arrival [expr {$mean - $pin_arrival}] $mean $minimum $maximum $count $lead $lead_limit $verdict]
+    $corner $instance $pin_arrival [expr {$mean - $pin_arrival}] $mean $minimum $maximum $count $offset $offset_limit $verdict]
   if {$verdict eq "FAIL"} {
-    puts [format "CLOCK FAIL %s %s registers off the top's mean by over %.0f ps" $corner $instance $lead_limit]
+    puts [format "CLOCK FAIL %s %s registers off the top's mean by over %.0f ps" $corner $instance $offset_limit]
     set failed 1
   }
 }

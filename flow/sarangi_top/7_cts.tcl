@@ -178,7 +178,7 @@ set port_net [[$block findBTerm $macro_clock_port] getNet]
 set trunk_rule [$port_net getNonDefaultRule]
 build_branch $partition_clock_pins 0 $port_net root
 
-# LEAD
+# CLOCK ADVANCE
 # A first choice of padding on placement estimates. Global routing makes the
 # final one.
 find_trunk

@@ -16,7 +16,7 @@ report_worst_slack -min
 # The kit has no antenna rules, so no antenna repair runs here.
 global_route -start_incremental
 
-# CLOCK LEAD
+# CLOCK ADVANCE
 # Routed trunk wires are longer than placement estimates, so the padding
 # between the trunk and the register tree is chosen again on global routes.
 source flow/sarangi_top/clock_lead.tcl

@@ -18,7 +18,7 @@ proc rise_slew {pin scene} {
 # PARTITION INSERTION
 # The routed partition's timing view gives the delay from its clock pin to its
 # registers as the two clock-tree-path arcs of the pin. Their mean, at the
-# slew that the trunk gives the pin, is the insertion that the trunk must lead
+# slew that the trunk gives the pin, is the insertion that the trunk must run ahead of
 # the top's registers by.
 proc liberty_insertion {path pin slew} {
   set text [read [set channel [open $path]]][close $channel]
@@ -77,7 +77,7 @@ proc trunk_net {name} {
 
 # PADDING
 # Padding buffers of the partition's own leaf type, at the trunk's root or at
-# the register tree's root, bring the trunk's lead over the top's registers to
+# the register tree's root, bring the trunk's advance over the top's registers to
 # the partition's insertion.
 proc pad_chain {name count load} {
   lassign [lrange [$load getAvgXY] 1 2] x y
@@ -117,7 +117,7 @@ proc set_pads {count} {
   set ::pad_count $count
 }
 
-# LEAD ERROR
+# ADVANCE ERROR
 # The top's registers' mean arrival less the partition pins' arrival and the
 # partition's insertion, in ps. Positive means the partitions' registers are
 # early. On global routes the error reads low against sign-off's extraction
@@ -148,7 +148,7 @@ proc choose_pads {counts estimate} {
   foreach count $counts {
     set_pads $count
     set worst 0.0
-    set line "LEAD pads $count"
+    set line "ADVANCE pads $count"
     foreach scene $::corners {
       lassign [lead_error $scene $estimate] error registers arrival insertion skew
       append line [format " | %s registers %.1f pins %.1f insertion %.1f error %.1f skew %.1f" \
@@ -162,19 +162,19 @@ proc choose_pads {counts estimate} {
     }
   }
   set_pads $best
-  puts [format "LEAD chosen pads %d, worst error %.1f ps" $best $best_worst]
+  puts [format "ADVANCE chosen pads %d, worst error %.1f ps" $best $best_worst]
 }
 
 proc report_lead {estimate} {
   foreach scene $::corners {
     lassign [lead_error $scene $estimate] error registers arrival insertion skew
-    puts [format "LEAD %s registers %.1f ps, partition pins %.1f ps, insertion %.1f ps, error %.1f ps, pin skew %.1f ps" \
+    puts [format "ADVANCE %s registers %.1f ps, partition pins %.1f ps, insertion %.1f ps, error %.1f ps, pin skew %.1f ps" \
       $scene $registers $arrival $insertion $error $skew]
   }
 }
 
 # TRUNK OBJECTS
-# Found again by query in each stage that tunes the lead.
+# Found again by query in each stage that tunes the advance.
 proc find_trunk {} {
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]

@@ -93,7 +93,7 @@ set trunk_pad_buffer BUFx4f_ASAP7_75t_L
 set trunk_pad_pitch 0.6      ;# um between padding buffers
 set trunk_pad_limit 12
 set lead_retune_range 3     ;# padding counts tried again on global routes
-# Lead error at sign-off less its global-route estimate, in ps: pads -8 read
+# Advance error at sign-off less its global-route estimate, in ps: pads -8 read
 # +12.4 (SS) and -3.7 (FF) on global routes and +21.4 and +2.2 extracted (r11).
 set lead_estimate_offset {slow 9.0 fast 5.9}
 
