@@ -5,6 +5,9 @@ SYNTH := gatesyn
 PNR   := laypnr -threads $(NUM_THREADS) -exit
 # The same at a thread count of its own, for runs that must repeat exactly.
 pnr_at = laypnr -threads $(1) -exit
+# Settings of the router's own that every layout stage sources.
+LAYOUT_HOOK := tools/layout_hook.tcl
+export LAYOUT_HOOK
 SIM   := poppy sim
 EQUIV := tools/equiv.sh
 NETLIST_EQUIV := tools/netlist_equiv.sh
