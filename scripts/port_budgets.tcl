@@ -341,10 +341,16 @@ if {$corner eq "slow"} {
 }
 
 # GENERATED CONSTRAINTS
-# Setup budgets grow by their margin and round up to 5 ps. Hold budgets stay
-# at 0 unless the flat arrival less its margin falls below it.
+# Setup budgets grow by their margin and round up to 5 ps. Hold budgets are
+# the flat minimum less its margin, rounded down to 5 ps, so a group whose
+# inputs arrive late enough gets a positive minimum delay. Flat hold at FF on
+# extracted parasitics confirms them.
 proc round_up {value} {
   expr {int(ceil($value / 5.0)) * 5}
+}
+
+proc round_down {value} {
+  expr {int(floor($value / 5.0)) * 5}
 }
 
 set channel [open $budgets w]
@@ -359,7 +365,10 @@ foreach {group command} {
     fail "no timed path through any port of $group"
   }
   set max [round_up [expr {$max + $setup_margin}]]
-  set min [expr {$min eq "" ? 0 : min(0, -[round_up [expr {$hold_margin - $min}]])}]
+  if {$min eq ""} {
+    fail "no timed hold path through any port of $group"
+  }
+  set min [round_down [expr {$min - $hold_margin}]]
   puts $channel ""
   puts $channel "$command {*}\$outside -max $max \$$group"
   puts $channel "$command {*}\$outside -min $min \$$group"
