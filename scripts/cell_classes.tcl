@@ -45,7 +45,7 @@ set classes {
 set placed_classes {logic eco_logic tie scan_flop other_flop clock_gate clock_tree port_buffer electrical timing hold}
 set repair_prefixes {
   port_buffer {input output}
-  electrical  {load_slew max_length wire}
+  electrical  {load_slew max_length max_cap wire}
   timing      {rebuffer remap}
 }
 
