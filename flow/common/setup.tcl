@@ -60,6 +60,9 @@ proc open_checkpoint {stage} {
   }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
 
 proc save_checkpoint {stage} {
@@ -77,4 +80,16 @@ proc repair_electrical {args} {
   unset_case_analysis $enable
   repair_design {*}$args
   set_case_analysis 0 $enable
+}
+
+# HOLD REPAIR
+# The kit's delay cells fall under the weak cells that layout leaves out, yet
+# they give a hold path several times the delay of a buffer for their area.
+# Hold repair alone may take them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {args} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::dont_use_cells
 }

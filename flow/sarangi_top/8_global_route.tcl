@@ -30,11 +30,44 @@ global_connect
 detailed_placement
 report_lead -global_routing
 
-# The scan enable runs the length of the strip, so its tree is repaired again
-# on global routes, with a margin for the detailed wires.
+repair_electrical
+
+# The scan enable runs the length of the strip and switches in shift, and its
+# detailed wires ended over the slew limit at 40 pins when it was repaired
+# like every other net (r07). Its tree alone is repaired again with 30% of each
+# slew limit in hand, every other net held as it is.
+set enable_nets {}
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && $net ni $enable_nets && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "SCAN ENABLE tree of [llength $enable_nets] nets repaired with a slew margin of 30%"
 repair_electrical -slew_margin 30
+foreach net $held {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/8_congestion.rpt
 check_placement
