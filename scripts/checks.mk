@@ -123,3 +123,17 @@ hold_causes-%: FORCE
 	@CORNERS="slow fast" LEVEL=$* BUILD_DIR=$(BUILD) HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$(HOLD_MODE) \
 	  $(PNR) scripts/hold_causes.tcl > $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log 2>&1; \
 	status=$$?; grep -E '^HOLD|^Error' $(BUILD)/$*/hold_causes_$(HOLD_STAGE)_$(HOLD_MODE).log; exit $$status
+
+# REPAIR CAUSES
+# Timing repair cells of a stage by the path they serve and the shape and
+# slack of their net at SS, and the design timed again without the repair's
+# buffers.
+REPAIR_STAGE ?= final
+
+.PHONY: repair_causes
+repair_causes: $(foreach level,$(LEVELS),repair_causes-$(level))
+
+repair_causes-%: FORCE
+	@LEVEL=$* BUILD_DIR=$(BUILD) REPAIR_STAGE=$(REPAIR_STAGE) \
+	  $(PNR) scripts/repair_causes.tcl > $(BUILD)/$*/repair_causes_$(REPAIR_STAGE).log 2>&1; \
+	status=$$?; grep -E '^REPAIR|^Error' $(BUILD)/$*/repair_causes_$(REPAIR_STAGE).log; exit $$status
