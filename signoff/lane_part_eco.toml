@@ -168,8 +168,8 @@ sdc = ["constraints/lane_part_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.425]
+input_ns = [0.025, 0.325]
+output_ns = [0.0, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -177,33 +177,33 @@ load_ff = 10
 [[timing.port]]
 name = ["west_in_ready", "west_out_valid", "west_out_data*", "east_in_ready", "east_out_valid", "east_out_data*"]
 modes = ["func"]
-output_ns = [-0.005, 0.425]
+output_ns = [-0.005, 0.395]
 load_ff = 10
 
 # south edge
 [[timing.port]]
 name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*", "su_credit*", "su_rsp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.695]
+input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done", "su_req_*"]
 modes = ["func"]
-output_ns = [-0.05, 0.645]
+output_ns = [-0.07, 0.63]
 load_ff = 10
 
 # scan
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.005, 0.69]
+input_ns = [0.0, 0.71]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.845]
+output_ns = [-0.01, 0.82]
 load_ff = 10
 
 [[timing.port]]
