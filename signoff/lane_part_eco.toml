@@ -20,136 +20,136 @@ start = "build/lane_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "late rounding change taken on the routed partition, with its outline and pins untouched; the old writeback 2 select is removed"
 except = [
-  "_30798_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
-  "_30799_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0, lane 0 bit 1, lane 0 bit 2 and 13 more)
-  "_30800_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
-  "_30801_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
-  "_30802_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
-  "_30803_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
-  "_30804_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
-  "_30805_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
-  "_30806_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
-  "_30807_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
-  "_30808_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
-  "_30809_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
-  "_30810_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
-  "_30811_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
-  "_30812_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
-  "_30813_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
-  "_30814_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
-  "_30815_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
-  "_30816_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
-  "_30817_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
-  "_30818_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
-  "_30819_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
-  "_30820_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
-  "_30821_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
-  "_30822_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
-  "_30823_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
-  "_30824_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
-  "_30825_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
-  "_30826_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
-  "_30827_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
-  "_30828_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
-  "_30829_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 15)
-  "_30830_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
-  "_30831_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16, lane 0 bit 17, lane 0 bit 18 and 13 more)
-  "_30832_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
-  "_30833_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
-  "_30834_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
-  "_30835_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
-  "_30836_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
-  "_30837_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
-  "_30838_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
-  "_30839_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
-  "_30840_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
-  "_30841_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
-  "_30842_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
-  "_30843_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
-  "_30844_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
-  "_30845_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
-  "_30846_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
-  "_30847_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
-  "_30848_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
-  "_30849_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
-  "_30850_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
-  "_30851_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
-  "_30852_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
-  "_30853_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
-  "_30854_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
-  "_30855_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
-  "_30856_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
-  "_30857_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
-  "_30858_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
-  "_30859_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
-  "_30860_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
-  "_30861_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 31)
-  "_32338_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
-  "_32339_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
-  "_32340_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
-  "_32341_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
-  "_32342_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
-  "_32343_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
-  "_32344_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
-  "_32345_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
-  "_32346_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
-  "_32347_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
-  "_32348_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
-  "_32349_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
-  "_32350_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
-  "_32351_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
-  "_32352_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
-  "_32353_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
-  "_32354_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
-  "_32355_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
-  "_32356_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
-  "_32357_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
-  "_32358_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
-  "_32359_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
-  "_32360_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
-  "_32361_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
-  "_32362_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
-  "_32363_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
-  "_32364_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
-  "_32365_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
-  "_32366_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
-  "_32367_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
-  "_32368_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
-  "_32369_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 15)
-  "_32370_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
-  "_32371_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
-  "_32372_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
-  "_32373_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
-  "_32374_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
-  "_32375_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
-  "_32376_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
-  "_32377_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
-  "_32378_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
-  "_32379_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
-  "_32380_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
-  "_32381_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
-  "_32382_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
-  "_32383_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
-  "_32384_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
-  "_32385_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
-  "_32386_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
-  "_32387_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
-  "_32388_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
-  "_32389_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
-  "_32390_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
-  "_32391_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
-  "_32392_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
-  "_32393_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
-  "_32394_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
-  "_32395_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
-  "_32396_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
-  "_32397_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
-  "_32398_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
-  "_32399_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
-  "_32400_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
-  "_32401_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 31)
-  "rebuffer414",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
-  "rebuffer415",  # BUFx2_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
+  "_30895_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
+  "_30896_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0, lane 0 bit 1, lane 0 bit 2 and 13 more)
+  "_30897_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 0)
+  "_30898_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
+  "_30899_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 1)
+  "_30900_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
+  "_30901_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 2)
+  "_30902_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
+  "_30903_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 3)
+  "_30904_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
+  "_30905_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 4)
+  "_30906_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
+  "_30907_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 5)
+  "_30908_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
+  "_30909_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 6)
+  "_30910_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
+  "_30911_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 7)
+  "_30912_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
+  "_30913_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 8)
+  "_30914_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
+  "_30915_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 9)
+  "_30916_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
+  "_30917_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 10)
+  "_30918_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
+  "_30919_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 11)
+  "_30920_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
+  "_30921_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 12)
+  "_30922_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
+  "_30923_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 13)
+  "_30924_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
+  "_30925_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 14)
+  "_30926_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 15)
+  "_30927_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
+  "_30928_",  # INVx2_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16, lane 0 bit 17, lane 0 bit 18 and 13 more)
+  "_30929_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 16)
+  "_30930_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
+  "_30931_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 17)
+  "_30932_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
+  "_30933_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 18)
+  "_30934_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
+  "_30935_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 19)
+  "_30936_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
+  "_30937_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 20)
+  "_30938_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
+  "_30939_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 21)
+  "_30940_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
+  "_30941_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 22)
+  "_30942_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
+  "_30943_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 23)
+  "_30944_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
+  "_30945_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 24)
+  "_30946_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
+  "_30947_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 25)
+  "_30948_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
+  "_30949_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 26)
+  "_30950_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
+  "_30951_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 27)
+  "_30952_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
+  "_30953_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 28)
+  "_30954_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
+  "_30955_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 29)
+  "_30956_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
+  "_30957_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 30)
+  "_30958_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 31)
+  "_32403_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
+  "_32404_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
+  "_32405_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 0)
+  "_32406_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
+  "_32407_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 1)
+  "_32408_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
+  "_32409_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 2)
+  "_32410_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
+  "_32411_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 3)
+  "_32412_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
+  "_32413_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 4)
+  "_32414_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
+  "_32415_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 5)
+  "_32416_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
+  "_32417_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 6)
+  "_32418_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
+  "_32419_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 7)
+  "_32420_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
+  "_32421_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 8)
+  "_32422_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
+  "_32423_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 9)
+  "_32424_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
+  "_32425_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 10)
+  "_32426_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
+  "_32427_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 11)
+  "_32428_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
+  "_32429_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 12)
+  "_32430_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
+  "_32431_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 13)
+  "_32432_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
+  "_32433_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 14)
+  "_32434_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 15)
+  "_32435_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
+  "_32436_",  # INVx3_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
+  "_32437_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 16)
+  "_32438_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
+  "_32439_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 17)
+  "_32440_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
+  "_32441_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 18)
+  "_32442_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
+  "_32443_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 19)
+  "_32444_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
+  "_32445_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 20)
+  "_32446_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
+  "_32447_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 21)
+  "_32448_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
+  "_32449_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 22)
+  "_32450_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
+  "_32451_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 23)
+  "_32452_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
+  "_32453_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 24)
+  "_32454_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
+  "_32455_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 25)
+  "_32456_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
+  "_32457_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 26)
+  "_32458_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
+  "_32459_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 27)
+  "_32460_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
+  "_32461_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 28)
+  "_32462_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
+  "_32463_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 29)
+  "_32464_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
+  "_32465_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
+  "_32466_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 31)
+  "rebuffer422",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
+  "rebuffer423",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
 ]
 
 # MODES
