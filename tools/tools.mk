@@ -19,7 +19,7 @@ RTL_lane_part   := $(call design_files,lane_part)
 RTL_sarangi_top := $(call design_files,sarangi_top)
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part)))
+$(eval $(call content_stamp,synth-lane_part,designs/lane_part.json constraints/lane_part.sdc constraints/lane_part_ports.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part)))
 build/lane_part/synth.v build/lane_part/synth.sdc &: $(call stamp,synth-lane_part)
 	mkdir -p build/lane_part
 	SYNTH_THREADS=$(THREADS_lane_part) $(SYNTH) tools/synth.tcl lane_part $(RTL_lane_part) > build/lane_part/synth.log 2>&1 \
@@ -81,7 +81,7 @@ $(SIM_RESULTS)/%.pass: FORCE
 RTL_lane_part_eco := $(call design_files,lane_part_eco)
 ECO_SYNTH_RUN := build/eco/synth
 
-$(eval $(call content_stamp,synth-eco-lane_part,designs/lane_part_eco.json constraints/lane_part.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part_eco)))
+$(eval $(call content_stamp,synth-eco-lane_part,designs/lane_part_eco.json constraints/lane_part.sdc constraints/lane_part_ports.sdc constraints/lane_part_budgets.sdc tools/synth.tcl $(RTL_lane_part_eco)))
 # The patched sources exist only once the patches are applied.
 $(call stamp,synth-eco-lane_part): build/eco/src/applied
 
