@@ -22,10 +22,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# The functional minimum delays hold in shift mode too: the scan enable
+# changes neither the clocks nor the paths between the levels, and the timer
+# still times the data inputs of the scan flip-flops. Every port keeps 3 ns
+# for setup.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+source constraints/lane_part_ports.sdc
+source constraints/lane_part_budgets.sdc
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]

@@ -151,13 +151,13 @@ foreach instance $partitions {
 
 # PORT GROUPS
 # Read from the partition's constraints, so that both name the same ports.
-set channel [open [need constraints/lane_part.sdc]]
+set channel [open [need constraints/lane_part_ports.sdc]]
 set text [read $channel]
 close $channel
 set groups {}
 foreach group {south_inputs south_outputs link_inputs link_outputs scan_inputs scan_outputs} {
   if {![regexp [format {\nset %s \[get_ports \{?([^\]\}]*)\}?\]} $group] $text -> patterns]} {
-    fail "no port group $group in constraints/lane_part.sdc"
+    fail "no port group $group in constraints/lane_part_ports.sdc"
   }
   dict set groups $group $patterns
 }

@@ -60,13 +60,20 @@ modes = ["func"]
 output_ns = [-0.01, 0.82]
 load_ff = 10
 
+# Shift mode keeps the functional minimum delays and 3 ns for setup.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*", "su_credit*", "su_rsp_*", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
 
 # MACROS
 [[macro]]
