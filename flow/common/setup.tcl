@@ -85,11 +85,14 @@ proc repair_electrical {args} {
 # HOLD REPAIR
 # The kit's delay cells fall under the weak cells that layout leaves out, yet
 # they give a hold path several times the delay of a buffer for their area.
-# Hold repair alone may take them.
+# Hold repair alone may take them. They drive little, and on the top two of
+# them ended on the context SRAM's address pins over the slew limit, so the
+# electrical repair runs again behind them.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 proc repair_hold {args} {
   unset_dont_use $::hold_delay_cells
   repair_timing -hold {*}$args
   set_dont_use $::dont_use_cells
+  repair_electrical
 }
