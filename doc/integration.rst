@@ -418,7 +418,7 @@ file's size, SHA-256, content and source, and the result lines of each log.
    * - `spef/LEVEL_CORNER.spef`
      - parasitics of both levels at SS, TT and FF, from the sign-off runs `lane_part_eco` and `sarangi_top_eco`
    * - `constraints/*.sdc`
-     - `lane_part.sdc` and `sarangi_top.sdc` (func mode), `lane_part_shift.sdc` and `sarangi_top_shift.sdc` (shift mode), `lane_part_budgets.sdc`
+     - `lane_part.sdc` and `sarangi_top.sdc` (func mode), `lane_part_shift.sdc` and `sarangi_top_shift.sdc` (shift mode), `lane_part_ports.sdc` (port groups) and `lane_part_budgets.sdc`
    * - `budgets/lane_part_ports_CORNER.tsv`
      - port budget tables at slow and fast from `make eco_port_budgets`, when it has run
    * - `timing/flat_MODE-CORNER.log`
@@ -435,8 +435,10 @@ A few points to note when reading the views:
   `at_mean_arrival`. The chip's timer needs that procedure, or one that
   returns the same reference (the register clock pin at the mean arrival of
   the clock).
-* `lane_part.sdc` sources `constraints/lane_part_budgets.sdc` by that relative
-  path, so it is read from the top of `build/handoff/`.
+* Both partition SDC files source `constraints/lane_part_ports.sdc` and
+  `constraints/lane_part_budgets.sdc` by those relative paths, so they are
+  read from the top of `build/handoff/`. Shift mode keeps the functional
+  minimum delays and 3 ns for setup on every port.
 * The SRAMs have no layout in the kit, so both GDS files hold them as
   abstracts.
 * The netlists hold the physical-only cells (taps, fill and decap), which have

@@ -73,9 +73,10 @@ HANDOFF_VIEWS := \
   $(foreach corner,$(SPEF_CORNERS), \
     $(call handoff_view,spef/$(PART)_$(corner).spef,$(SIGNOFF_RUNS)/$(PART)_eco/parasitics/$(corner).spef,parasitics of the partition after the ECO at $(corner) from its sign-off run) \
     $(call handoff_view,spef/$(TOP)_$(corner).spef,$(SIGNOFF_RUNS)/$(TOP)_eco/parasitics/$(corner).spef,parasitics of the top level at $(corner) from the sign-off run of the block after the ECO)) \
-  $(call handoff_view,constraints/$(PART).sdc,constraints/$(PART).sdc,partition constraints in func mode; sources the budgets) \
+  $(call handoff_view,constraints/$(PART).sdc,constraints/$(PART).sdc,partition constraints in func mode; sources the port groups and budgets) \
+  $(call handoff_view,constraints/$(PART)_ports.sdc,constraints/$(PART)_ports.sdc,partition port groups) \
   $(call handoff_view,constraints/$(PART)_budgets.sdc,constraints/$(PART)_budgets.sdc,partition port budgets) \
-  $(call handoff_view,constraints/$(PART)_shift.sdc,constraints/$(PART)_shift.sdc,partition constraints in shift mode) \
+  $(call handoff_view,constraints/$(PART)_shift.sdc,constraints/$(PART)_shift.sdc,partition constraints in shift mode; sources the port groups and budgets) \
   $(call handoff_view,constraints/$(TOP).sdc,constraints/$(TOP).sdc,block constraints in func mode) \
   $(call handoff_view,constraints/$(TOP)_shift.sdc,constraints/$(TOP)_shift.sdc,block constraints in shift mode) \
   $(foreach case,$(FLAT_CASES), \
