@@ -95,7 +95,9 @@ set trunk_pad_limit 12
 set lead_retune_range 3     ;# padding counts tried again on global routes
 # Advance error at sign-off less its global-route estimate, in ps: pads -8 read
 # +12.4 (SS) and -3.7 (FF) on global routes and +21.4 and +2.2 extracted (r11).
-set lead_estimate_offset {slow 9.0 fast 5.9}
+# With those offsets and the repair of r15, pads -8 read +8.3 and -4.2 on
+# global routes and +20.0 and +4.0 extracted, 11.7 and 8.2 ps more (r15).
+set lead_estimate_offset {slow 20.7 fast 14.1}
 
 # SCAN ORDER
 # The chains are reordered by clock arrival once the tree stands.
