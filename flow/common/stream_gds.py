@@ -67,7 +67,11 @@ for cell in output.top_cells():
 if empty:
     print(f"note: left as abstracts: {' '.join(sorted(empty))}")
 
-output.write(args.output)
+# Without timestamps the same layout streams to the same bytes, so that a
+# level's sign-off still names the GDS that the level above merges.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(args.output, options)
 box = output.top_cell().dbbox()
 print(f"STREAM {args.output}: {output.cells()} cells, top {box.width():.3f} x {box.height():.3f} um, {errors} errors")
 sys.exit(1 if errors else 0)
