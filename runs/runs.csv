@@ -26,3 +26,9 @@ r12,9373e31,sarangi_top_eco,sign-off (whole),90.5,0,5.8,0,0,91383,36197,every ch
 r12,9373e31,flat,routed (sign-off extraction),36.9,0,6.1,,,,,ECO'd partition in all four instances; shift +718.4 / +6.1; budgets covered
 r13,5148006,both,sign-off (function only),,,,,,,,mutants: partition 29/30 and 20/20 (was 28/30 and 19/20); top 30/30 and 19/20; two survivors equivalent at the top's ports
 r14,5e912e4,all,make release (clean clone),37.3,0,6.1,0,0,,,SIGNOFF PASS lane_part sarangi_top lane_part_eco; sarangi_top_eco fails only its frozen check (pending tool row); every own check passes; 14 faults caught; make handoff 33 views
+r15,47d485c,lane_part,sign-off (whole),17.8,0,7.6,0,0,13845,27396,SIGNOFF PASS with 6 faults caught; noise cures off; delay cells for hold; budgets from flat arrivals; 1281 hold buffers; 28.7 mW
+r15,47d485c,sarangi_top,sign-off (whole),48.7,0,5.4,0,0,91383,25907,SIGNOFF PASS with 5 faults caught; electrical repair at the cells' limits and the scan enable alone at 30%; 780 electrical and 2710 timing repair cells; block 138.5 mW
+r15,47d485c,flat,routed (sign-off extraction),34.3,0,4.3,,,,,func SS setup / FF hold; shift +712.9 / +4.3; partitions -4.9..-2.5 ps at SS and +4.4..+6.2 at FF; block 135491 placed cells
+r15,47d485c,lane_part_eco,sign-off (whole),16.7,0,7.6,0,0,13845,27487,SIGNOFF PASS; ECO replayed: 221 added and 130 removed; 448 nets rerouted; writeback 2 SS slack 691.2 to 49.1 ps (flow extraction)
+r15,47d485c,sarangi_top_eco,sign-off (whole),48.7,0,5.4,0,0,91383,25907,every check passed but frozen (tool row; tried again with signoff 1.6d); block 139.9 mW
+r15,47d485c,flat,routed (sign-off extraction),34.2,0,4.3,,,,,ECO'd partition in all four instances; shift +712.9 / +4.3; budgets covered (south outputs -max by 0.5 ps); block 135855 placed cells
