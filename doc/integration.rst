@@ -170,16 +170,16 @@ The static drop limit is 3% a rail, of which the partition has 1% and the top
      - design after the ECO
    * - partition
      - 1%
-     - 0.36% / 0.33% (run r11)
-     - 0.36% / 0.33% (run r12)
+     - 0.36% / 0.33% (run r15)
+     - 0.36% / 0.33% (run r15)
    * - top
      - 2%
-     - 1.74% / 1.90% (run r11)
-     - 1.74% / 1.90% (run r12)
+     - 1.74% / 1.90% (run r15)
+     - 1.74% / 1.90% (run r15)
 
-The frozen figures come from the whole sign-off runs of the rebuilt layouts
-(run r11), the ECO'd ones from `make signoff-lane_part_eco` and
-`make signoff-sarangi_top_eco` on the hand-off layouts (run r12). The worst drop of
+The frozen figures come from the whole sign-off runs of the rebuilt layouts,
+the ECO'd ones from `make signoff-lane_part_eco` and
+`make signoff-sarangi_top_eco` on the hand-off layouts (both run r15). The worst drop of
 both levels lies at SRAMs: at a bank macro of `u_part0` in the partition, and
 at the seed SRAMs in the east column in the top. Every drop figure rests on
 the fixed macro powers and is an estimate.
@@ -202,7 +202,7 @@ it as the mean clock arrival at the top's own registers, from the pin, which
 is also the point from which every port budget counts (Port budgets below).
 The clock insertion check measures it in the assembled design with each
 level's sign-off parasitics, one corner a session. The figures below come
-from `make eco_clock_insertion` on the hand-off layouts (run r12), and its
+from `make eco_clock_insertion` on the hand-off layouts (run r15), and its
 logs are part of the hand-off.
 
 .. list-table::
@@ -214,27 +214,27 @@ logs are part of the hand-off.
      - TT
      - FF
    * - top registers, mean
-     - 343.8
-     - 248.8
-     - 195.5
+     - 349.4
+     - 253.8
+     - 199.7
    * - top registers, range
-     - 329.8 to 388.7
-     - 236.2 to 290.3
-     - 183.7 to 236.4
+     - 330.9 to 375.4
+     - 237.9 to 275.6
+     - 185.7 to 222.4
    * - partition clock pins
-     - 147.9 to 149.5
-     - 110.6 to 112.0
-     - 90.3 to 91.6
+     - 152.4 to 154.8
+     - 113.6 to 115.7
+     - 92.4 to 94.2
    * - partition insertion, pin to its registers' mean
-     - 190.4
-     - 140.0
-     - 111.9
+     - 192.3
+     - 140.7
+     - 111.8
    * - partitions' registers against the top's mean (limit 30)
-     - -5.5 to -3.9
-     - +1.8 to +3.1
-     - +6.7 to +7.9
+     - -4.8 to -2.4
+     - +0.5 to +2.6
+     - +4.4 to +6.3
 
-The frozen partition gives the same figures within 0.1 ps (run r11).
+The frozen partition gives the same figures within 0.1 ps (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -245,15 +245,15 @@ The frozen partition gives the same figures within 0.1 ps (run r11).
      - TT
      - FF
    * - registers, mean
-     - 138.3
-     - 105.8
-     - 87.7
+     - 131.8
+     - 100.6
+     - 83.3
    * - registers, range
-     - 137.2 to 139.2
-     - 105.0 to 106.5
-     - 86.8 to 88.4
+     - 130.5 to 136.9
+     - 99.3 to 105.1
+     - 82.0 to 86.7
 
-These come from the same check on the hand-off top (run r12), over the 99
+These come from the same check on the hand-off top (run r15), over the 99
 registers of `fab_clk`. Clock uncertainty is 30 ps for setup and 10 ps for hold in
 both modes.
 
@@ -295,8 +295,8 @@ pin up to its capturing register's setup.
      - 3,000 / 0
      - 3,000 / 0
 
-These budgets were met in the top's sign-off (run r11) and in the ECO'd
-block's sign-off run on the hand-off layouts (run r12). Paths between the two clocks
+These budgets were met in the top's sign-off and in the ECO'd block's
+sign-off run on the hand-off layouts (run r15). Paths between the two clocks
 are bounded to 1,000 ps and have no hold check.
 
 The partition's port budgets split the cycle between the top and the
@@ -305,7 +305,7 @@ partition and are part of the partition's constraints
 budgets). They matter to the chip only in a hierarchical run.
 `make eco_port_budgets` measures the shares again on the ECO'd pair, without
 the margins, and the committed budgets must cover them. On the hand-off
-layouts every one did (run r12).
+layouts every one did (run r15), the south outputs' setup share by 0.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -315,23 +315,23 @@ layouts every one did (run r12).
      - committed
      - measured after the ECO
    * - south edge inputs (context, streams, shared units, reset)
-     - 695 / 0
-     - 630 / 0
+     - 680 / 0
+     - 557.3 / 20.9
    * - south edge outputs
-     - 645 / -50
-     - 580 / -50
+     - 630 / -70
+     - 629.5 / -44.4
    * - link inputs
-     - 375 / 0
-     - 280 / 0
+     - 325 / 25
+     - 313.3 / 44.0
    * - link outputs
-     - 425 / -5
-     - 345 / 0
+     - 395 / -5
+     - 364.5 / 2.3
    * - scan inputs
-     - 690 / -5
-     - 660 / 0
+     - 710 / 0
+     - 675.3 / 25.7
    * - scan outputs
-     - 845 / 0
-     - 770 / 0
+     - 820 / -10
+     - 708.1 / 2.6
 
 The hand-off packs the measured tables when `make eco_port_budgets` has run.
 
@@ -441,8 +441,11 @@ A few points to note when reading the views:
   minimum delays and 3 ns for setup on every port.
 * The SRAMs have no layout in the kit, so both GDS files hold them as
   abstracts.
-* The netlists hold the physical-only cells (taps, fill and decap), which have
-  no timing view, as the layout does.
+* The netlists hold the physical-only cells, which have no timing view, as
+  the layout does. The flat netlist of run r15 holds 402,474 cell instances
+  and the 19 SRAMs: the block's 135,855 placed cells after the ECO, and
+  3,916 taps, 11,312 end caps, 69,601 fill cells and 181,790 decap cells
+  (the top's own and four times the partition's).
 * One set of RC rules serves every corner, so the three SPEF files of a level
   are equal.
 * The block's LEF and Liberty are written by the flow's abstract stage for the
@@ -498,6 +501,6 @@ the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
 cannot make on a top left as it was, so that item stays open. The own check
 that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
-the one that the frozen top's passing sign-off read (run r12). Flat
-timing of the ECO'd block (`make eco_flat_timing`) gave +36.9 ps setup at SS
-and +6.1 ps hold at FF in func mode, and +718.4 ps and +6.1 ps in shift mode. These figures rest on the SRAMs' typical-only models.
+the one that the frozen top's passing sign-off read (run r15). Flat
+timing of the ECO'd block (`make eco_flat_timing`) gave +34.2 ps setup at SS
+and +4.3 ps hold at FF in func mode, and +712.9 ps and +4.3 ps in shift mode. These figures rest on the SRAMs' typical-only models.

@@ -696,11 +696,11 @@ global-route stage picks it again on routed wires, each choosing the count
 that leaves the smallest error at the worse of SS and FF. The trunk and the
 padding use the partition's buffer types, so that the advance follows the
 partition's insertion across corners. Global-route estimates read the error
-9.0 ps (SS) and 5.9 ps (FF) lower than sign-off's extraction, so those
-offsets are added before the choice (run r11). The built top carries seven
-padding buffers on the register tree.
+20.7 ps (SS) and 14.1 ps (FF) lower than sign-off's extraction, so those
+offsets are added before the choice (runs r11 and r15). The built top
+carries seven padding buffers on the register tree.
 
-Run r11 measured the built structure with sign-off's parasitics of both
+Run r15 measured the built structure with sign-off's parasitics of both
 levels (`make clock_insertion`). The advance error is the partition registers'
 mean arrival less the top registers' mean, so a negative figure means that
 the partition's registers are early.
@@ -714,33 +714,33 @@ the partition's registers are early.
      - TT
      - FF
    * - top registers, mean arrival
-     - 343.8
-     - 248.8
-     - 195.5
+     - 349.4
+     - 253.8
+     - 199.7
    * - partition clock pins
-     - 147.9 to 149.5
-     - 110.6 to 112.0
-     - 90.3 to 91.6
+     - 152.4 to 154.8
+     - 113.6 to 115.7
+     - 92.4 to 94.2
    * - skew among the four partition pins
-     - 1.6
-     - 1.4
-     - 1.3
+     - 2.4
+     - 2.1
+     - 1.9
    * - partition insertion, pin to registers (measured)
-     - 190.3
-     - 140.0
-     - 111.8
+     - 192.2
+     - 140.6
+     - 111.7
    * - advance error, partition registers less top registers
-     - -5.6 to -4.0
-     - +1.7 to +3.1
-     - +6.6 to +7.9
+     - -4.9 to -2.5
+     - +0.5 to +2.5
+     - +4.4 to +6.2
 
 The check allows 30 ps of advance error and 30 ps of pin skew at each corner.
-Without the offset, the global-route stage chose eight padding buffers, and
-the partitions' registers arrived 20.8 to 22.1 ps early at
-SS and 1.6 to 2.7 ps early at FF (run r11, first top). The ECO'd partition
-gives the same figures within 0.1 ps (run r12). One padding buffer
-moves the advance by about 16 ps at SS and 10 ps at FF, which bounds how well
-the error can be centred between the corners.
+With the offsets of r11, the rebuilt top took eight padding buffers, and the
+partitions' registers arrived 18.5 to 21.1 ps early at SS and 2.9 to 4.8 ps
+early at FF (run r15, first top). One padding buffer moves the advance by
+about 16 ps at SS and 10 ps at FF, which bounds how well the error can be
+centred between the corners. The ECO'd partition gives the same figures
+within 0.1 ps (run r15).
 
 The macros' clock pins hang on the register tree of their level, not on a
 separate tree. The bank read stage is a full cycle from the macro's clock to
@@ -764,9 +764,10 @@ level's extracted parasitics and times functional mode, setup shares at SS and
 hold shares at FF, each corner in a session of its own. For every pin of every
 instance it takes the latest and earliest arrival at the partition's first
 cells, or the required times at the partition's own output driver, relative to
-that instance's mean register clock arrival (343.0 to 351.4 ps at SS, 208.6
-to 215.5 ps at FF), so the boundary wire counts outside. The worst instance
-sets each group.
+that instance's mean register clock arrival (338.2 to 339.8 ps at SS, 202.1
+to 203.4 ps at FF), so the boundary wire counts outside. The worst instance
+sets each group. The port groups stand in `constraints/lane_part_ports.sdc`,
+which both modes and the script read.
 
 .. list-table::
    :header-rows: 1
@@ -780,64 +781,78 @@ sets each group.
      - hold at FF, worst (ps)
      - constraint (ps)
    * - south inputs
-     - 642.2
-     - 475.1
-     - 475.4
-     - 636.0
-     - 26.9
-     - 695 / 0
+     - 610.6
+     - 428.9
+     - 446.0
+     - 629.5
+     - 23.6
+     - 680 / 0
    * - south outputs
-     - 594.8
-     - 484.7
-     - 531.5
-     - 575.6
-     - -28.1
-     - 645 / -50
+     - 566.8
+     - 473.4
+     - 486.0
+     - 578.4
+     - -45.9
+     - 630 / -70
    * - link inputs
-     - 277.9
-     - 308.5
-     - 320.6
-     - 312.8
-     - 49.9
-     - 375 / 0
+     - 266.8
+     - 273.4
+     - 271.1
+     - 275.0
+     - 47.3
+     - 325 / 25
    * - link outputs
-     - 328.7
-     - 371.3
-     - 369.7
-     - 367.2
-     - 19.2
-     - 425 / -5
+     - 315.9
+     - 335.0
+     - 342.6
+     - 334.8
+     - 19.7
+     - 395 / -5
    * - scan inputs
-     - 639.8
-     - 631.9
-     - 602.4
-     - 510.6
-     - 19.1
-     - 690 / -5
+     - 656.7
+     - 633.0
+     - 613.9
+     - 519.4
+     - 20.4
+     - 710 / 0
    * - scan outputs
-     - 783.8
-     - 791.1
-     - 761.9
-     - 690.6
-     - 49.9
-     - 845 / 0
+     - 735.7
+     - 768.2
+     - 720.9
+     - 637.1
+     - 12.1
+     - 820 / -10
 
-The instance columns give the setup share at SS. The hold column gives the
-earliest arrival after the mean for inputs, and for outputs how far before the
-mean the top's hold requirement lies. The last column gives the maximum and
-minimum delay that the constraints set. The worst south inputs are shared-unit
-responses (`su_rsp_data`) and the worst south outputs shared-unit requests
-(`su_req_valid`). The worst link shares are the ready signals that return
-across a channel (`west_out_ready` in, `west_in_ready` out).
+The instance columns give the setup share at SS. The hold column gives, for
+inputs, the earliest arrival after the mean. For outputs it gives the mean
+less the top's earliest required time, so a negative value is the time after
+the mean before which the data must not change at the pin. The last column
+gives the maximum and minimum delay that the constraints set. The worst south
+inputs are shared-unit responses (`su_rsp_data`) for setup and stream data
+(`sin_data`) for hold, and the worst south outputs are shared-unit requests
+(`su_req_valid`) and stream data (`sout_data`).
 
-The constraints add a margin of 50 ps to each setup share and round up to
-5 ps. The margin, 5% of the period, covers the change of the partition in a
-later ECO and the variation between this estimate and the final flat timing.
-Hold shares get a margin of 20 ps, twice the hold uncertainty, because the top
-is not changed by that ECO. A minimum delay stays at 0 unless the hold share
-less its margin falls below it. An earlier measurement took the hold shares at
-SS, where every delay is about 1.6 times its FF value, and asked the partition
-for up to 70 ps of hold at its south outputs that the top does not need at FF.
+Each setup share gets a margin of 50 ps and is rounded up to 5 ps. The margin,
+5% of the period, covers the change of the partition in a later ECO and the
+variation between this estimate and the final flat timing. Each hold share
+less a margin of 20 ps, twice the hold uncertainty, rounded down to 5 ps,
+gives the minimum delay. A group whose inputs arrive late enough at FF
+therefore gets a positive minimum input delay (the links, 25 ps), and the
+partition's hold repair pads only what the assembled design needs. The
+specification's port limits bind the top's own ports, not the partition's,
+so a positive minimum input delay is allowed here. An earlier measurement
+took the hold shares at SS, where every delay is about 1.6 times its FF
+value, and asked the partition for up to 70 ps of hold at its south outputs
+that the top does not need at FF.
+
+Flat hold at FF with extracted parasitics confirms the minimum budgets
+(`make flat_timing`, with the partitions in place), and `make
+eco_port_budgets` measures the shares again on the signed-off pair with the
+ECO'd partition, without margins, and fails where a measured share is
+tighter than the committed budget. Shift mode keeps the functional minimum
+delays, because the scan enable changes neither the clocks nor the paths
+between the levels, and the timer still times the data inputs of the scan
+flip-flops. Every port keeps 3.0 ns for setup in shift mode.
 
 Some pessimism is left in on purpose. An output share already holds the top's
 30 ps setup uncertainty, which the partition's constraints apply again, and an
@@ -850,11 +865,11 @@ whole link path.
 In functional mode `scan_en` is held low and has no timed path, the two
 `part_id` pins and `ctx_word[126]` carry no path, and the west link of
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
-do not count. Shift mode keeps its budget of 3.0 ns on every port.
+do not count.
 
-The figures come from slack-only sign-off runs of both levels (partition DEF
-b8bfafd6, top DEF f2fc5327, with the fabric's pin order). They rest on the
-SRAMs' typical-only models and are estimates.
+The figures come from the whole sign-off runs of both levels in run r11
+(partition DEF 390fb37f, top DEF 9c705cda), measured again in run r15. They
+rest on the SRAMs' typical-only models and are estimates.
 
 Power
 -----
@@ -1011,14 +1026,15 @@ move some neighbours. The goals in `signoff/lane_part_eco.toml` are therefore:
      - at most 700
      - 344 + 82 + 196 = 622, and a tenth for neighbours
 
-On the partition of run r11 the ECO added 222 cells, removed 130 (the old
+On the partition of run r15 the ECO added 221 cells, removed 130 (the old
 select's gates and the repair buffers that fed only it), resized and moved
-none, and rerouted 458 nets (run r12). The new logic is slower than the
-200 ps kept for it: the synthesized increment is a carry chain of OR gates.
-With the flow's extraction, the worst path into writeback 2 went from
-628.6 ps of setup slack at SS to 23.4 ps, and hold at FF there from 30.8 ps
-to 43.1 ps. Sign-off of the ECO'd partition gives +34.7 ps of setup at SS
-and +7.5 ps of hold at FF for the whole partition (run r12).
+none, and rerouted 448 nets (run r15; 222, 130 and 458 on the partition of
+r11, run r12). The new logic is slower than the 200 ps kept for it: the
+synthesized increment is a carry chain of OR gates. With the flow's
+extraction, the worst path into writeback 2 went from 691.2 ps of setup
+slack at SS to 49.1 ps, and hold at FF there from 24.5 ps to 38.8 ps.
+Sign-off of the ECO'd partition gives +16.7 ps of setup at SS and +7.6 ps
+of hold at FF for the whole partition (run r15).
 
 Targets
 -------
@@ -1036,39 +1052,39 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level (r11, r12), flat timing (r11, r12)
-     - met: partition +35.4 ps setup, +7.5 ps hold (+34.7 / +7.5 after the ECO); top +90.5 / +5.8 ps; flat +37.3 / +6.1 ps (+36.9 / +6.1 after the ECO)
+     - sign-off of each level, flat timing (r15)
+     - met: partition +17.8 ps setup, +7.6 ps hold (+16.7 / +7.6 after the ECO); top +48.7 / +5.4 ps; flat +34.3 / +4.3 ps (+34.2 / +4.3 after the ECO)
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r11)
+     - sign-off of the top (r15)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r11)
-     - met: flat +718.4 ps setup, +6.1 ps hold
+     - sign-off of each level, flat timing (r15)
+     - met: flat +712.9 ps setup, +4.3 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r11)
+     - sign-off of the top (r15)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r11)
+     - sign-off of the top (r15)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r11)
+     - sign-off of the top (r15)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r11)
-     - 53.8% (53.9% after the ECO)
+     - floorplan check of the routed partition (r15)
+     - 53.1% (53.2% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r11)
+     - floorplan check of the routed top (r15)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1080,7 +1096,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r11, r12)
+     - sign-off of each level (r15)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1098,7 +1114,7 @@ the planned size. It is twice each level's estimate, because synthesis
 settings alone move a cell count by about half.
 
 Placed cells by class, counted by `make cell_classes CELL_STAGE=final` on the
-final databases of run r11 (the block counts the partition four times):
+final databases of run r15 (the block counts the partition four times):
 
 .. list-table::
    :header-rows: 1
@@ -1109,9 +1125,9 @@ final databases of run r11 (the block counts the partition four times):
      - `sarangi_top` own
      - block
    * - logic from synthesis (tie cells included)
-     - 17,583
-     - 13,897
-     - 84,229
+     - 17,415
+     - 13,851
+     - 83,511
    * - flip-flops
      - 6,065
      - 7,083
@@ -1121,42 +1137,45 @@ final databases of run r11 (the block counts the partition four times):
      - 31
      - 383
    * - clock tree buffers
-     - 661
-     - 434
-     - 3,078
+     - 657
+     - 424
+     - 3,052
    * - port buffers
      - 788
-     - 388
-     - 3,540
+     - 396
+     - 3,548
    * - electrical repair
-     - 168
-     - 7,631
-     - 8,303
+     - 169
+     - 780
+     - 1,456
    * - timing repair
-     - 888
-     - 5,839
-     - 9,391
+     - 933
+     - 2,710
+     - 6,442
    * - hold buffers
-     - 1,836
-     - 894
-     - 8,238
+     - 1,281
+     - 632
+     - 5,756
    * - **placed cells**
-     - **28,077**
-     - **36,197**
-     - **148,505**
+     - **27,396**
+     - **25,907**
+     - **135,491**
    * - taps and end caps (not counted above)
      - 1,790
      - 8,068
      - 15,228
 
-The ECO adds 222 gates and removes 130 in each partition, which gives 28,169
-placed cells a partition and 148,873 for the block (run r12).
+The ECO adds 221 gates and removes 130 in each partition, which gives 27,487
+placed cells a partition and 135,855 for the block (run r15).
 
-Synthesis gives 23,915 cells a partition and 20,834 for the top's own logic.
-The partition's growth is mostly hold buffers at its ports, which the port
-budgets' minimum input delay of 0 ns requires. The top's growth is mostly
-electrical and timing repair on global routes. Run r10 traces the hold
-buffers to their causes.
+Synthesis gives 23,690 cells a partition and 20,827 for the top's own logic.
+The partition's growth is mostly hold buffers at its ports: the south
+inputs arrive too early at FF for a positive minimum input delay, and the
+south outputs carry the top's hold requirement plus the 20 ps budget margin.
+The top's growth is mostly repeaters on the nets that cross the strip
+(shared-unit requests and responses, the context broadcast, ingress and
+egress), which the nets' slew needs. Run r10 traces the hold buffers to
+their causes and run r15 the repair cells.
 
 The design adds three margins:
 
@@ -1165,7 +1184,7 @@ The design adds three margins:
 * writeback 2 keeps at least 350 ps of setup slack at SS before the ECO, for the rounding logic (routed partition)
 * scan chains stay under 1,200 flip-flops (floorplan check)
 
-On the routed partition of r11, timed with the flow's constraints and its own
+On the routed partition of r15, timed with the flow's constraints and its own
 extraction, the worst path into writeback 2 (`u_mac.wb2_data_q`) has
-628.6 ps of setup slack at SS before the ECO. The longest chain holds
+691.2 ps of setup slack at SS before the ECO. The longest chain holds
 1,164 flip-flops.

@@ -153,8 +153,10 @@ signed-off layouts of r06 and r07:
 The first top of this run, with eight padding buffers, had 1,007 hold buffers
 and 36,867 placed cells. Of the partition's 1,836 hold buffers, 1,103 serve
 flop inputs behind input ports and 642 output ports (r10): the port budgets
-set a minimum input delay of 0 ns, the most that the specification's port
-limits allow, so these stay. Most of the top's placed cells beyond synthesis come from electrical
+set a minimum input delay of 0 ns, so these stay. (Corrected in r15: the
+specification's port limits bind only the top's own ports. The partition's
+budgets are the project's, derived from flat timing, and a positive minimum
+input delay is allowed where the flat arrival gives one.) Most of the top's placed cells beyond synthesis come from electrical
 repair (7,631) and timing repair (5,839), mostly from the electrical repair on
 global routes, whose 30% slew margin serves the scan enable but applies to
 every net. That repair was not changed here.

@@ -76,8 +76,9 @@ The top is not touched by the ECO, so its layout equals the frozen top's,
 and sign-off refuses a frozen check whose start is the final layout. The
 first attempt named the frozen top's own DEF as the layout; the configuration
 now names a copy under build/eco/sarangi_top, and sign-off compares content,
-so the refusal stands. The item is listed in signoff/pending as a fault of the
-command ('tool:'), and `make eco_top_frozen` stands in for it:
+so the refusal stands: the command declines to compare a layout with
+itself, which the untouched top is. The item is listed in signoff/pending as
+a 'tool:' row, and `make eco_top_frozen` stands in for it:
 
 ::
 

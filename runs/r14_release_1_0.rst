@@ -27,7 +27,8 @@ the ECO leaves untouched:
     ERROR frozen       0 of 1 items passed, 6 s
             error run: frozen.start is the final layout itself [open: tool: ...]
 
-That item stands in signoff/pending as a fault of the command. Outside the
+That item stands in signoff/pending as a 'tool:' row: the command declines
+to compare a layout with itself, which the untouched top is. Outside the
 release bars it makes the run SIGNOFF OPEN (r12); under them nothing may be
 open, so the release run of that configuration fails. The own check that
 stands in for it passed, and so did every other own check:
@@ -69,7 +70,9 @@ The hand-off:
 The landing checks (`bash .ci/run`) ran in a second clean clone of the same
 commit with an empty home and passed, 10 of 10.
 
-Release 1.0 is tagged `v1.0` on a later commit. The commits after 5e912e4
+Release 1.0 is commit e459ca7 (tag `v1.0` in the repository where it was
+made; a tag does not travel with a branch, so the commit is the reference).
+The commits after 5e912e4
 change the README, the run records, the run table and the sign-off excerpts,
 and, in the top's clock scripts, the clock insertion check and a make
 include, only comments, log labels and variable names. The top rebuilt from
