@@ -32,3 +32,4 @@ r15,47d485c,flat,routed (sign-off extraction),34.3,0,4.3,,,,,func SS setup / FF 
 r15,47d485c,lane_part_eco,sign-off (whole),16.7,0,7.6,0,0,13845,27487,SIGNOFF PASS; ECO replayed: 221 added and 130 removed; 448 nets rerouted; writeback 2 SS slack 691.2 to 49.1 ps (flow extraction)
 r15,47d485c,sarangi_top_eco,sign-off (whole),48.7,0,5.4,0,0,91383,25907,every check passed but frozen (tool row; tried again with signoff 1.6d); block 139.9 mW
 r15,47d485c,flat,routed (sign-off extraction),34.2,0,4.3,,,,,ECO'd partition in all four instances; shift +712.9 / +4.3; budgets covered (south outputs -max by 0.5 ps); block 135855 placed cells
+r16,82cbd7c,all,make release (clean clone),34.3,0,4.3,0,0,,,SIGNOFF PASS lane_part sarangi_top lane_part_eco; sarangi_top_eco fails only its frozen check (pending tool row); every own check passes; 14 faults caught; make handoff 34 views; 59 min
