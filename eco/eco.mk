@@ -242,18 +242,17 @@ eco_clock_insertion:
 
 # The budgets are measured on the ECO'd pair into the build folder, without
 # the margins that generate them, and the committed ones, which the
-# partition's constraints use, must cover them. The difference per group is the
-# margin left.
+# partition's constraints use, must cover them: the script fails where a
+# measured share is tighter than the committed budget or the link budgets
+# overlap. The difference per group is the margin left.
 eco_port_budgets:
 	@mkdir -p $(BUILD)/budgets_eco
 	@for corner in slow fast; do \
-	  CORNER=$$corner BUDGET_TABLES=$(BUILD)/budgets_eco BUDGETS=$(BUILD)/budgets_eco/lane_part_budgets.sdc $(ECO_FLAT) \
-	    SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=0 \
+	  CORNER=$$corner BUDGET_TABLES=$(BUILD)/budgets_eco $(ECO_FLAT) SETUP_MARGIN_PS=0 HOLD_MARGIN_PS=0 \
 	    $(PNR) scripts/port_budgets.tcl > $(BUILD)/budgets_eco/port_budgets_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^BUDGET' $(BUILD)/budgets_eco/port_budgets_$$corner.log; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
-	@python3 scripts/compare_budgets.py constraints/lane_part_budgets.sdc $(BUILD)/budgets_eco/lane_part_budgets.sdc
 
 eco_four_state: $(ECO)/src/applied
 	@$(MAKE) --no-print-directory four_state SIM_ROOT=$(ECO)/src/ SIM_RESULTS=$(BUILD)/sim_eco \

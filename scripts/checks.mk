@@ -60,8 +60,13 @@ flow_views:
 	done
 
 # PORT BUDGETS
-# Measures the partition's port budgets on the flat routed design, setup at SS
-# and hold at FF, and writes constraints/lane_part_budgets.sdc.
+# Measures the partition's port shares on the flat routed design, setup at SS
+# and hold at FF, prints the margin each committed budget keeps and fails
+# where one keeps less than its generation margin (50 ps setup, 20 ps hold)
+# or the two ends of a link overlap. The budgets generated from this pair are
+# written to $(BUILD)/budgets/lane_part_budgets.sdc; copying them over
+# constraints/lane_part_budgets.sdc is a deliberate step, followed by
+# scripts/budget_ports.py for the sign-off port entries.
 .PHONY: port_budgets
 port_budgets:
 	@mkdir -p $(BUILD)/budgets
