@@ -72,11 +72,26 @@ proc read_counted {args} {
   return [regexp -all -line {^\[(WARNING|ERROR)} $text]
 }
 
+# COUPLING_BOUND=1 reads each file twice, the late and the early side apart,
+# with the coupling factors of scripts/coupling.tcl.
+set coupling_bound [expr {[info exists ::env(COUPLING_BOUND)] && $::env(COUPLING_BOUND)}]
+set readings {{}}
+if {$coupling_bound} {
+  source scripts/coupling.tcl
+  set readings $coupling_reads
+}
+
 set top_spef [need $out/$top_run/parasitics/$corner_tag.spef]
 set part_spef [need $out/$part_run/parasitics/$corner_tag.spef]
-set spef_warnings [read_counted $top_spef]
-foreach instance $partitions {
-  incr spef_warnings [read_counted -path $instance $part_spef]
+set spef_warnings 0
+foreach reading $readings {
+  incr spef_warnings [read_counted {*}$reading $top_spef]
+  foreach instance $partitions {
+    incr spef_warnings [read_counted {*}$reading -path $instance $part_spef]
+  }
+}
+if {$coupling_bound} {
+  check_coupling [dict get $coupling_factor max] [dict get $coupling_factor min]
 }
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
