@@ -16,8 +16,7 @@ report_worst_slack -min
 # The kit has no antenna rules, so no antenna repair runs here.
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+repair_timing_coupled
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/8_congestion.rpt
 check_placement

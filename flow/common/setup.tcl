@@ -82,6 +82,38 @@ proc repair_electrical {args} {
   set_case_analysis 0 $enable
 }
 
+# COUPLING
+# The estimates on global routes count no coupling, and sign-off reads the
+# couplings as grounded capacitance at their extracted value. Timing repair
+# also meets the delay bound under crosstalk: setup with every coupling
+# doubled, hold with none. The share of coupling in each level's extracted
+# wire capacitance (coupling_share, in the level's settings) scales every
+# layer's capacitance from the platform's values.
+proc scale_wire_capacitance {factor} {
+  set channel [open $::platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set layers 0
+  foreach line [split $text \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      incr layers
+    }
+  }
+  if {!$layers} {
+    error "no layer capacitance in $::platform/setRC.tcl"
+  }
+  estimate_parasitics -global_routing
+}
+
+proc repair_timing_coupled {} {
+  scale_wire_capacitance [expr {1 + $::coupling_share}]
+  repair_timing -setup -setup_margin $::setup_margin
+  scale_wire_capacitance [expr {1 - $::coupling_share}]
+  repair_hold -hold_margin $::hold_margin
+  scale_wire_capacitance 1.0
+}
+
 # HOLD REPAIR
 # The kit's delay cells fall under the weak cells that layout leaves out, yet
 # they give a hold path several times the delay of a buffer for their area.

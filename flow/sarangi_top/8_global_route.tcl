@@ -66,8 +66,7 @@ repair_electrical -slew_margin 30
 foreach net $held {
   $net setDoNotTouch 0
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+repair_timing_coupled
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/8_congestion.rpt
 check_placement

@@ -109,6 +109,7 @@ set scan_order_late_share 10.0   ;# ps, steps reported as late
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0          ;# ps
+set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
 
 # FILL
 # Each threshold flavor has its own implant, so each needs its own fillers.
