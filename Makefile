@@ -222,8 +222,8 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
 # The project's own checks on the final databases and on the sign-off runs'
 # netlists and parasitics. Each runs even when an earlier one fails.
-FINAL_CHECKS := four_state scan_shift vt_share flat_timing clock_insertion \
-  check_floorplan-$(PART) check_floorplan-$(TOP)
+FINAL_CHECKS := four_state scan_shift vt_share flat_timing clock_insertion port_budgets \
+  coupled_timing check_floorplan-$(PART) check_floorplan-$(TOP)
 
 .PHONY: final_checks signoff
 final_checks:
@@ -261,5 +261,6 @@ clean-layout:
 	  $(BUILD)/$(level)/final.*)
 
 include scripts/checks.mk
+include scripts/coupled.mk
 include eco/eco.mk
 include scripts/handoff.mk

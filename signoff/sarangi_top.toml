@@ -535,3 +535,14 @@ command = "make flow_views && SIGNOFF_OUT=build/flow_views make clock_insertion"
 says = "CLOCK FAIL slow partition pin skew"
 needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
   "build/sarangi_top/final.v", "build/sarangi_top/final.spef"]
+
+# One net of the top on the worst shift-mode path (the register port's
+# response flag into the AHB state machine) with its coupling capacitances
+# scaled a hundredfold in the top's SS parasitics. Plain timing still passes
+# at that value, and the coupling bound, which doubles them, fails.
+[[fault]]
+name = "coupling_victim"
+build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 100"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make coupled_timing-sarangi_top-shift-slow"
+says = "XTALK FAIL sarangi_top shift slow setup"
+needs = ["build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/lane_part_slow.lib"]
