@@ -66,22 +66,28 @@ $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef
 
-# The top's stages read the partition's slow and fast timing views.
-level_inputs = $(if $(filter $(TOP),$(1)),$(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib)
+# The top's stages read the partition's slow and fast timing views, and its
+# layout stages time the partition by its budget views (flow/common/budget_view.py),
+# so that the top keeps each port budget's margin whatever the partition does
+# within its budget. Sign-off and the top's final reports take the views as
+# built.
+BUDGET_VIEWS := $(foreach corner,slow fast,$(BUILD)/$(PART)/$(PART)_$(corner)_budget.lib)
+level_inputs = $(if $(filter $(TOP),$(1)),$(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_fast.lib $(BUDGET_VIEWS))
+STAGE_ENV_$(TOP) := BLOCK_VIEW=budget
 
 # From the clock tree on, setup and hold are repaired at both corners at once.
 TREE_CORNERS := CORNERS="slow fast"
 
 $(foreach level,$(LEVELS),\
-  $(eval $(call stage_rule,$(level),1_floorplan,$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/synth.sdc,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),2_pdn,$(BUILD)/$(level)/1_floorplan.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),3_scan_swap,$(BUILD)/$(level)/2_pdn.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),4_global_place,$(BUILD)/$(level)/3_scan_swap.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),5_scan_stitch,$(BUILD)/$(level)/4_global_place.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)))) \
-  $(eval $(call stage_rule,$(level),7_cts,$(BUILD)/$(level)/6_detail_place.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))) \
-  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))) \
-  $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS))))
+  $(eval $(call stage_rule,$(level),1_floorplan,$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/synth.sdc,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),2_pdn,$(BUILD)/$(level)/1_floorplan.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),3_scan_swap,$(BUILD)/$(level)/2_pdn.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),4_global_place,$(BUILD)/$(level)/3_scan_swap.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),5_scan_stitch,$(BUILD)/$(level)/4_global_place.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),7_cts,$(BUILD)/$(level)/6_detail_place.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))))
 
 # FINAL VIEWS
 # Database, DEF and netlist for sign-off, and the parasitics of the routed
@@ -125,6 +131,11 @@ $(eval $(call content_stamp,abstract,flow/common/11_abstract.tcl $(FLOW_COMMON))
 
 $(PART_VIEWS) &: $(BUILD)/$(PART)/final.odb $(call stamp,abstract)
 	$(call run_stage,$(PART),flow/common/11_abstract.tcl,$(BUILD)/$(PART)/11_abstract_slow.log,CORNER=slow)
+
+$(BUILD)/$(PART)/$(PART)_%_budget.lib: $(BUILD)/$(PART)/$(PART)_%.lib flow/common/budget_view.py \
+    constraints/lane_part_budgets.sdc constraints/lane_part_ports.sdc constraints/lane_part.sdc
+	python3 flow/common/budget_view.py --lib $< --output $@ --corner $* --budgets constraints/lane_part_budgets.sdc \
+	  --ports constraints/lane_part_ports.sdc --constraints constraints/lane_part.sdc
 
 $(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/final.odb $(call stamp,abstract)
 	$(call run_stage,$(PART),flow/common/11_abstract.tcl,$(BUILD)/$(PART)/11_abstract_$*.log,CORNER=$*)

@@ -39,8 +39,11 @@ proc read_bound_parasitics {spef} {
   read_spef -corner fast -max $spef
 }
 
+# The extraction keeps every coupling, however small: at its default threshold
+# the small ones are grounded, and the partition read 27% coupling where
+# sign-off's extraction reads 49%.
 proc bound_slack {label} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0
   write_spef $::build/9_coupling.spef
   read_bound_parasitics $::build/9_coupling.spef
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]

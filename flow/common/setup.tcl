@@ -42,8 +42,10 @@ foreach library_corner $corners {
   }
 
   # HARDENED BLOCKS
+  # BLOCK_VIEW names another view of each block, such as its budget view.
+  set view [expr {[info exists ::env(BLOCK_VIEW)] ? "_$::env(BLOCK_VIEW)" : ""}]
   foreach block $block_masters {
-    read_liberty {*}$corner_option $::env(BUILD_DIR)/$block/${block}_$library_corner.lib
+    read_liberty {*}$corner_option $::env(BUILD_DIR)/$block/${block}_$library_corner$view.lib
   }
 }
 
@@ -84,11 +86,14 @@ proc repair_electrical {args} {
 
 # COUPLING
 # The estimates on global routes count no coupling, and sign-off reads the
-# couplings as grounded capacitance at their extracted value. Timing repair
-# also meets the delay bound under crosstalk: setup with every coupling
-# doubled, hold with none. The share of coupling in each level's extracted
-# wire capacitance (coupling_share, in the level's settings) scales every
-# layer's capacitance from the platform's values.
+# couplings as grounded capacitance at their extracted value. Setup repair
+# on global routes also meets the delay bound under crosstalk, every coupling
+# doubled: the share of coupling in each level's extracted wire capacitance
+# (coupling_share, in the level's settings) raises every layer's capacitance
+# from the platform's values. Hold is repaired as extracted here, and without
+# couplings after detailed routing (9_detailed_route), since a lowered
+# estimate asked for about 2,400 more hold cells across the block than the
+# routed wires needed.
 proc scale_wire_capacitance {factor} {
   set channel [open $::platform/setRC.tcl]
   set text [read $channel]
@@ -109,9 +114,8 @@ proc scale_wire_capacitance {factor} {
 proc repair_timing_coupled {} {
   scale_wire_capacitance [expr {1 + $::coupling_share}]
   repair_timing -setup -setup_margin $::setup_margin
-  scale_wire_capacitance [expr {1 - $::coupling_share}]
-  repair_hold -hold_margin $::hold_margin
   scale_wire_capacitance 1.0
+  repair_hold -hold_margin $::hold_margin
 }
 
 # HOLD REPAIR
