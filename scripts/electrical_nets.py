@@ -13,7 +13,7 @@ import re
 import sys
 
 REPAIR = re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")
-PASSING = re.compile(r"^(BUF|INV|HB)")
+PASSING = re.compile(r"^((CK)?(BUF|INV)|HB)")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
 OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}

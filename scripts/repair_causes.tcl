@@ -237,7 +237,7 @@ proc is_repair {inst} {
 
 proc in_tree {inst} {
   return [expr {[regexp {^(rebuffer|load_slew|max_length|max_cap|wire|hold|input|output)\d+$} [$inst getName]]
-                && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+                && [regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]}]
 }
 
 proc output_of {inst} {

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set hold_scene [expr {"fast" in $corners ? "fast" : [lindex $corners 0]}]
 
 # CHAINS
-# A chain is read from its scan input port, through buffers and inverters,
+# A chain is read from its scan input port, through buffers and inverters
+# (the clock inverters too, which setup repair may size a data inverter to),
 # from each flop's scan input to the next.
 proc next_scan_stop {net} {
   set stops {}
@@ -24,7 +25,7 @@ proc next_scan_stop {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend stops $iterm
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend stops {*}[next_scan_stop [$output getNet]]
@@ -218,7 +219,7 @@ foreach chain $chains {
     set net [$scan_input getNet]
     $scan_input disconnect
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(CK)?(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend loose [[$iterm getInst] getName]
       }
     }
@@ -242,7 +243,7 @@ foreach chain $chains {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         foreach upstream [[$iterm getNet] getITerms] {
-          if {[$upstream isOutputSignal] && [regexp {^(BUF|INV)} [[[$upstream getInst] getMaster] getName]]} {
+          if {[$upstream isOutputSignal] && [regexp {^(CK)?(BUF|INV)} [[[$upstream getInst] getMaster] getName]]} {
             lappend loose [[$upstream getInst] getName]
           }
         }

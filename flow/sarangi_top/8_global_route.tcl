@@ -6,6 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ROUTE
 # The route fails on any overflow left after its rounds, which stops the flow
 # ahead of detailed routing.
+rule_clock_nets
 global_route -verbose -congestion_report_file $build/8_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -26,6 +27,7 @@ for {set count [expr {$pad_count - $lead_retune_range}]} {$count <= $pad_count +
   lappend counts $count
 }
 choose_pads $counts -global_routing
+rule_clock_nets
 global_connect
 detailed_placement
 report_lead -global_routing
@@ -44,7 +46,7 @@ while {[llength $pending]} {
   lappend enable_nets $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
