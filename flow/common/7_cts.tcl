@@ -148,7 +148,9 @@ estimate_parasitics -placement
 # REPAIR
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+if {!$hold_after_route_only} {
+  repair_hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

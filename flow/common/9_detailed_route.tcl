@@ -30,7 +30,10 @@ if {$markers} {
 # context broadcast and the seed SRAMs' write data, about 70%). So the routed
 # design is timed again on its extraction with the delay bound's readings,
 # setup at SS with every coupling doubled and hold at FF without them, and
-# repaired by sizing in place and by hold cells. The changed cells are
+# repaired: slew and load first, since a long net into an SRAM whose slew
+# grows with its couplings (the seed SRAMs' write data, 60 fF coupled) loses
+# 220 ps to the SRAM's setup time and sizing alone did not mend it, then setup
+# by sizing in place and buffers, and hold by hold cells. The changed cells are
 # legalized with every other cell locked, and their nets routed again.
 proc read_bound_parasitics {spef} {
   read_spef -corner slow -max -coupling_reduction_factor 2 $spef
@@ -61,10 +64,9 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  repair_electrical
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  set_dont_use $dont_use_cells
+  repair_hold -hold_margin $hold_margin -skip_cell_moves
 
   set changed {}
   set moving [dict create]

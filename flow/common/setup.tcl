@@ -90,10 +90,12 @@ proc repair_electrical {args} {
 # on global routes also meets the delay bound under crosstalk, every coupling
 # doubled: the share of coupling in each level's extracted wire capacitance
 # (coupling_share, in the level's settings) raises every layer's capacitance
-# from the platform's values. Hold is repaired as extracted here, and without
-# couplings after detailed routing (9_detailed_route), since a lowered
-# estimate asked for about 2,400 more hold cells across the block than the
-# routed wires needed.
+# from the platform's values. Hold is repaired as extracted on the estimates,
+# and without couplings after detailed routing (9_detailed_route). Where a
+# level sets hold_after_route_only, hold is repaired on the routed wires
+# alone: the partition then took 1,670 hold cells where the estimates'
+# passes had left 1,970, while the top took 1,400 more cells (runs of this
+# flow).
 proc scale_wire_capacitance {factor} {
   set channel [open $::platform/setRC.tcl]
   set text [read $channel]
@@ -115,7 +117,31 @@ proc repair_timing_coupled {} {
   scale_wire_capacitance [expr {1 + $::coupling_share}]
   repair_timing -setup -setup_margin $::setup_margin
   scale_wire_capacitance 1.0
-  repair_hold -hold_margin $::hold_margin
+  if {!$::hold_after_route_only} {
+    repair_hold -hold_margin $::hold_margin
+  }
+}
+
+# CLOCK NET RULE
+# Under the delay bound the couplings of the launching clock's wires cost up
+# to 45 ps of setup (the top's register tree at SS), and clock nets take the
+# stricter noise threshold. Every clock net takes the tree's double-spacing
+# rule, the nets at the registers too, which the tree builder leaves at the
+# default spacing.
+proc rule_clock_nets {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule CTS_NDR_0]
+  if {$rule eq "NULL"} {
+    error "the tree's non-default rule CTS_NDR_0 is missing"
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  puts "CLOCK RULE $count more clock nets take the double-spacing rule"
 }
 
 # HOLD REPAIR

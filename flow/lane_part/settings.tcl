@@ -68,6 +68,7 @@ set scan_order_late_share 10.0   ;# ps, steps reported as late
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0         ;# ps, for flat timing at the top
 set coupling_share 0.48     ;# coupling, 48% of the extracted wire capacitance (release 1.1)
+set hold_after_route_only 1  ;# hold cells 1,970 with the earlier passes, 1,670 without
 
 # FILL
 # Each threshold flavor has its own implant, so each needs its own fillers.

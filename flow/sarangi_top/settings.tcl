@@ -110,6 +110,7 @@ set scan_order_late_share 10.0   ;# ps, steps reported as late
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0          ;# ps
 set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
+set hold_after_route_only 0  ;# 1,400 more cells without the earlier passes
 
 # FILL
 # Each threshold flavor has its own implant, so each needs its own fillers.
