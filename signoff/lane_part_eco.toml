@@ -169,8 +169,8 @@ sdc = ["constraints/lane_part_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.44]
-output_ns = [0.0, 0.525]
+input_ns = [0.01, 0.44]
+output_ns = [0.0, 0.485]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -178,63 +178,63 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*"]
 modes = ["func"]
-input_ns = [-0.003, 0.535]
+input_ns = [-0.005, 0.505]
 driver = "BUFx4_ASAP7_75t_R"
 
 # south outputs
 [[timing.port]]
 name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done"]
 modes = ["func"]
-output_ns = [-0.055, 0.525]
+output_ns = [-0.065, 0.485]
 load_ff = 10
 
 # unit inputs
 [[timing.port]]
 name = ["su_credit*", "su_rsp_*"]
 modes = ["func"]
-input_ns = [0.001, 0.64]
+input_ns = [-0.005, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 
 # unit outputs
 [[timing.port]]
 name = "su_req_*"
 modes = ["func"]
-output_ns = [-0.025, 0.61]
+output_ns = [-0.025, 0.63]
 load_ff = 10
 
 # link inputs
 [[timing.port]]
 name = ["west_in_valid", "west_in_data*", "west_out_ready", "east_in_valid", "east_in_data*", "east_out_ready"]
 modes = ["func"]
-input_ns = [0.02, 0.44]
+input_ns = [0.01, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 
 # link outputs
 [[timing.port]]
 name = ["west_in_ready", "west_out_valid", "west_out_data*", "east_in_ready", "east_out_valid", "east_out_data*"]
 modes = ["func"]
-output_ns = [-0.02, 0.57]
+output_ns = [-0.005, 0.575]
 load_ff = 10
 
 # scan inputs
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.005, 0.713]
+input_ns = [-0.02, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 
 # scan outputs
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.01, 0.79]
+output_ns = [-0.005, 0.76]
 load_ff = 10
 
 # Shift mode keeps the functional minimum delays and 3 ns for setup.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.02, 3.0]
+input_ns = [0.01, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -242,25 +242,25 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n", "part_id*", "sin_valid", "sin_data*", "sout_credit", "ctx_valid", "ctx_word*"]
 modes = ["shift"]
-input_ns = [-0.003, 3.0]
+input_ns = [-0.005, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["su_credit*", "su_rsp_*"]
 modes = ["shift"]
-input_ns = [0.001, 3.0]
+input_ns = [-0.005, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.005, 3.0]
+input_ns = [-0.02, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["sin_credit", "sout_valid", "sout_data*", "ctx_done"]
 modes = ["shift"]
-output_ns = [-0.055, 3.0]
+output_ns = [-0.065, 3.0]
 load_ff = 10
 
 [[timing.port]]
@@ -272,13 +272,13 @@ load_ff = 10
 [[timing.port]]
 name = ["west_in_ready", "west_out_valid", "west_out_data*", "east_in_ready", "east_out_valid", "east_out_data*"]
 modes = ["shift"]
-output_ns = [-0.02, 3.0]
+output_ns = [-0.005, 3.0]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.01, 3.0]
+output_ns = [-0.005, 3.0]
 load_ff = 10
 
 # MACROS
