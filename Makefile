@@ -234,7 +234,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 # The project's own checks on the final databases and on the sign-off runs'
 # netlists and parasitics. Each runs even when an earlier one fails.
 FINAL_CHECKS := four_state scan_shift vt_share flat_timing clock_insertion port_budgets \
-  coupled_timing check_floorplan-$(PART) check_floorplan-$(TOP)
+  coupled_timing glitch check_floorplan-$(PART) check_floorplan-$(TOP)
 
 .PHONY: final_checks signoff
 final_checks:
@@ -273,5 +273,6 @@ clean-layout:
 
 include scripts/checks.mk
 include scripts/coupled.mk
+include scripts/glitch.mk
 include eco/eco.mk
 include scripts/handoff.mk

@@ -82,7 +82,9 @@ HANDOFF_VIEWS := \
   $(foreach case,$(FLAT_CASES), \
     $(call handoff_report,timing/flat_$(case).log,$(BUILD)/flat_eco/$(case).log,flat timing of the block after the ECO: $(case),^FLAT )) \
   $(foreach corner,$(VIEW_CORNERS), \
-    $(call handoff_report,timing/clock_$(corner).log,$(BUILD)/flat_eco/clock_$(corner).log,clock insertion of the block after the ECO at the $(corner) corner,^CLOCK \w+ partition pin skew))
+    $(call handoff_report,timing/clock_$(corner).log,$(BUILD)/flat_eco/clock_$(corner).log,clock insertion of the block after the ECO at the $(corner) corner,^CLOCK \w+ partition pin skew)) \
+  $(call handoff_view,timing/coupling_bound.txt,$(BUILD)/coupled_eco/report.txt,delay bound under crosstalk of each level and of the block after the ECO) \
+  $(call handoff_view,noise/peak_noise.md,$(BUILD)/glitch_eco/glitch_report.md,peak-noise bound of every net of the block after the ECO)
 
 # The budget tables are measured again on the ECO'd pair by make
 # eco_port_budgets, and packed when that has run.
