@@ -3,8 +3,9 @@
 # SS and FF, for a low and a high victim, against the noise thresholds of the
 # design's smallest inverter (scripts/glitch/noise_thresholds.toml). The timer
 # writes each driver's fastest transition in both modes, and the bound runs
-# on both levels' parasitics. It fails on a net over its threshold, and with
-# status 2 on anything that it cannot read.
+# on both levels' parasitics, with each aggressor's coupling nodes switching
+# as its own network passes on a ramp of its driver's transition. It fails on
+# a net over its threshold, and with status 2 on anything that it cannot read.
 GLITCH_OUT ?= $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff)
 NOISE_THRESHOLDS := scripts/glitch/noise_thresholds.toml
 

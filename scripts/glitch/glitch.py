@@ -22,6 +22,12 @@ LEVELS = ("partition", "top", "boundary")
 STATES = ("low", "high")
 REPEATERS = ("BUF", "HB", "INV")
 TIE_CELLS = {"TIELO": "low", "TIEHI": "high"}
+# The refined bound is raised by 1%, several times the largest shortfall
+# seen against a grid four times finer and against the exact response to
+# plain ramps.
+STEPS_PER_TRANSITION = 32
+STEP_GROWTH = 0.015
+GRID_MARGIN = 0.01
 
 
 class ReadError(Exception):
@@ -491,8 +497,8 @@ class Check:
                     same[1] += value
                     same[3].add(owner_a)
                     continue
-                self.coupling[scope][owner_a].append((a, owner_b, value))
-                self.coupling[scope][owner_b].append((b, owner_a, value))
+                self.coupling[scope][owner_a].append((a, owner_b, value, b))
+                self.coupling[scope][owner_b].append((b, owner_a, value, a))
             self.same_net[scope] = same
 
     def aggressor_slew(self, level, name, instances):
@@ -546,8 +552,20 @@ class Check:
             raise ReadError(f"driver {cell}/{pin} has no resistance in the Liberty files")
         return values[state] * self.calibration
 
-    # NETWORK OF ONE VICTIM
-    def network(self, net):
+    # NETWORKS
+    def aliases(self, net):
+        """Partition port nodes of a net that also has a top segment, named as the top's pin node."""
+        segments = net["segments"]
+        alias = {}
+        if any(scope == "T" for scope, _ in segments):
+            for scope, name in segments:
+                if scope in PARTITIONS:
+                    for port, _ in self.part.nets[name].ports:
+                        alias[(scope, port)] = ("T", f"{scope}:{port}")
+        return alias
+
+    def wire(self, net):
+        """Nodes, ground capacitance, resistors and receivers of one net, without its couplings."""
         index = {}
 
         def node(key):
@@ -555,44 +573,59 @@ class Check:
                 index[key] = len(index)
             return index[key]
 
-        segments = net["segments"]
-        with_top = any(scope == "T" for scope, _ in segments)
-        alias = {}
-        for scope, name in segments:
-            if scope in PARTITIONS and with_top:
-                for port, _ in self.part.nets[name].ports:
-                    alias[(scope, port)] = ("T", f"{scope}:{port}")
+        alias = self.aliases(net)
         ground = defaultdict(float)
         resistors = []
-        injections = []
         receivers = []
-        for scope, name in segments:
+        for scope, name in net["segments"]:
             spef_net = self.spef(scope).nets[name]
-
-            def key(spef_node):
-                return alias.get((scope, spef_node), (scope, spef_node))
-
             for spef_node, value in spef_net.caps.items():
-                ground[node(key(spef_node))] += value * 1e-12
+                ground[node(alias.get((scope, spef_node), (scope, spef_node)))] += value * 1e-12
             for a, b, value in spef_net.res:
-                resistors.append((node(key(a)), node(key(b)), value))
+                resistors.append((node(alias.get((scope, a), (scope, a))), node(alias.get((scope, b), (scope, b))), value))
             for instance, pin, direction, cell in spef_net.pins:
                 if direction == "I" and instance not in PARTITIONS:
-                    receivers.append((node(key(f"{instance}:{pin}")), self.flat(scope, f"{instance}/{pin}", "u_part0"), cell))
+                    spef_node = f"{instance}:{pin}"
+                    receivers.append((node(alias.get((scope, spef_node), (scope, spef_node))),
+                                      self.flat(scope, f"{instance}/{pin}", "u_part0"), cell))
             if scope == "T":
                 for port, direction in spef_net.ports:
                     if direction == "O":
-                        receivers.append((node(key(port)), port, "port"))
+                        receivers.append((node(("T", port)), port, "port"))
+        return index, node, alias, ground, resistors, receivers
+
+    def network(self, net):
+        index, node, alias, ground, resistors, receivers = self.wire(net)
+        injections = []
+        for scope, name in net["segments"]:
             level = "T" if scope == "T" else "P"
             instances = list(PARTITIONS) if scope == "P" else [scope]
-            for victim_node, aggressor, value in self.coupling[level].get(name, []):
-                target = node(key(victim_node))
+            for victim_node, aggressor, value, aggressor_node in self.coupling[level].get(name, []):
+                target = node(alias.get((scope, victim_node), (scope, victim_node)))
                 ground[target] += value * 1e-12
                 slew = self.aggressor_slew(level, aggressor, instances)
                 if slew is not None:
                     label = aggressor if scope == "T" else self.flat("P" if scope == "P" else scope, aggressor)
-                    injections.append((target, label, value * 1e-12, slew))
+                    sources = self.aggressor_sources(level, aggressor, aggressor_node, instances)
+                    injections.append((target, label, value * 1e-12, slew, sources))
         return index, ground, resistors, injections, receivers
+
+    def aggressor_sources(self, level, name, spef_node, instances):
+        """(instance, net, node key, transition) of the coupling node on the aggressor's net in each instance."""
+        found = []
+        for instance in instances:
+            number = self.segment_net[("T", name) if level == "T" else (instance, name)]
+            net = self.nets[number]
+            scope = "T" if level == "T" else ("P" if ("P", name) in net["segments"] else instance)
+            key = self.aliases(net).get((scope, spef_node), (scope, spef_node))
+            slew = None
+            for driver_scope, local, _, _, _ in net["drivers"]:
+                flat = self.flat(driver_scope, local, instance)
+                if flat in self.slew:
+                    slew = self.slew[flat] if slew is None else min(slew, self.slew[flat])
+            if slew is not None:
+                found.append((instance, number, key, slew))
+        return tuple(found)
 
     # BOUNDS
     @staticmethod
@@ -636,8 +669,8 @@ class Check:
         matrix[driver, driver] += 1.0 / holding
         return matrix
 
-    def exact(self, size, resistors, driver, holding, ground, injections, receiver_nodes):
-        """Each receiver's peak, summed over the aggressors, each a ramp of its own transition."""
+    def victim_modes(self, size, resistors, driver, holding, ground, receiver_nodes):
+        """Modes of the victim held by its driver, the modal input of a current at each node, and each receiver's view of the modes."""
         capacitance = np.array([ground.get(node, 0.0) for node in range(size)])
         conductance = self.conductance(size, resistors, driver, holding)
         # Nodes without capacitance are eliminated exactly (Kron reduction);
@@ -656,15 +689,27 @@ class Check:
         values, vectors = np.linalg.eigh(conductance * scale[:, None] * scale[None, :])
         if values.min() <= 0:
             raise ReadError("a network that is not positive definite")
-        at_receivers = mapping[receiver_nodes, :] @ (scale[:, None] * vectors)
-        by_aggressor = {}
-        for node, name, farad, slew in injections:
-            current, _ = by_aggressor.setdefault(name, (np.zeros(size), slew))
-            current[node] += farad * self.vdd / slew
-        names = list(by_aggressor)
-        currents = np.array([by_aggressor[name][0][kept] for name in names])
-        slews = np.array([by_aggressor[name][1] for name in names])
-        modes = ((currents * scale[None, :]) @ vectors) / values[None, :]
+        inputs = scale[:, None] * vectors
+        position = np.full(size, -1)
+        position[kept] = np.arange(len(kept))
+        return values, inputs, position, mapping[receiver_nodes, :] @ inputs
+
+    def ramp_bounds(self, victim, injections):
+        """Peak at each receiver with every coupling node of an aggressor ramping at its driver's transition.
+
+        Returns the sum over coupling nodes of each node's own peak, which
+        bounds any delay of one node against another, the sum over aggressors
+        of each one's peak with its nodes in step, and the contributions."""
+        values, inputs, position, at_receivers = victim
+        names = list(dict.fromkeys(label for _, label, _, _, _ in injections))
+        rows = position[[target for target, _, _, _, _ in injections]]
+        if (rows < 0).any():
+            raise ReadError("a coupling node without capacitance")
+        slews = np.array([slew for _, _, _, slew, _ in injections])
+        amplitude = np.array([farad * self.vdd / slew for _, _, farad, slew, _ in injections])
+        member = np.zeros((len(names), len(injections)))
+        member[[names.index(label) for _, label, _, _, _ in injections], np.arange(len(injections))] = 1.0
+        modes = amplitude[:, None] * inputs[rows] / values[None, :]
         plateau = modes * (1.0 - np.exp(-np.outer(slews, values)))
 
         # While its ramp lasts a response only rises, so each peak lies at the
@@ -673,14 +718,25 @@ class Check:
         # than 0.1%.
         after = np.concatenate(([0.0], np.geomspace(slews.min() * 1e-3, 10.0 / values.min(), 250)))
         decay = np.exp(-np.outer(values, after))
-        count = len(receiver_nodes)
-        single = ((plateau[:, None, :] * at_receivers[None, :, :]).reshape(-1, len(values)) @ decay)
-        single = single.reshape(len(names), count, len(after)).max(axis=2)
+        count = len(at_receivers)
+        nodes = np.zeros(count)
+        single = np.zeros((len(names), count))
+        width = max(1, int(4e6 // (len(injections) * len(after))))
+        for first in range(0, count, width):
+            part = slice(first, first + width)
+            series = (plateau[:, None, :] * at_receivers[None, part, :]).reshape(-1, len(values)) @ decay
+            series = series.reshape(len(injections), -1, len(after))
+            nodes[part] = series.max(axis=2).sum(axis=0)
+            single[:, part] = (member @ series.reshape(len(injections), -1)).reshape(len(names), -1, len(after)).max(axis=2)
         peaks = single.sum(axis=0)
-        contributions = [(name, float(single[index].max()), float(currents[index].sum() * slews[index] / self.vdd),
-                          float(slews[index])) for index, name in enumerate(names)]
+        farads = member @ np.array([farad for _, _, farad, _, _ in injections])
+        own_slew = {label: slew for _, label, _, slew, _ in injections}
+        contributions = [(name, float(single[index].max()), float(farads[index]), own_slew[name])
+                         for index, name in enumerate(names)]
 
         # Every aggressor starting at once, on one time axis.
+        grouped = member @ modes
+        slews = np.array([own_slew[name] for name in names])
         times = np.unique(np.concatenate([slews, slews.max() + after, np.geomspace(slews.min() * 1e-2, slews.max(), 100)]))
         aligned = np.zeros((count, len(times)))
         chunk = max(1, int(2e7 // (len(values) * len(times))))
@@ -689,9 +745,166 @@ class Check:
             ramp = np.minimum(times[None, :], slews[part, None])
             tail = np.maximum(times[None, :] - slews[part, None], 0.0)
             shape = (1.0 - np.exp(-values[None, :, None] * ramp[:, None, :])) * np.exp(-values[None, :, None] * tail[:, None, :])
-            aligned += np.einsum("rm,am,amt->rt", at_receivers, modes[part], shape, optimize=True)
-        self.last_aligned = aligned.max(axis=1)
-        return peaks, contributions
+            aligned += np.einsum("rm,am,amt->rt", at_receivers, grouped[part], shape, optimize=True)
+        return nodes, peaks, contributions, aligned.max(axis=1)
+
+    # AGGRESSOR WAVEFORMS
+    # The refined bound holds under the ramp bound's model: a linear victim
+    # driver at or above its secant holding resistance, a quiet victim, and
+    # aggressor driver pins never faster than a full-swing ramp of the
+    # timer's fastest transition. An aggressor node's voltage is that ramp
+    # filtered by a non-negative impulse response of unit area, so its slope
+    # lies between zero and VDD over the transition. The victim's transfer
+    # impedances are non-negative too, so the result never exceeds Devgan's
+    # bound or the ramp bound summed by coupling node, the screens before it.
+    # The ramp bound summed by aggressor is no screen, because two nodes of
+    # one aggressor that their own waveforms delay differently can peak
+    # together at a receiver.
+    def aggressor_modes(self, number):
+        """Modes of an aggressor net driven at its driver pin by a voltage source, with the node weights of its waveform.
+
+        Its couplings to other nets, the victim's included, are left out of
+        its load. That raises every one of its rates and every node's voltage
+        at every time above those with any share of them grounded, so it is
+        the fastest waveform that the model allows, though a faster node is
+        not by itself a larger victim peak."""
+        if number in self.aggressor_cache:
+            return self.aggressor_cache[number]
+        net = self.nets[number]
+        if len(net["drivers"]) != 1:
+            raise ReadError(f"aggressor {net['name']} has {len(net['drivers'])} drivers")
+        index, _, _, ground, resistors, _ = self.wire(net)
+        key = net["drivers"][0][4]
+        if key not in index:
+            raise ReadError(f"driver of aggressor {net['name']} is not in its parasitics")
+        size = len(index)
+        driver = index[key]
+        capacitance = np.array([ground.get(node, 0.0) for node in range(size)])
+        capacitance[driver] = 0.0
+        conductance = self.conductance(size, resistors, driver, math.inf)
+        kept = np.flatnonzero(capacitance > 0)
+        zero = np.array([node for node in np.flatnonzero(capacitance <= 0) if node != driver], dtype=int)
+        ends = np.concatenate(([driver], kept))
+        weights = np.zeros((size, len(kept)))
+        values = np.zeros(0)
+        try:
+            if len(zero):
+                solved = -np.linalg.solve(conductance[np.ix_(zero, zero)], conductance[np.ix_(zero, ends)])
+                reduced = conductance[np.ix_(ends, ends)] + conductance[np.ix_(ends, zero)] @ solved
+            else:
+                reduced = conductance[np.ix_(ends, ends)]
+            if len(kept):
+                scale = 1.0 / np.sqrt(capacitance[kept])
+                values, vectors = np.linalg.eigh(reduced[1:, 1:] * scale[:, None] * scale[None, :])
+                if values.min() <= 0:
+                    raise ReadError(f"aggressor {net['name']} has nodes that no resistor joins to its driver")
+                weights[kept] = (scale[:, None] * vectors) * (vectors.T @ np.sqrt(capacitance[kept]))[None, :]
+                if len(zero):
+                    weights[zero] = solved[:, 1:] @ weights[kept]
+        except np.linalg.LinAlgError:
+            raise ReadError(f"aggressor {net['name']} has nodes that no resistor joins to its driver")
+        self.cached_size += weights.size
+        if self.cached_size > 3e7:
+            self.aggressor_cache.clear()
+            self.cached_size = weights.size
+        self.aggressor_cache[number] = (index, values, weights)
+        return self.aggressor_cache[number]
+
+    def aggressor_voltage(self, number, keys, slew, times):
+        """Voltage at the given nodes of an aggressor net whose driver pin ramps from 0 to VDD in slew."""
+        index, values, weights = self.aggressor_modes(number)
+        nodes = []
+        for key in keys:
+            if key not in index:
+                raise ReadError(f"coupling node {key[1]} is not on aggressor {self.nets[number]['name']}")
+            nodes.append(index[key])
+        ramp = np.minimum(times, slew)
+        shape = ((-np.expm1(-np.outer(values, ramp))) / values[:, None]) * np.exp(-np.outer(values, np.maximum(times - slew, 0.0)))
+        return self.vdd / slew * (ramp[None, :] - weights[nodes] @ shape)
+
+    def refined(self, victim, injections):
+        """Peak at each receiver, summed over aggressors, of the victim's response to each aggressor's own node waveforms."""
+        values, inputs, position, at_receivers = victim
+
+        # A partition victim stands for its four instances. An aggressor that
+        # is one net in all of them switches at its fastest driver, and one
+        # that is a different net in each (a boundary net) is taken in each
+        # instance, with its largest peak.
+        variants = []
+        per_label = defaultdict(lambda: defaultdict(list))
+        for target, label, farad, _, group in injections:
+            for instance, number, key, slew in group:
+                per_label[label][instance].append((position[target], farad, (number, key, slew)))
+        for label, per_instance in per_label.items():
+            shapes = {tuple((row, farad, number, key) for row, farad, (number, key, _) in entries)
+                      for entries in per_instance.values()}
+            if len(shapes) == 1:
+                slew = min(source[2] for entries in per_instance.values() for _, _, source in entries)
+                entries = next(iter(per_instance.values()))
+                variants.append((label, [(row, farad, (number, key, slew)) for row, farad, (number, key, _) in entries]))
+            else:
+                variants += [(label, entries) for entries in per_instance.values()]
+        sources = {source for _, entries in variants for _, _, source in entries}
+        slews = [slew for _, _, slew in sources]
+        slowest = [self.aggressor_modes(number)[1] for number, _, _ in sources]
+        rates = [rate.min() for rate in slowest if len(rate)]
+
+        # TIME GRID
+        # Steps of a sixteenth of the fastest transition while the driver
+        # pins ramp, then growing by 3% until every coupling node is within
+        # 1e-4 of its final value. The currents are charge per step from the
+        # exact node voltages, so no charge is lost however coarse a step.
+        fast, slow = min(slews), max(slews)
+        settle = slow + (9.3 / min(rates) if rates else 0.0)
+        times = list(np.linspace(0.0, slow, int(math.ceil(STEPS_PER_TRANSITION * slow / fast)) + 1))
+        while times[-1] < settle:
+            times.append(times[-1] + max(fast / STEPS_PER_TRANSITION, STEP_GROWTH * times[-1]))
+        times = np.array(times)
+        steps = np.diff(times)
+
+        # Charge per step into each coupling node
+        swing = {}
+        by_net = defaultdict(list)
+        for source in sources:
+            by_net[(source[0], source[2])].append(source[1])
+        for (number, slew), keys in by_net.items():
+            voltage = self.aggressor_voltage(number, keys, slew, times)
+            for key, row in zip(keys, voltage):
+                if self.vdd - row[-1] > 1e-3 * self.vdd:
+                    raise ReadError(f"aggressor {self.nets[number]['name']} not settled at the end of the time grid")
+                swing[(number, key, slew)] = np.maximum(np.diff(row), 0.0)
+        decay = np.exp(-np.outer(steps, values))
+        gain = -np.expm1(-np.outer(steps, values)) / values[None, :]
+        after = np.geomspace(fast * 1e-3, 10.0 / values.min(), 250)
+        tail = np.exp(-np.outer(values, after))
+        single = np.zeros((len(variants), len(at_receivers)))
+        width = max(1, int(2e7 // (len(values) * len(steps))))
+        for first in range(0, len(variants), width):
+            group = variants[first: first + width]
+            current = np.zeros((len(group), len(steps), len(values)))
+            for number, (_, entries) in enumerate(group):
+                rows = [row for row, _, _ in entries]
+                charges = np.array([farad * swing[source] for _, farad, source in entries])
+                current[number] = (charges / steps[None, :]).T @ inputs[rows]
+            state = np.zeros((len(group), len(values)))
+            peak = np.zeros((len(group), len(at_receivers)))
+            for step in range(len(steps)):
+                state = state * decay[step] + current[:, step, :] * gain[step]
+                np.maximum(peak, state @ at_receivers.T, out=peak)
+            later = (state[:, None, :] * at_receivers[None, :, :]).reshape(-1, len(values)) @ tail
+            peak = np.maximum(peak, later.reshape(len(group), len(at_receivers), -1).max(axis=2))
+            single[first: first + len(group)] = peak
+        names = list(per_label)
+        labels = np.array([names.index(label) for label, _ in variants])
+        worst = np.zeros((len(names), len(at_receivers)))
+        np.maximum.at(worst, labels, single)
+        farads = defaultdict(float)
+        own_slew = {}
+        for _, label, farad, slew, _ in injections:
+            farads[label] += farad
+            own_slew[label] = slew
+        contributions = [(name, float(worst[index].max()), farads[name], own_slew[name]) for index, name in enumerate(names)]
+        return worst.sum(axis=0) * (1.0 + GRID_MARGIN), contributions
 
     def run(self, jobs):
         self.read()
@@ -699,6 +912,8 @@ class Check:
         self.classify()
         self.couplings()
         self.read_resistances()
+        self.aggressor_cache = {}
+        self.cached_size = 0
         global ACTIVE
         ACTIVE = self
         chunks = [list(range(first, len(self.nets), jobs)) for first in range(jobs)]
@@ -739,35 +954,41 @@ class Check:
         driver = index[node_key]
         receiver_nodes = [node for node, _, _ in receivers]
         injection = np.zeros(size)
-        for node, _, farad, slew in injections:
+        for node, _, farad, slew, _ in injections:
             injection[node] += farad * self.vdd / slew
         strict = net["class"] in STRICT
         for state in STATES:
             holding = self.holding(cell, pin, state)
             if holding is None:
                 continue
+            limit = self.limits[(state, strict)]
             try:
                 voltage = self.devgan(size, resistors, driver, holding, injection)
+                devgan = float(voltage[receiver_nodes].max())
+                record = {"net": number, "state": state, "corner": self.corner, "devgan": devgan, "limit": limit,
+                          "aligned": None, "holding": holding, "exact": None, "nodes": None, "refined": None,
+                          "bound": devgan, "cell": cell, "driver": local, "size": size, "receivers": len(receivers),
+                          "coupling": sum(farad for _, _, farad, _, _ in injections)}
+
+                # Each bound is computed only where the looser one before it
+                # is over the threshold.
+                if devgan > limit:
+                    victim = self.victim_modes(size, resistors, driver, holding, ground, receiver_nodes)
+                    nodes, peaks, contributions, aligned = self.ramp_bounds(victim, injections)
+                    record["exact"] = float(peaks.max())
+                    record["nodes"] = float(nodes.max())
+                    record["aligned"] = float(aligned.max())
+                    record["bound"] = min(devgan, record["nodes"])
+                    record["receiver"] = receivers[int(nodes.argmax())][1]
+                    if record["nodes"] > limit:
+                        peaks, contributions = self.refined(victim, injections)
+                        record["refined"] = float(peaks.max())
+                        record["bound"] = min(record["bound"], record["refined"])
+                        record["receiver"] = receivers[int(peaks.argmax())][1]
+                    record["contributions"] = sorted(contributions, key=lambda item: -item[1])[:8]
             except ReadError as problem:
                 raise ReadError(f"net {net['name']}: {problem}")
-            devgan = float(voltage[receiver_nodes].max())
-            limit = self.limits[(state, strict)]
-            record = {"net": number, "state": state, "corner": self.corner, "devgan": devgan, "limit": limit,
-                      "aligned": None, "holding": holding, "exact": None, "bound": devgan, "cell": cell,
-                      "driver": local, "size": size, "receivers": len(receivers),
-                      "coupling": sum(farad for _, _, farad, _ in injections)}
-            if devgan > limit:
-                try:
-                    peaks, contributions = self.exact(size, resistors, driver, holding, ground, injections, receiver_nodes)
-                except ReadError as problem:
-                    raise ReadError(f"net {net['name']}: {problem}")
-                record["exact"] = float(peaks.max())
-                record["aligned"] = float(self.last_aligned.max())
-                record["bound"] = record["exact"]
-                record["receiver"] = receivers[int(peaks.argmax())][1]
-                record["contributions"] = sorted(contributions, key=lambda item: -item[1])[:8]
             records.append(record)
-
 
 ACTIVE = None
 
@@ -901,10 +1122,15 @@ def main():
 
 def net_line(record):
     net = record["net"]
+    steps = [f"Devgan {millivolt(record['devgan'])} mV"]
+    if record["exact"] is not None:
+        steps += [f"ramps {millivolt(record['exact'])} mV", f"ramps by node {millivolt(record['nodes'])} mV",
+                  f"ramps aligned {millivolt(record['aligned'])} mV"]
+    if record["refined"] is not None:
+        steps.append(f"own waveforms {millivolt(record['refined'])} mV")
     return (f"{net['name']} {record['corner']} {record['state']}: bound {millivolt(record['bound'])} mV of "
-            f"{millivolt(record['limit'])} mV (Devgan {millivolt(record['devgan'])} mV"
-            + (f", aligned {millivolt(record['aligned'])} mV, summed peaks {millivolt(record['exact'])} mV at {record['receiver']}"
-               if record["exact"] is not None else "")
+            f"{millivolt(record['limit'])} mV (" + ", ".join(steps)
+            + (f", at {record['receiver']}" if record["exact"] is not None else "")
             + f"), driver {record['driver']} {record['cell']} holding {record['holding']:.0f} ohm, "
             f"coupling to switching nets {record['coupling'] * 1e15:.2f} fF, {record['size']} nodes, "
             f"{record['receivers']} receivers")
@@ -952,8 +1178,11 @@ def report(args, checks, shapes):
         for cell, state, liberty, simulated in check.calibration_rows:
             lines.append(f"- {check.corner} {cell} {state}: Liberty {liberty:.0f}, simulated {simulated:.0f}")
         lines.append(f"- {check.corner}: every Liberty resistance is scaled by {check.calibration:.3f}")
-    lines += ["", "Nets by level and class (nets with receivers; unloaded nets are not victims)", "",
-              "| level | class | nets | corner | Devgan over | aligned over | bound over |", "|---|---|---|---|---|---|---|"]
+    lines += ["", "Nets by level and class over their threshold at each step of the bound (nets with receivers; "
+              "unloaded nets are not victims). Ramps: every coupling node of an aggressor ramps at its driver's "
+              "transition, summed over aggressors; by node: summed over coupling nodes, which also bounds the "
+              "aggressors' own waveforms; own waveforms: the final bound.", "",
+              "| level | class | nets | corner | Devgan | ramps | ramps by node | own waveforms |", "|---|---|---|---|---|---|---|---|"]
     for level in LEVELS:
         for kind in CLASSES:
             count = first.counts.get((level, kind), 0)
@@ -961,10 +1190,9 @@ def report(args, checks, shapes):
                 continue
             for check in checks:
                 group = [record for record in check.records if record["net"]["level"] == level and record["net"]["class"] == kind]
-                devgan = len({(record["net"]["level"], record["net"]["name"]) for record in group if record["devgan"] > record["limit"]})
-                aligned = len({(record["net"]["level"], record["net"]["name"]) for record in group if (record["aligned"] or 0.0) > record["limit"]})
-                exact = len({(record["net"]["level"], record["net"]["name"]) for record in group if record["bound"] > record["limit"]})
-                lines.append(f"| {level} | {kind} | {count} | {check.corner} | {devgan} | {aligned} | {exact} |")
+                columns = [len({record["net"]["name"] for record in group if (record[field] or 0.0) > record["limit"]})
+                           for field in ("devgan", "exact", "nodes", "bound")]
+                lines.append(f"| {level} | {kind} | {count} | {check.corner} | " + " | ".join(str(value) for value in columns) + " |")
     unloaded = sum(value for key, value in first.counts.items() if len(key) == 3)
     lines += ["", f"Unloaded nets, not analysed as victims: {unloaded}; partition pins that no net inside reads: "
               f"{first.unread_pins}", ""]
