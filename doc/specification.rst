@@ -1036,6 +1036,38 @@ slack at SS to 49.1 ps, and hold at FF there from 24.5 ps to 38.8 ps.
 Sign-off of the ECO'd partition gives +16.7 ps of setup at SS and +7.6 ps
 of hold at FF for the whole partition (run r15).
 
+Peak noise
+----------
+
+We bound the crosstalk glitch of every signal net at SS and FF, for a low and
+a high victim, against the noise thresholds of the design's smallest
+inverter. The victim is quiet and held by its driver, a linear resistance at
+or above its secant value at the threshold. Every net that couples to it and
+has a switching driver is an aggressor. Its driver pin rises from 0 to VDD as
+a ramp whose whole duration is the timer's fastest transition in either mode,
+and the aggressor's own extracted network, with its ground capacitance but
+none of its couplings, carries that ramp to each coupling node. Each coupling
+injects its capacitance times the slope of the aggressor's voltage at its own
+node. We take the exact linear response of the victim's network to each
+aggressor's currents and add the peaks of all aggressors at each receiver,
+which covers any alignment between them.
+
+This is an upper bound under the model. A network of resistors and grounded
+capacitors that is driven at one node passes the ramp through an impulse
+response that is never negative and has unit area, so the slope at every
+node lies between zero and VDD over the transition. The victim's transfer
+impedances are never negative either, so the result never exceeds Devgan's
+bound or the response to ramps at every coupling node summed node by node.
+Both are computed first, and a net under either passes without the exact
+response. Leaving the aggressor's couplings out of its load shortens every
+time constant of the aggressor and makes every node's voltage earlier, which
+is the fastest aggressor that the model allows, although a faster node does
+not by itself give a larger peak. The bound does not hold for a driver pin
+that is steeper anywhere than VDD over its transition. The timer's 10-90%
+transition is taken as the whole swing, and an exponential edge of the same
+transition starts 2.2 times steeper. The response is computed on a time grid
+of 1/32 of the fastest transition and raised by 1% for the grid.
+
 Targets
 -------
 
