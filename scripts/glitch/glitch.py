@@ -850,10 +850,10 @@ class Check:
         rates = [rate.min() for rate in slowest if len(rate)]
 
         # TIME GRID
-        # Steps of a sixteenth of the fastest transition while the driver
-        # pins ramp, then growing by 3% until every coupling node is within
-        # 1e-4 of its final value. The currents are charge per step from the
-        # exact node voltages, so no charge is lost however coarse a step.
+        # Uniform steps while the driver pins ramp, then steps that grow
+        # until every coupling node is within about 1e-4 of its final value.
+        # The currents are charge per step from the exact node voltages, so
+        # no charge is lost however coarse a step.
         fast, slow = min(slews), max(slews)
         settle = slow + (9.3 / min(rates) if rates else 0.0)
         times = list(np.linspace(0.0, slow, int(math.ceil(STEPS_PER_TRANSITION * slow / fast)) + 1))
@@ -882,10 +882,10 @@ class Check:
         for first in range(0, len(variants), width):
             group = variants[first: first + width]
             current = np.zeros((len(group), len(steps), len(values)))
-            for number, (_, entries) in enumerate(group):
+            for item, (_, entries) in enumerate(group):
                 rows = [row for row, _, _ in entries]
                 charges = np.array([farad * swing[source] for _, farad, source in entries])
-                current[number] = (charges / steps[None, :]).T @ inputs[rows]
+                current[item] = (charges / steps[None, :]).T @ inputs[rows]
             state = np.zeros((len(group), len(values)))
             peak = np.zeros((len(group), len(at_receivers)))
             for step in range(len(steps)):
