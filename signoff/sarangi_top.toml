@@ -546,3 +546,16 @@ build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_vie
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make coupled_timing-sarangi_top-shift-slow"
 says = "XTALK FAIL sarangi_top shift slow setup"
 needs = ["build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/lane_part_slow.lib"]
+
+# One partition net's couplings scaled tenfold in every corner's parasitics
+# of the flow's views, which puts its peak-noise bound over the threshold. The
+# check reads the DEF for the nets' shapes, which the flow views lack, so it
+# is linked in. It runs at a release only, as the whole bound takes minutes.
+[[fault]]
+name = "glitch_coupling_scaled"
+build = "make flow_views && for level in lane_part sarangi_top; do ln -sf ../../../$level/final.def build/flow_views/$level/layout/final.def; done && python3 tests/cases/scale_net_couplings.py build/flow_views/lane_part/parasitics --net _18834_ --factor 10"
+command = "SIGNOFF_OUT=build/flow_views make glitch"
+says = "GLITCH FAIL partition data _18834_"
+release = true
+needs = ["build/lane_part/final.v", "build/lane_part/final.spef", "build/lane_part/final.def",
+  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/sarangi_top/final.def"]
