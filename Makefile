@@ -90,11 +90,12 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))))
 
 # FINAL VIEWS
-# Database, DEF and netlist for sign-off, and the parasitics of the routed
-# layout for the partition's timing views.
+# Database, DEF and netlist for sign-off, the parasitics of the routed layout
+# for the partition's timing views, and the same with every coupling kept for
+# the checks that time the flow's own views.
 $(eval $(call content_stamp,final,flow/common/10_final.tcl $(FLOW_COMMON)))
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final_coupled.spef &: \
     $(BUILD)/%/9_detailed_route.odb $(call stamp,final)
 	$(call run_stage,$*,flow/common/10_final.tcl,$(BUILD)/$*/10_final.log,$(TREE_CORNERS))
 

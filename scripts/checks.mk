@@ -53,7 +53,7 @@ flow_views:
 	@for level in $(LEVELS); do \
 	  mkdir -p $(FLOW_VIEWS)/$$level/layout $(FLOW_VIEWS)/$$level/parasitics; \
 	  for view in layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef; do \
-	    source=final.v; [ "$${view##*.}" = spef ] && source=final.spef; \
+	    source=final.v; [ "$${view##*.}" = spef ] && source=final_coupled.spef; \
 	    [ -e $(FLOW_VIEWS)/$$level/$$view ] || [ -L $(FLOW_VIEWS)/$$level/$$view ] \
 	      || ln -s ../../../$$level/$$source $(FLOW_VIEWS)/$$level/$$view; \
 	  done; \

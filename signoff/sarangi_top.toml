@@ -499,8 +499,8 @@ build = "make flow_views && cp --remove-destination build/lane_part/6_detail_pla
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow parasitics"
 release = true
-needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
-  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/6_detail_place.v"]
+needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/6_detail_place.v"]
 
 # The netlist from after the clock tree, which lacks the hold buffers and
 # resizing of the later stages. Its slacks can pass, so only the parasitics
@@ -511,8 +511,8 @@ build = "make flow_views && cp --remove-destination build/lane_part/7_cts.v buil
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow parasitics"
 release = true
-needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
-  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/7_cts.v"]
+needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/7_cts.v"]
 
 # Every buffer of the top on the worst setup path from u_part3 into the
 # shared-unit pool swapped for the weakest hold buffer. The path is found by
@@ -523,8 +523,8 @@ build = "make flow_views && SIGNOFF_OUT=build/flow_views make edit_layout EDIT_S
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make flat_timing"
 says = "FLAT FAIL func slow setup"
 release = true
-needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
-  "build/sarangi_top/final.v", "build/sarangi_top/final.spef"]
+needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef"]
 
 # The clock buffer that drives u_part0's clock pin, the trunk's leaf, swapped
 # for the weakest hold buffer, which delays that partition's clock.
@@ -533,19 +533,19 @@ name = "partition_clock_late"
 build = "make flow_views && python3 tests/cases/swap_cells.py build/flow_views/sarangi_top/layout/final.v HB1xp67_ASAP7_75t_R --driver-of u_part0/clk"
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make clock_insertion"
 says = "CLOCK FAIL slow partition pin skew"
-needs = ["build/lane_part/final.v", "build/lane_part/final.spef",
-  "build/sarangi_top/final.v", "build/sarangi_top/final.spef"]
+needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
+  "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef"]
 
 # One net of the top on the worst shift-mode path (the register port's
 # response flag into the AHB state machine) with its coupling capacitances
-# scaled a hundredfold in the top's SS parasitics. Plain timing still passes
+# scaled two hundredfold in the top's SS parasitics. Plain timing still passes
 # at that value, and the coupling bound, which doubles them, fails.
 [[fault]]
 name = "coupling_victim"
-build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 100"
+build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 200"
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make coupled_timing-sarangi_top-shift-slow"
 says = "XTALK FAIL sarangi_top shift slow setup"
-needs = ["build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/lane_part/lane_part_slow.lib"]
+needs = ["build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/lane_part_slow.lib"]
 
 # One partition net's couplings scaled tenfold in every corner's parasitics
 # of the flow's views, which puts its peak-noise bound over the threshold. The
@@ -557,5 +557,5 @@ build = "make flow_views && for level in lane_part sarangi_top; do ln -sf ../../
 command = "SIGNOFF_OUT=build/flow_views make glitch"
 says = "GLITCH FAIL partition data _18834_"
 release = true
-needs = ["build/lane_part/final.v", "build/lane_part/final.spef", "build/lane_part/final.def",
-  "build/sarangi_top/final.v", "build/sarangi_top/final.spef", "build/sarangi_top/final.def"]
+needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef", "build/lane_part/final.def",
+  "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/sarangi_top/final.def"]
