@@ -33,3 +33,7 @@ r15,47d485c,lane_part_eco,sign-off (whole),16.7,0,7.6,0,0,13845,27487,SIGNOFF PA
 r15,47d485c,sarangi_top_eco,sign-off (whole),48.7,0,5.4,0,0,91383,25907,every check passed but frozen (tool row; tried again with signoff 1.6d); block 139.9 mW
 r15,47d485c,flat,routed (sign-off extraction),34.2,0,4.3,,,,,ECO'd partition in all four instances; shift +712.9 / +4.3; budgets covered (south outputs -max by 0.5 ps); block 135855 placed cells
 r16,82cbd7c,all,make release (clean clone),34.3,0,4.3,0,0,,,SIGNOFF PASS lane_part sarangi_top lane_part_eco; sarangi_top_eco fails only its frozen check (pending tool row); every own check passes; 14 faults caught; make handoff 34 views; 59 min
+r17,1891a2d,lane_part,sign-off (slack and electrical),23.8,0,9.0,0,,13845,27832,delay bound +4.6 / +2.6 ps; clock nets double-spaced; hold repaired on routed wires only; 1735 hold buffers; 28.9 mW (partial run)
+r17,1891a2d,sarangi_top,sign-off (slack and electrical),84.2,0,10.5,0,,91383,27462,delay bound +50.2 / +5.5 ps; budget views for setup; 1127 electrical and 3575 timing repair cells
+r17,1891a2d,flat,routed (sign-off extraction),52.3,0,9.0,,,,,func SS setup / FF hold; shift +719.0 / +9.0; delay bound +31.2 / +5.3; every budget keeps its margin; 6760 nets over the peak-noise threshold; block 138790 placed cells
+r17,1891a2d,lane_part_eco,sign-off (partial),24.2,0,9.0,,,13845,27922,ECO replayed: 221 added and 131 removed; 663 nets rerouted; writeback 2 SS slack 637.3 to 124.8 ps (flow extraction); 29.2 mW
