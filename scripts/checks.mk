@@ -41,7 +41,7 @@ flat_timing-%: FORCE
 	status=$$?; grep -E '^FLAT' $(BUILD)/flat/$*.log; exit $$status
 
 # FLOW VIEWS
-# The flow's own netlists and parasitics, linked where the flat checks look
+# The flow's own netlists, DEF and parasitics, linked where the flat checks look
 # for a sign-off run's (SIGNOFF_OUT=build/flow_views), one SPEF for every
 # corner as in those runs. A planted fault's copy of the build was seen to
 # lack the partition's sign-off run, so the flat and clock faults time these.
@@ -52,8 +52,8 @@ FLOW_VIEWS := $(BUILD)/flow_views
 flow_views:
 	@for level in $(LEVELS); do \
 	  mkdir -p $(FLOW_VIEWS)/$$level/layout $(FLOW_VIEWS)/$$level/parasitics; \
-	  for view in layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef; do \
-	    source=final.v; [ "$${view##*.}" = spef ] && source=final_coupled.spef; \
+	  for view in layout/final.v layout/final.def parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef; do \
+	    source=final.$${view##*.}; [ "$${view##*.}" = spef ] && source=final_coupled.spef; \
 	    [ -e $(FLOW_VIEWS)/$$level/$$view ] || [ -L $(FLOW_VIEWS)/$$level/$$view ] \
 	      || ln -s ../../../$$level/$$source $(FLOW_VIEWS)/$$level/$$view; \
 	  done; \

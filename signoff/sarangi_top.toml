@@ -515,7 +515,7 @@ needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
   "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/7_cts.v"]
 
 # Every buffer of the top on the worst setup path from u_part3 into the
-# shared-unit pool swapped for the weakest hold buffer. The path is found by
+# top's own registers swapped for the weakest hold buffer. The path is found by
 # the timer in the flat design, so no cell is named here.
 [[fault]]
 name = "flat_slow_path"
@@ -549,12 +549,14 @@ needs = ["build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "b
 
 # One partition net's couplings scaled tenfold in every corner's parasitics
 # of the flow's views, which puts its peak-noise bound over the threshold. The
-# check reads the DEF for the nets' shapes, which the flow views lack, so it
-# is linked in. It runs at a release only, as the whole bound takes minutes.
+# check reads the DEF for the nets' shapes, which `make flow_views` links in
+# beside the netlist; the command builds the views too, since the check's run
+# without the fault starts from a build that may lack them. It runs at a
+# release only, as the whole bound takes minutes.
 [[fault]]
 name = "glitch_coupling_scaled"
-build = "make flow_views && for level in lane_part sarangi_top; do ln -sf ../../../$level/final.def build/flow_views/$level/layout/final.def; done && python3 tests/cases/scale_net_couplings.py build/flow_views/lane_part/parasitics --net _18834_ --factor 10"
-command = "SIGNOFF_OUT=build/flow_views make glitch"
+build = "make flow_views && python3 tests/cases/scale_net_couplings.py build/flow_views/lane_part/parasitics --net _18834_ --factor 10"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make glitch"
 says = "GLITCH FAIL partition data _18834_"
 release = true
 needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef", "build/lane_part/final.def",

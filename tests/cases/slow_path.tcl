@@ -7,23 +7,26 @@ set netlist $out/$top_run/layout/final.v
 set weak_buffer HB1xp67_ASAP7_75t_R
 
 # PATHS
-# Setup paths from registers of u_part3, through its shared-unit
-# request pins, into the registers of the pool.
-set pool_registers {}
+# Setup paths from registers of u_part3, out through its output pins, into
+# the registers of the top's own logic, worst first. Paths into the
+# shared-unit pool alone were taken once; since the pool's requests lost
+# their hold padding, the worst of them keeps over 400 ps and one weak
+# buffer no longer breaks it.
+set top_registers {}
 foreach register [all_registers -cells] {
-  if {[string match u_pool.* [get_full_name $register]]} {
-    lappend pool_registers $register
+  if {![string match u_part* [get_full_name $register]]} {
+    lappend top_registers $register
   }
 }
-if {![llength $pool_registers]} {
-  fail "no registers of u_pool"
+if {![llength $top_registers]} {
+  fail "no registers of the top's own logic"
 }
-set requests [get_pins -quiet u_part3/su_req_*]
-if {![llength $requests]} {
-  fail "no shared-unit request pins on u_part3"
+set outputs [get_pins -quiet u_part3/* -filter "direction == output"]
+if {![llength $outputs]} {
+  fail "no output pins on u_part3"
 }
-set path_ends [find_timing_paths -path_delay max -through $requests -to $pool_registers \
-  -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+set path_ends [find_timing_paths -path_delay max -through $outputs -to $top_registers \
+  -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
 
 # BUFFERS
 # The path's pins run from the endpoint back to the clock source, so the top's
@@ -49,7 +52,7 @@ foreach path_end $path_ends {
   }
 }
 if {![llength $chosen]} {
-  fail "no path from u_part3 into u_pool passes a buffer of the top"
+  fail "no path from u_part3 into the top passes a buffer of the top"
 }
 
 # NETLIST
