@@ -37,3 +37,7 @@ r17,1891a2d,lane_part,sign-off (slack and electrical),23.8,0,9.0,0,,13845,27832,
 r17,1891a2d,sarangi_top,sign-off (slack and electrical),84.2,0,10.5,0,,91383,27462,delay bound +50.2 / +5.5 ps; budget views for setup; 1127 electrical and 3575 timing repair cells
 r17,1891a2d,flat,routed (sign-off extraction),52.3,0,9.0,,,,,func SS setup / FF hold; shift +719.0 / +9.0; delay bound +31.2 / +5.3; every budget keeps its margin; 6760 nets over the peak-noise threshold; block 138790 placed cells
 r17,1891a2d,lane_part_eco,sign-off (partial),24.2,0,9.0,,,13845,27922,ECO replayed: 221 added and 131 removed; 663 nets rerouted; writeback 2 SS slack 637.3 to 124.8 ps (flow extraction); 29.2 mW
+r18,692b193,lane_part,release sign-off (clean clone),23.8,0,9.0,,,,,SIGNOFF PASS; DEF SHA-256 95234257 as r17
+r18,692b193,sarangi_top,release sign-off (clean clone),84.2,0,10.5,,,,,SIGNOFF FAIL on faults only (flat_slow_path and glitch_coupling_scaled); block power 139.01 mW; DEF SHA-256 89a8dd86 as r17
+r18,692b193,lane_part_eco,release sign-off (clean clone),,,,,,,,SIGNOFF PASS
+r18,692b193,sarangi_top_eco,release sign-off (clean clone),,,,,,,,SIGNOFF FAIL on frozen only (tool row); final_checks_eco failed eco_coupled_timing eco_glitch eco_top_frozen
