@@ -6,6 +6,8 @@
 # on both levels' parasitics, with each aggressor's coupling nodes switching
 # as its own network passes on a ramp of its driver's transition. It fails on
 # a net over its threshold, and with status 2 on anything that it cannot read.
+# GLITCH_NETS="LEVEL:NET ..." judges only those victims, still read against the
+# whole design, for a planted fault's test on a design that has other nets over.
 GLITCH_OUT ?= $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff)
 NOISE_THRESHOLDS := scripts/glitch/noise_thresholds.toml
 
@@ -26,7 +28,7 @@ define glitch_run
 	  --part-run $(GLITCH_OUT)/$(2) --top-run $(GLITCH_OUT)/$(3) --slews $(1) \
 	  --thresholds $(NOISE_THRESHOLDS) --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  --sdc constraints/sarangi_top.sdc --crossings signoff/sarangi_top.toml \
-	  --report $(1)/glitch_report.md > $(1)/glitch.log 2>&1; \
+	  --report $(1)/glitch_report.md $(if $(GLITCH_NETS),--nets $(GLITCH_NETS)) > $(1)/glitch.log 2>&1; \
 	status=$$?; grep -E '^GLITCH' $(1)/glitch.log; exit $$status
 endef
 

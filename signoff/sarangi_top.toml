@@ -551,12 +551,15 @@ needs = ["build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "b
 # of the flow's views, which puts its peak-noise bound over the threshold. The
 # check reads the DEF for the nets' shapes, which `make flow_views` links in
 # beside the netlist; the command builds the views too, since the check's run
-# without the fault starts from a build that may lack them. It runs at a
-# release only, as the whole bound takes minutes.
+# without the fault starts from a build that may lack them. The test judges
+# that victim alone (GLITCH_NETS), against the whole design's couplings and
+# slews: the whole bound fails without the fault, on the nets that the README
+# lists as open, and so cannot be the test that passes on a clean copy. It
+# runs at a release only, as the bound takes minutes.
 [[fault]]
 name = "glitch_coupling_scaled"
 build = "make flow_views && python3 tests/cases/scale_net_couplings.py build/flow_views/lane_part/parasitics --net _18834_ --factor 10"
-command = "make flow_views && SIGNOFF_OUT=build/flow_views make glitch"
+command = "make flow_views && SIGNOFF_OUT=build/flow_views make glitch GLITCH_NETS=partition:_18834_"
 says = "GLITCH FAIL partition data _18834_"
 release = true
 needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef", "build/lane_part/final.def",

@@ -916,7 +916,16 @@ class Check:
         self.cached_size = 0
         global ACTIVE
         ACTIVE = self
-        chunks = [list(range(first, len(self.nets), jobs)) for first in range(jobs)]
+        numbers = list(range(len(self.nets)))
+        if self.args.nets:
+            # Only the named victims are judged; every net is still read, so
+            # their aggressors and classes are those of the whole design.
+            wanted = {tuple(item.split(":", 1)) for item in self.args.nets}
+            numbers = [number for number, net in enumerate(self.nets) if (net["level"], net["name"]) in wanted]
+            found = {(self.nets[number]["level"], self.nets[number]["name"]) for number in numbers}
+            if found != wanted:
+                raise ReadError("no net " + ", ".join(":".join(item) for item in sorted(wanted - found)))
+        chunks = [numbers[first::jobs] for first in range(jobs)]
         if jobs > 1:
             with multiprocessing.get_context("fork").Pool(jobs) as pool:
                 parts = pool.map(analyse_chunk, chunks)
@@ -1092,7 +1101,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--nets", nargs="+", metavar="LEVEL:NET",
+                        help="judge only these victims (level partition, top or boundary), as a planted fault's test does")
     args = parser.parse_args()
+    if args.nets and any(":" not in item or item.split(":", 1)[0] not in LEVELS for item in args.nets):
+        parser.error("--nets takes LEVEL:NET with LEVEL one of " + ", ".join(LEVELS))
 
     checks = []
     try:

@@ -7,52 +7,77 @@ set netlist $out/$top_run/layout/final.v
 set weak_buffer HB1xp67_ASAP7_75t_R
 
 # PATHS
-# Setup paths from registers of u_part3, out through its output pins, into
-# the registers of the top's own logic, worst first. Paths into the
-# shared-unit pool alone were taken once; since the pool's requests lost
-# their hold padding, the worst of them keeps over 400 ps and one weak
-# buffer no longer breaks it.
-set top_registers {}
-foreach register [all_registers -cells] {
-  if {![string match u_part* [get_full_name $register]]} {
-    lappend top_registers $register
+# Setup paths through the partitions' pins, worst first. The registers on
+# both sides of a partition pin keep over 300 ps since the port budgets took
+# their margins, and one weak buffer on such a path breaks nothing, so the
+# fault is not tied to one kind of path: each candidate's buffers of the top
+# are swapped in the loaded design and timed, and the first whose swap makes
+# the design's worst setup slack negative is taken.
+set boundary {}
+foreach instance $partitions {
+  foreach pin [get_pins -quiet $instance/*] {
+    lappend boundary $pin
   }
 }
-if {![llength $top_registers]} {
-  fail "no registers of the top's own logic"
+if {![llength $boundary]} {
+  fail "no partition pins"
 }
-set outputs [get_pins -quiet u_part3/* -filter "direction == output"]
-if {![llength $outputs]} {
-  fail "no output pins on u_part3"
+set path_ends [find_timing_paths -path_delay max -through $boundary \
+  -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $path_ends]} {
+  fail "no setup path through a partition pin"
 }
-set path_ends [find_timing_paths -path_delay max -through $outputs -to $top_registers \
-  -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
 
 # BUFFERS
-# The path's pins run from the endpoint back to the clock source, so the top's
-# part of the data path ends at the first pin inside the partition.
-set chosen {}
-foreach path_end $path_ends {
+# The path's pins run from the endpoint back through the startpoint to the
+# clock source; the top's buffers of the data part are those before the
+# startpoint and outside the partitions.
+proc top_buffers {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
   set buffers {}
   foreach pin [[$path_end path] pins] {
     set name [get_full_name $pin]
-    if {[string match u_part3/* $name]} {
+    if {$name eq $start} {
       break
+    }
+    if {[string match u_part* $name]} {
+      continue
     }
     set cell [get_cells -of_objects $pin]
     if {[string match BUF* [get_property $cell ref_name]] && [get_full_name $cell] ni $buffers} {
       lappend buffers [get_full_name $cell]
     }
   }
-  if {[llength $buffers]} {
+  return $buffers
+}
+
+set chosen {}
+set tried 0
+foreach path_end $path_ends {
+  set buffers [top_buffers $path_end]
+  if {![llength $buffers]} {
+    continue
+  }
+  incr tried
+  set slack [expr {[$path_end slack] * 1e12}]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set masters [lmap cell $buffers {get_property [get_cells $cell] ref_name}]
+  foreach cell $buffers {
+    replace_cell [get_cells $cell] $weak_buffer
+  }
+  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  foreach cell $buffers master $masters {
+    replace_cell [get_cells $cell] $master
+  }
+  if {$worst < 0} {
     set chosen $buffers
-    puts [format "FAULT path to %s, slack %.1f ps, %d buffers in the top: %s" \
-      [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}] [llength $buffers] $buffers]
+    puts [format "FAULT path to %s, slack %.1f ps, %d buffers in the top: %s; worst setup slack with them swapped %.1f ps (trial %d)" \
+      $endpoint $slack [llength $buffers] $buffers $worst $tried]
     break
   }
 }
 if {![llength $chosen]} {
-  fail "no path from u_part3 into the top passes a buffer of the top"
+  fail "no swap of the top's buffers on $tried paths through a partition pin breaks setup"
 }
 
 # NETLIST
