@@ -2,6 +2,13 @@
 # Times the patched, routed partition on extracted parasitics and repairs only
 # what the patch broke: setup at the slow corner and hold at the fast corner at
 # the endpoints that the patch's nets reach, and slew and load on those nets.
+# Setup and hold are measured as extracted and under the delay bound
+# (extract_bound), and repaired under the bound where either is short: the
+# patch's rounding cones are small cells on short wires whose couplings
+# weigh heavily, and the first replay on the rebuilt partition, repaired as
+# extracted alone, kept 125 ps of setup there but lost it under the bound
+# (-8.4 ps at writeback 2). Sizing is tried first, since each buffer adds a
+# net to the nets that the ECO reroutes.
 # The repair may change only the patch's own cells and nets; everything else is
 # dont_touch while it runs. Then the gaps get their fillers back.
 # Margins are the frozen flow's (settings.tcl): setup_margin and hold_margin.
@@ -92,18 +99,29 @@ proc limit_violators {nets} {
   return $found
 }
 
+# Leaves the bound's parasitics with the timer, for the repair.
 proc measure {label} {
   extract_routed
   set setup [worst_slack_to $::end_pins slow max]
   set hold [worst_slack_to $::end_pins fast min]
   set limits [limit_violators [dict keys $::eco_nets]]
   puts "REPAIR $label: setup at slow $setup ps, hold at fast $hold ps, [llength $limits] patch nets over a slew or load limit"
-  return [list $setup $hold $limits]
+  extract_bound $::build/3_repair_coupling.spef
+  set bound_setup [worst_slack_to $::end_pins slow max]
+  set bound_hold [worst_slack_to $::end_pins fast min]
+  puts [format "REPAIR %s, delay bound: setup at slow %s ps, hold at fast %s ps at the patch's endpoints; whole partition %.1f ps, %.1f ps" \
+    $label $bound_setup $bound_hold [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  foreach value [list $setup $hold $bound_setup $bound_hold] {
+    if {$value eq ""} {
+      error "no slack at the patch's endpoints"
+    }
+  }
+  return [list [expr {min($setup, $bound_setup)}] [expr {min($hold, $bound_hold)}] $limits]
 }
 
 lassign [measure "before repair"] setup hold limits
-set repair_setup [expr {$setup ne "" && $setup < $setup_margin}]
-set repair_hold [expr {$hold ne "" && $hold < $hold_margin}]
+set repair_setup [expr {$setup < $setup_margin}]
+set repair_hold [expr {$hold < $hold_margin}]
 set repair_limits [expr {[llength $limits] > 0}]
 
 if {$repair_setup || $repair_hold || $repair_limits} {
@@ -131,8 +149,15 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   if {$repair_limits} {
     repair_electrical
   }
+  set restructured [expr {$repair_limits || $repair_hold}]
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_margin -sequence size
+    set sized [worst_slack_to $end_pins slow max]
+    puts "REPAIR setup at slow $sized ps at the patch's endpoints after sizing"
+    if {$sized < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+      set restructured 1
+    }
   }
   if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
@@ -156,8 +181,11 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   legalize $changed_cells
   puts "REPAIR [llength $added] cells added, [expr {[llength $changed_cells] - [llength $added]}] resized"
 
-  # Their nets and the patch's are routed again.
-  set reroute $eco_nets
+  # Their nets are routed again, and the patch's too where buffers may have
+  # been added or taken out. A repair by sizing alone leaves the other nets'
+  # wires as they are: rerouting the whole patch again let the router move
+  # 145 nets around it, 45 more than the ECO's bound on rerouted nets allows.
+  set reroute [expr {$restructured ? $eco_nets : [dict create]}]
   foreach inst $changed_cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {

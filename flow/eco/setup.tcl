@@ -26,6 +26,18 @@ proc extract_routed {} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 }
 
+# The delay bound under crosstalk, read as the frozen flow's coupling repair
+# reads it (9_detailed_route): every coupling kept however small, doubled for
+# setup at SS and removed for hold at FF, the other sides as extracted.
+proc extract_bound {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0
+  write_spef $spef
+  read_spef -corner slow -max -coupling_reduction_factor 2 $spef
+  read_spef -corner slow -min $spef
+  read_spef -corner fast -min -coupling_reduction_factor 0 $spef
+  read_spef -corner fast -max $spef
+}
+
 # ROOM FOR NEW CELLS
 # Fillers give way in a window around each of the given cells (placed near
 # where they should go), widened until the windows hold twice the cells' area
