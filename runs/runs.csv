@@ -41,3 +41,8 @@ r18,692b193,lane_part,release sign-off (clean clone),23.8,0,9.0,,,,,SIGNOFF PASS
 r18,692b193,sarangi_top,release sign-off (clean clone),84.2,0,10.5,,,,,SIGNOFF FAIL on faults only (flat_slow_path and glitch_coupling_scaled); block power 139.01 mW; DEF SHA-256 89a8dd86 as r17
 r18,692b193,lane_part_eco,release sign-off (clean clone),,,,,,,,SIGNOFF PASS
 r18,692b193,sarangi_top_eco,release sign-off (clean clone),,,,,,,,SIGNOFF FAIL on frozen only (tool row); final_checks_eco failed eco_coupled_timing eco_glitch eco_top_frozen
+r19,6163e8b,lane_part,release sign-off (clean clone),23.8,0,9.0,,,13845,27832,SIGNOFF PASS; DEF SHA-256 95234257 as r17; delay bound +4.6 / +2.6 ps; 28.86 mW
+r19,6163e8b,sarangi_top,release sign-off (clean clone),84.2,0,10.5,,,91383,27462,SIGNOFF PASS with all ten planted faults caught; DEF 89a8dd86 as r17; delay bound +50.2 / +5.5 ps; block 139.01 mW
+r19,6163e8b,flat,routed (sign-off extraction),52.3,0,9.0,,,,,shift +719.0 / +9.0; delay bound +31.2 / +5.3; every budget keeps its margin; 6760 nets over the peak-noise threshold; block 138790 placed cells
+r19,6163e8b,lane_part_eco,release sign-off (clean clone),24.4,0,9.0,,,13845,27922,SIGNOFF PASS; repair under the delay bound: 7 patch cells resized; 221 added 131 removed 663 nets rerouted; bound +4.6 / +2.6 ps; 29.22 mW
+r19,6163e8b,sarangi_top_eco,release sign-off (clean clone),84.2,0,10.5,,,,,SIGNOFF FAIL on frozen only (tool row); eco_top_frozen passes; flat +52.3 / +9.0 and bound +31.1 / +5.3 with the ECO'd partition; 6832 nets over the peak-noise threshold; block 140.42 mW; hand-off 36 views
