@@ -170,16 +170,16 @@ The static drop limit is 3% a rail, of which the partition has 1% and the top
      - design after the ECO
    * - partition
      - 1%
-     - 0.36% / 0.33% (run r15)
-     - 0.36% / 0.33% (run r15)
+     - 0.36% / 0.33% (run r19)
+     - 0.36% / 0.33% (run r19)
    * - top
      - 2%
-     - 1.74% / 1.90% (run r15)
-     - 1.74% / 1.90% (run r15)
+     - 1.74% / 1.90% (run r19)
+     - 1.74% / 1.90% (run r19)
 
 The frozen figures come from the whole sign-off runs of the rebuilt layouts,
 the ECO'd ones from `make signoff-lane_part_eco` and
-`make signoff-sarangi_top_eco` on the hand-off layouts (both run r15). The worst drop of
+`make signoff-sarangi_top_eco` on the hand-off layouts (both run r19). The worst drop of
 both levels lies at SRAMs: at a bank macro of `u_part0` in the partition, and
 at the seed SRAMs in the east column in the top. Every drop figure rests on
 the fixed macro powers and is an estimate.
@@ -202,7 +202,7 @@ it as the mean clock arrival at the top's own registers, from the pin, which
 is also the point from which every port budget counts (Port budgets below).
 The clock insertion check measures it in the assembled design with each
 level's sign-off parasitics, one corner a session. The figures below come
-from `make eco_clock_insertion` on the hand-off layouts (run r15), and its
+from `make eco_clock_insertion` on the hand-off layouts (run r19), and its
 logs are part of the hand-off.
 
 .. list-table::
@@ -214,27 +214,27 @@ logs are part of the hand-off.
      - TT
      - FF
    * - top registers, mean
-     - 349.4
-     - 253.8
-     - 199.7
+     - 348.3
+     - 252.7
+     - 199.0
    * - top registers, range
-     - 330.9 to 375.4
-     - 237.9 to 275.6
-     - 185.7 to 222.4
+     - 334.4 to 377.7
+     - 242.5 to 277.5
+     - 189.8 to 221.1
    * - partition clock pins
-     - 152.4 to 154.8
-     - 113.6 to 115.7
-     - 92.4 to 94.2
+     - 151.9 to 158.4
+     - 113.7 to 119.5
+     - 93.0 to 98.4
    * - partition insertion, pin to its registers' mean
-     - 192.3
-     - 140.7
-     - 111.8
+     - 185.9 to 186.1
+     - 136.5 to 136.6
+     - 109.1 to 109.2
    * - partitions' registers against the top's mean (limit 30)
-     - -4.8 to -2.4
-     - +0.5 to +2.6
-     - +4.4 to +6.3
+     - -10.5 to -3.8
+     - -2.5 to +3.5
+     - +3.1 to +8.6
 
-The frozen partition gives the same figures within 0.1 ps (run r15).
+The frozen partition gives the same figures within 0.1 ps (run r19).
 
 .. list-table::
    :header-rows: 1
@@ -245,15 +245,15 @@ The frozen partition gives the same figures within 0.1 ps (run r15).
      - TT
      - FF
    * - registers, mean
-     - 131.8
-     - 100.6
-     - 83.3
+     - 135.2
+     - 102.5
+     - 84.5
    * - registers, range
-     - 130.5 to 136.9
-     - 99.3 to 105.1
-     - 82.0 to 86.7
+     - 134.1 to 139.0
+     - 101.4 to 106.8
+     - 83.4 to 88.4
 
-These come from the same check on the hand-off top (run r15), over the 99
+These come from the same check on the hand-off top (run r19), over the 99
 registers of `fab_clk`. Clock uncertainty is 30 ps for setup and 10 ps for hold in
 both modes.
 
@@ -296,7 +296,7 @@ pin up to its capturing register's setup.
      - 3,000 / 0
 
 These budgets were met in the top's sign-off and in the ECO'd block's
-sign-off run on the hand-off layouts (run r15). Paths between the two clocks
+sign-off run on the hand-off layouts (run r19). Paths between the two clocks
 are bounded to 1,000 ps and have no hold check.
 
 The partition's port budgets split the cycle between the top and the
@@ -305,7 +305,11 @@ partition and are part of the partition's constraints
 budgets). They matter to the chip only in a hierarchical run.
 `make eco_port_budgets` measures the shares again on the ECO'd pair, without
 the margins, and the committed budgets must cover them. On the hand-off
-layouts every one did (run r15), the south outputs' setup share by 0.5 ps.
+layouts every one did, each keeping at least 75.5 ps of setup (scan inputs)
+and 22.1 ps of hold (shared-unit requests) beyond the share measured outside
+the partition, and the two ends of each link left the channel 2.1 ps of
+setup and 0.2 ps of hold (run r19). The measured figures are the worst
+instance's outside share, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -314,24 +318,30 @@ layouts every one did (run r15), the south outputs' setup share by 0.5 ps.
    * - group, max / min (ps)
      - committed
      - measured after the ECO
-   * - south edge inputs (context, streams, shared units, reset)
-     - 680 / 0
-     - 557.3 / 20.9
-   * - south edge outputs
-     - 630 / -70
-     - 629.5 / -44.4
-   * - link inputs
-     - 325 / 25
-     - 313.3 / 44.0
-   * - link outputs
-     - 395 / -5
-     - 364.5 / 2.3
-   * - scan inputs
-     - 710 / 0
-     - 675.3 / 25.7
-   * - scan outputs
-     - 820 / -10
-     - 708.1 / 2.6
+   * - south edge inputs (`south_inputs`)
+     - 505 / -5
+     - 302.9 / 20.1
+   * - south edge outputs (`south_outputs`)
+     - 485 / -65
+     - 270.5 / -41.7
+   * - shared-unit responses in (`unit_inputs`)
+     - 565 / -5
+     - 349.5 / 22.6
+   * - shared-unit requests out (`unit_outputs`)
+     - 630 / -25
+     - 410.3 / -2.9
+   * - link inputs (`link_inputs`)
+     - 440 / 10
+     - 259.7 / 40.7
+   * - link outputs (`link_outputs`)
+     - 575 / -5
+     - 422.4 / 34.9
+   * - scan inputs (`scan_inputs`)
+     - 690 / -20
+     - 614.5 / 16.1
+   * - scan outputs (`scan_outputs`)
+     - 760 / -5
+     - 677.5 / 18.1
 
 The hand-off packs the measured tables when `make eco_port_budgets` has run.
 
@@ -425,6 +435,10 @@ file's size, SHA-256, content and source, and the result lines of each log.
      - flat timing of the ECO'd block, func and shift at slow and fast (`make eco_flat_timing`)
    * - `timing/clock_CORNER.log`
      - clock insertion of the ECO'd block at slow, typical and fast (`make eco_clock_insertion`)
+   * - `timing/coupling_bound.txt`
+     - delay bound under crosstalk of each level and of the ECO'd block, both modes, setup at SS with the couplings doubled and hold at FF without them, with the worst paths and their aggressors (`make eco_coupled_timing`)
+   * - `noise/peak_noise.md`
+     - peak-noise bound of every net of the ECO'd block against the receivers' thresholds, by level and class, with every net over its threshold (`make eco_glitch`)
 
 The Liberty corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
 FF (0.77 V, 0 C), and the SPEF corners are the same three.
@@ -442,9 +456,9 @@ A few points to note when reading the views:
 * The SRAMs have no layout in the kit, so both GDS files hold them as
   abstracts.
 * The netlists hold the physical-only cells, which have no timing view, as
-  the layout does. The flat netlist of run r15 holds 402,474 cell instances
-  and the 19 SRAMs: the block's 135,855 placed cells after the ECO, and
-  3,916 taps, 11,312 end caps, 69,601 fill cells and 181,790 decap cells
+  the layout does. The flat netlist of run r19 holds 407,520 cell instances
+  and the 19 SRAMs: the block's 139,150 placed cells after the ECO, and
+  15,228 taps and end caps, 72,014 fill cells and 181,128 decap cells
   (the top's own and four times the partition's).
 * One set of RC rules serves every corner, so the three SPEF files of a level
   are equal.
@@ -501,6 +515,13 @@ the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
 cannot make on a top left as it was, so that item stays open. The own check
 that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
-the one that the frozen top's passing sign-off read (run r15). Flat
-timing of the ECO'd block (`make eco_flat_timing`) gave +34.2 ps setup at SS
-and +4.3 ps hold at FF in func mode, and +712.9 ps and +4.3 ps in shift mode. These figures rest on the SRAMs' typical-only models.
+the one that the frozen top's passing sign-off read (run r19). Flat
+timing of the ECO'd block (`make eco_flat_timing`) gave +52.3 ps setup at SS
+and +9.0 ps hold at FF in func mode, and +719.0 ps and +9.0 ps in shift mode.
+Its delay bound under crosstalk (`make eco_coupled_timing`) gave +31.1 ps
+setup at SS with the couplings doubled and +5.3 ps hold at FF without them
+in func mode, and +711.5 ps and +5.3 ps in shift mode. Its peak-noise bound
+(`make eco_glitch`) fails on 6,832 nets, which are listed by level and class
+in `noise/peak_noise.md`: the block does not meet its noise target, and the
+chip should take that report into its own noise analysis. These figures rest
+on the SRAMs' typical-only models.

@@ -700,7 +700,7 @@ partition's insertion across corners. Global-route estimates read the error
 offsets are added before the choice (runs r11 and r15). The built top
 carries seven padding buffers on the register tree.
 
-Run r15 measured the built structure with sign-off's parasitics of both
+Run r17 measured the built structure with sign-off's parasitics of both
 levels (`make clock_insertion`). The advance error is the partition registers'
 mean arrival less the top registers' mean, so a negative figure means that
 the partition's registers are early.
@@ -714,33 +714,33 @@ the partition's registers are early.
      - TT
      - FF
    * - top registers, mean arrival
-     - 349.4
-     - 253.8
-     - 199.7
+     - 348.3
+     - 252.7
+     - 199.0
    * - partition clock pins
-     - 152.4 to 154.8
-     - 113.6 to 115.7
-     - 92.4 to 94.2
+     - 151.9 to 158.4
+     - 113.7 to 119.5
+     - 93.0 to 98.4
    * - skew among the four partition pins
-     - 2.4
-     - 2.1
-     - 1.9
+     - 6.5
+     - 5.8
+     - 5.4
    * - partition insertion, pin to registers (measured)
-     - 192.2
-     - 140.6
-     - 111.7
+     - 185.9 to 186.1
+     - 136.4 to 136.6
+     - 109.1 to 109.2
    * - advance error, partition registers less top registers
-     - -4.9 to -2.5
-     - +0.5 to +2.5
-     - +4.4 to +6.2
+     - -10.5 to -3.9
+     - -2.5 to +3.4
+     - +3.1 to +8.6
 
 The check allows 30 ps of advance error and 30 ps of pin skew at each corner.
-With the offsets of r11, the rebuilt top took eight padding buffers, and the
-partitions' registers arrived 18.5 to 21.1 ps early at SS and 2.9 to 4.8 ps
-early at FF (run r15, first top). One padding buffer moves the advance by
-about 16 ps at SS and 10 ps at FF, which bounds how well the error can be
-centred between the corners. The ECO'd partition gives the same figures
-within 0.1 ps (run r15).
+Since every clock net took the double-spacing rule (r17), the global-route
+estimate reads the SS error about 20 ps higher than sign-off's extraction
+(+15.8 ps against -10.5 to -3.9), and the pin skew grew from 1.9 to 2.4 ps
+(r15) to 5.4 to 6.5 ps. The offsets were not measured again; the error stays
+within 11 ps at every corner. One padding buffer moves the advance by about 16 ps at SS and 10 ps at
+FF, which bounds how well the error can be centred between the corners.
 
 The macros' clock pins hang on the register tree of their level, not on a
 separate tree. The bank read stage is a full cycle from the macro's clock to
@@ -762,114 +762,147 @@ We measure the shares on the flat design (`make port_budgets`). It links the
 top's routed netlist with the partition's in `u_part0` to `u_part3`, reads each
 level's extracted parasitics and times functional mode, setup shares at SS and
 hold shares at FF, each corner in a session of its own. For every pin of every
-instance it takes the latest and earliest arrival at the partition's first
-cells, or the required times at the partition's own output driver, relative to
-that instance's mean register clock arrival (338.2 to 339.8 ps at SS, 202.1
-to 203.4 ps at FF), so the boundary wire counts outside. The worst instance
+instance it takes the outside share, the latest and earliest arrival at the
+partition's first cells or the required times at the partition's own output
+driver, so the boundary wire counts outside, and the inside share, the
+required times at those first cells or the arrivals at the driver. Times are
+relative to that instance's mean register clock arrival. The worst instance
 sets each group. The port groups stand in `constraints/lane_part_ports.sdc`,
 which both modes and the script read.
 
+The shared units' requests and responses form groups of their own. Grouped
+with the stream outputs, the requests took the stream's minimum output delay,
+which the top's egress registers need, and the partition padded every request
+with three delay cells, about 110 ps at SS on the path that had the largest
+outside share of all (r17).
+
+Each budget splits the path between the two sides of the pin, and each side
+keeps a margin: 50 ps for setup, 5% of the period, and 20 ps for hold, twice
+the hold uncertainty. They cover a later ECO of either side and the variation
+between this estimate and the final flat timing.
+
+* A budget toward the top's own logic sits midway between the outside share
+  grown by its margin and the partition's share with its own margin, on 5 ps
+  where the window allows. Where the two do not fit, the outside share and its
+  margin set it, and the partition's constraints hold its own side.
+* A link runs from one partition to its neighbour, so its input and output
+  budgets are the two ends of one path, and each end's outside share holds the
+  other end's inside share. The two must not overlap. The sender keeps its
+  share up to P - X_out and the receiver from X_in on, and the channel needs
+  its own delay and the difference of the two partitions' mean clock arrivals
+  between them: X_in + X_out >= P + channel + skew for setup at SS, and
+  X_in,min + X_out,min <= U_hold + channel - skew for hold at FF. What is left
+  of the cycle once both ends have their margins is shared equally.
+* A committed budget that keeps its margins stays when the shares are
+  measured again, and only a short one takes the generated value (the script
+  writes the generated file into the build folder; FRESH=1 generates every
+  value). Otherwise each side grows into the room that the other side's last
+  measurement left, and the budgets never settle.
+
+The top's layout stages time the partition by a budget view of its timing
+view (`flow/common/budget_view.py`): the south edge outputs are driven at the
+latest time their budget allows the partition, plus the setup margin, and the
+inputs must arrive by their budget less the margin. The top is then built to
+keep each setup margin whatever the partition does within its budget, instead
+of using the slack that the partition happens to leave. The trial that held
+the hold minimums the same way, and the scan ports too, cost 3,744 more hold
+cells at the top and missed the top's setup at its own scan ports (r17), so
+the hold budgets are held by measurement alone.
+
+`make port_budgets` prints, for every group, the committed budget, the
+generated one and the margin the committed one keeps, and the room the link
+budgets leave the channel, and fails where a committed budget keeps less
+than its margin or the link budgets overlap. On the signed-off pair of run
+r17 every budget keeps its margin:
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 24 16 16 16 14 14
 
    * - group
-     - `u_part0` (ps)
-     - `u_part1` (ps)
-     - `u_part2` (ps)
-     - `u_part3` (ps)
-     - hold at FF, worst (ps)
-     - constraint (ps)
-   * - south inputs
-     - 610.6
-     - 428.9
-     - 446.0
-     - 629.5
-     - 23.6
-     - 680 / 0
-   * - south outputs
-     - 566.8
-     - 473.4
-     - 486.0
-     - 578.4
-     - -45.9
-     - 630 / -70
+     - outside share, setup at SS (ps)
+     - outside share, hold at FF (ps)
+     - constraint, max / min (ps)
+     - setup margin (ps)
+     - hold margin (ps)
+   * - south inputs (context, stream, reset)
+     - 302.9
+     - 20.1
+     - 505 / -5
+     - 202.1
+     - 25.1
+   * - south outputs (stream, context done)
+     - 270.5
+     - -41.8
+     - 485 / -65
+     - 214.5
+     - 23.2
+   * - shared-unit inputs (responses, credits)
+     - 349.5
+     - 22.6
+     - 565 / -5
+     - 215.5
+     - 27.6
+   * - shared-unit outputs (requests)
+     - 410.3
+     - -3.0
+     - 630 / -25
+     - 219.7
+     - 22.0
    * - link inputs
-     - 266.8
-     - 273.4
-     - 271.1
-     - 275.0
-     - 47.3
-     - 325 / 25
+     - 259.7
+     - 40.8
+     - 440 / 10
+     - 180.3
+     - 30.8
    * - link outputs
-     - 315.9
-     - 335.0
-     - 342.6
-     - 334.8
-     - 19.7
-     - 395 / -5
+     - 422.6
+     - 34.9
+     - 575 / -5
+     - 152.4
+     - 39.9
    * - scan inputs
-     - 656.7
-     - 633.0
-     - 613.9
-     - 519.4
-     - 20.4
-     - 710 / 0
+     - 614.5
+     - 16.2
+     - 690 / -20
+     - 75.5
+     - 36.2
    * - scan outputs
-     - 735.7
-     - 768.2
-     - 720.9
-     - 637.1
-     - 12.1
-     - 820 / -10
+     - 677.5
+     - 18.1
+     - 760 / -5
+     - 82.5
+     - 23.1
 
-The instance columns give the setup share at SS. The hold column gives, for
-inputs, the earliest arrival after the mean. For outputs it gives the mean
-less the top's earliest required time, so a negative value is the time after
-the mean before which the data must not change at the pin. The last column
-gives the maximum and minimum delay that the constraints set. The worst south
-inputs are shared-unit responses (`su_rsp_data`) for setup and stream data
-(`sin_data`) for hold, and the worst south outputs are shared-unit requests
-(`su_req_valid`) and stream data (`sout_data`).
+The hold column gives, for inputs, the earliest arrival after the mean. For
+outputs it gives the mean less the top's earliest required time, so a
+negative value is the time after the mean before which the data must not
+change at the pin. The links leave the channel 2.1 ps of setup and 0.2 ps of
+hold beyond its own delay (6.2 ps at SS) and the 6.7 ps between the
+partitions' mean clock arrivals. The margins of the outputs still hold the
+top's 30 ps setup uncertainty, which the partition's constraints apply again,
+and an input share is followed by the delay of the partition's driving cell.
 
-Each setup share gets a margin of 50 ps and is rounded up to 5 ps. The margin,
-5% of the period, covers the change of the partition in a later ECO and the
-variation between this estimate and the final flat timing. Each hold share
-less a margin of 20 ps, twice the hold uncertainty, rounded down to 5 ps,
-gives the minimum delay. A group whose inputs arrive late enough at FF
-therefore gets a positive minimum input delay (the links, 25 ps), and the
-partition's hold repair pads only what the assembled design needs. The
-specification's port limits bind the top's own ports, not the partition's,
-so a positive minimum input delay is allowed here. An earlier measurement
-took the hold shares at SS, where every delay is about 1.6 times its FF
-value, and asked the partition for up to 70 ps of hold at its south outputs
-that the top does not need at FF.
-
-Flat hold at FF with extracted parasitics confirms the minimum budgets
-(`make flat_timing`, with the partitions in place), and `make
-eco_port_budgets` measures the shares again on the signed-off pair with the
-ECO'd partition, without margins, and fails where a measured share is
-tighter than the committed budget. Shift mode keeps the functional minimum
-delays, because the scan enable changes neither the clocks nor the paths
-between the levels, and the timer still times the data inputs of the scan
-flip-flops. Every port keeps 3.0 ns for setup in shift mode.
-
-Some pessimism is left in on purpose. An output share already holds the top's
-30 ps setup uncertainty, which the partition's constraints apply again, and an
-input share is followed by the delay of the partition's driving cell. A share
-that crosses to a neighbor partition also holds that neighbor's own delay up
-to its pin, so the link budgets describe the partition as built and are not a
-split of the cycle that either side could use up. Flat timing checks the
-whole link path.
+The specification's port limits bind the top's own ports, not the
+partition's, so a positive minimum input delay is allowed here. Flat hold at
+FF with extracted parasitics confirms the minimum budgets (`make
+flat_timing`, with the partitions in place), and `make eco_port_budgets`
+measures the shares again on the signed-off pair with the ECO'd partition,
+without margins, and fails where a measured share is tighter than the
+committed budget or the link budgets overlap. Shift mode keeps the
+functional minimum delays, because the scan enable changes neither the clocks
+nor the paths between the levels, and the timer still times the data inputs
+of the scan flip-flops. Every port keeps 3.0 ns for setup in shift mode.
+`scripts/budget_ports.py` writes the sign-off port entries from the budgets.
 
 In functional mode `scan_en` is held low and has no timed path, the two
 `part_id` pins and `ctx_word[126]` carry no path, and the west link of
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
 do not count.
 
-The figures come from the whole sign-off runs of both levels in run r11
-(partition DEF 390fb37f, top DEF 9c705cda), measured again in run r15. They
-rest on the SRAMs' typical-only models and are estimates.
+The figures come from the signed-off pair of run r17 (partition DEF
+95234257, top DEF 89a8dd86). They rest on the SRAMs' typical-only models and
+are estimates.
 
 Power
 -----
@@ -1026,31 +1059,187 @@ move some neighbours. The goals in `signoff/lane_part_eco.toml` are therefore:
      - at most 700
      - 344 + 82 + 196 = 622, and a tenth for neighbours
 
-On the partition of run r15 the ECO added 221 cells, removed 130 (the old
-select's gates and the repair buffers that fed only it), resized and moved
-none, and rerouted 448 nets (run r15; 222, 130 and 458 on the partition of
-r11, run r12). The new logic is slower than the 200 ps kept for it: the
+On the partition of run r17 the ECO added 221 cells, removed 131 (the old
+select's gates, the two repair buffers and the hold cell that fed only it),
+resized and moved none, and rerouted 663 nets (221, 130 and 448 on the
+partition of r15). The rerouted nets stay under their bound of 700, though
+closer to it than on r15's partition; which neighbours the router moved was
+not traced. The new logic is slower than the 200 ps kept for it: the
 synthesized increment is a carry chain of OR gates. With the flow's
-extraction, the worst path into writeback 2 went from 691.2 ps of setup
-slack at SS to 49.1 ps, and hold at FF there from 24.5 ps to 38.8 ps.
-Sign-off of the ECO'd partition gives +16.7 ps of setup at SS and +7.6 ps
-of hold at FF for the whole partition (run r15).
+extraction, the worst path into writeback 2 went from 637.3 ps of setup
+slack at SS to 124.8 ps, and hold at FF there from 24.6 ps to 30.2 ps.
+Sign-off of the ECO'd partition gives +24.2 ps of setup at SS and +9.0 ps of
+hold at FF for the whole partition (run r17).
+
+That replay repaired only what the patch broke as extracted, and so did
+nothing: the patch's endpoints kept 125.0 ps of setup at SS. Under the delay
+bound (Crosstalk below) the ECO'd partition then missed setup by 8.4 ps at
+writeback 2 (run r18's check, read again on the same layout). The
+increment's cells are small and their wires short, with about 60% of each
+wire's capacitance coupled, so doubling the couplings cost up to 42 ps a
+net. The repair stage now measures the patch's endpoints both as extracted
+and under the bound, with the frozen flow's extraction that keeps every
+coupling, and repairs under the bound where either is short of the flow's
+margins (10 ps setup, 5 ps hold), sizing first, since each buffer adds a
+net to the rerouted ones. A repair by sizing alone reroutes only the nets of
+the resized cells. On the partition of run r17 the bound at the patch's
+endpoints was -32.8 ps with the flow's extraction. Seven of the patch's
+cells were resized, which count among the added cells, and the bound there
+became +41.4 ps (+154.6 ps as extracted). Nets rerouted stay at 663.
+Sign-off of the ECO'd partition then gives +24.4 ps of setup at SS and
++9.0 ps of hold at FF, and its delay bound +4.6 / +2.6 ps, as the frozen
+partition's (run r19).
+
+Crosstalk
+---------
+
+Sign-off times every coupling capacitance as grounded at its extracted value.
+On the signed-off layouts of run r17 the couplings are 48.5% of the
+extracted wire capacitance of the partition and 60.8% of the top's, whose
+strip carries long parallel buses (ingress and egress beats, the context
+broadcast, the shared units' requests and responses, the seed SRAMs' write
+data). Two own checks bound what that leaves out: the delay that crosstalk
+can add or remove, and the glitch that it can raise on a quiet net. Both run
+on the sign-off runs' netlists and parasitics, at each level alone and on the
+flat design, and both are part of `make final_checks` and `make
+final_checks_eco`.
+
+Delay bound
+~~~~~~~~~~~
+
+We bound the delay that crosstalk can add or remove with a second timing of
+each level and of the flat design, in both modes (`make coupled_timing`).
+Setup is timed at SS with every coupling capacitance counted twice on the
+late side, as for aggressors switching against the victim. Hold is timed at
+FF with no coupling capacitance on the early side, as for aggressors
+switching with it. The other side keeps the extracted value, and the 30 ps
+setup and 10 ps hold uncertainties stay as they are. The timer reads each
+side's parasitics apart (`read_spef -max` and `-min` with a factor on the
+couplings), and since it applies the factor without a word, every run checks
+that the two sides' wire capacitance differs by exactly the coupled total.
+For each failing path the check names the stages that lose most against the
+extracted reading and the strongest aggressors of their nets.
+
+The bound is pessimistic in three ways. It has no timing windows, it
+switches every aggressor of a net at once and always in the worst direction,
+and it counts the coupling as a fixed grounded capacitance rather than a
+waveform. It is not a strict bound either: for an aggressor much faster than
+the victim, the effective factor on the coupling can exceed 2 for the late
+case and fall below 0 for the early one, and we did not measure how often
+that happens here. The capturing clock is timed at the extracted value. What
+the bound confirms is narrower than a noise analysis: where it passes, the
+named neighbours cannot break timing by crosstalk under any alignment.
+
+The flow meets the bound at its cause, where the couplings are made:
+
+* Setup repair on global routes raises every layer's capacitance by the
+  level's coupling share (48% in the partition, 61% in the top, from the
+  sign-off extraction of release 1.1), which is the setup side of the bound
+  on the estimates. Hold is repaired there as estimated.
+* After detailed routing each level is timed again on its own extraction with
+  the bound's readings, and repaired: slew and load first, then setup by
+  sizing in place and buffers, then hold by hold cells. The changed cells are
+  legalized with every other cell locked and their nets routed again. The
+  extraction keeps every coupling, however small. At its default threshold
+  the small ones were grounded, and the partition read 27% coupling where
+  sign-off reads 49%, so the repair missed 15 ps of the bound.
+* Every clock net takes the tree's double-spacing rule, the nets at the
+  registers too. Under the bound, the couplings of the launching clock's
+  wires had cost up to 45 ps of setup on the top's register tree, more than
+  any data net on the worst paths.
+* The partition repairs hold on its routed wires alone: the passes on the
+  tree's and the global routes' estimates left it 1,970 hold cells where
+  1,670 served. The top repairs hold on the estimates as well, since on its
+  routed wires alone it took 1,400 more cells (r17).
+
+On the pair of run r17 the bound passes at every level and flat, in both
+modes (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - setup at SS, extracted
+     - setup at SS, couplings doubled
+     - hold at FF, extracted
+     - hold at FF, no couplings
+   * - `lane_part`
+     - +26.2
+     - +4.6
+     - +9.0
+     - +2.6
+   * - `sarangi_top` with the partition's views
+     - +76.1
+     - +50.2
+     - +10.5
+     - +5.5
+   * - flat
+     - +52.3
+     - +31.2
+     - +9.0
+     - +5.3
+
+Shift mode keeps more than 700 ps of setup at the top and flat and gives the
+same hold. The worst flat setup path under the bound runs inside `u_part3`
+and loses 37.4 ps on its clocks, the worst flat hold path enters at the
+ingress data pins and loses 20.6 ps on them. The partition's figures alone
+read a few ps apart from its sign-off's, because the check reads the
+constraints ahead of the parasitics, as the flat timing does.
 
 Peak noise
-----------
+~~~~~~~~~~
 
 We bound the crosstalk glitch of every signal net at SS and FF, for a low and
-a high victim, against the noise thresholds of the design's smallest
-inverter. The victim is quiet and held by its driver, a linear resistance at
-or above its secant value at the threshold. Every net that couples to it and
-has a switching driver is an aggressor. Its driver pin rises from 0 to VDD as
-a ramp whose whole duration is the timer's fastest transition in either mode,
-and the aggressor's own extracted network, with its ground capacitance but
-none of its couplings, carries that ramp to each coupling node. Each coupling
-injects its capacitance times the slope of the aggressor's voltage at its own
-node. We take the exact linear response of the victim's network to each
-aggressor's currents and add the peaks of all aggressors at each receiver,
-which covers any alignment between them.
+a high victim, against a threshold taken from the design's smallest receiver,
+INVx1 in RVT and LVT (`make glitch`). We simulate its DC transfer with the
+kit's BSIM-CMG models at the supply and temperature of the SS and FF Liberty
+headers (`make noise_thresholds`, which writes
+`scripts/glitch/noise_thresholds.toml`). The standard threshold is the input
+level at which the output leaves its rail by 10% of VDD, for a glitch up on a
+low victim and a glitch down on a high one, taking the worse flavour. Clock,
+scan enable, reset and asynchronous crossing nets take half of it, because a
+glitch on them at any time can make an edge, clear a register or be captured
+by a synchronizer, and their receivers are clock, reset and flip-flop pins
+rather than inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - corner
+     - VDD (V)
+     - standard, up (mV)
+     - standard, down (mV)
+     - strict, up (mV)
+     - strict, down (mV)
+   * - SS, 100 C
+     - 0.63
+     - 277.5
+     - 293.3
+     - 138.8
+     - 146.7
+   * - FF, 0 C
+     - 0.77
+     - 329.9
+     - 371.9
+     - 165.0
+     - 186.0
+
+The victim is quiet and held by its driver, a linear resistance at or above
+its secant value at the threshold: the worst arc's delay-versus-load slope at
+the smallest input transition, divided by ln 2, which for INVx1 lies 21 to 46%
+above the simulated holding resistance. Every net that couples to the victim
+and has a switching driver is an aggressor; nets held constant in both modes
+are not. Its driver pin rises from 0 to VDD as a ramp whose whole duration is
+the timer's fastest transition in either mode, and the aggressor's own
+extracted network, with its ground capacitance but none of its couplings,
+carries that ramp to each coupling node. Each coupling injects its
+capacitance times the slope of the aggressor's voltage at its own node. We
+take the exact linear response of the victim's network to each aggressor's
+currents and add the peaks of all aggressors at each receiver, which covers
+any alignment between them. The partition's nets are analysed once for the
+four instances, and the nets that cross a partition's pins flat.
 
 This is an upper bound under the model. A network of resistors and grounded
 capacitors that is driven at one node passes the ramp through an impulse
@@ -1063,10 +1252,111 @@ response. Leaving the aggressor's couplings out of its load shortens every
 time constant of the aggressor and makes every node's voltage earlier, which
 is the fastest aggressor that the model allows, although a faster node does
 not by itself give a larger peak. The bound does not hold for a driver pin
-that is steeper anywhere than VDD over its transition. The timer's 10-90%
+that is steeper anywhere than VDD over its transition: the timer's 10-90%
 transition is taken as the whole swing, and an exponential edge of the same
 transition starts 2.2 times steeper. The response is computed on a time grid
 of 1/32 of the fastest transition and raised by 1% for the grid.
+
+The bound leaves out timing windows and logic correlation, noise propagated
+through a gate, receivers whose switching levels differ from the inverter's,
+and the coupling between the top's wires and the partition's, which neither
+level extracts. The top has no wiring over the partitions beyond 11.1 um of
+M4 and 25.3 um of M5 at their edges, where its wires reach the pins. The
+SRAMs' outputs are held by the slopes of their typical-only models, so their
+nets' figures are estimates.
+
+On the pair of run r17 the bound fails on 6,760 nets, nets over the
+threshold at SS or FF in either victim state (run r19 repeated the count on
+the same layouts, and the ECO'd design has 6,832, 72 more partition nets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 14 14 24
+
+   * - level
+     - class
+     - nets
+     - over at SS
+     - over at FF
+     - worst (mV of threshold)
+   * - partition
+     - clock
+     - 770
+     - 2
+     - 3
+     - 217.9 of 138.8
+   * - partition
+     - scan enable
+     - 242
+     - 38
+     - 39
+     - 519.4 of 165.0
+   * - partition
+     - reset
+     - 3
+     - 1
+     - 1
+     - 422.7 of 165.0
+   * - partition
+     - data
+     - 27,748
+     - 1,472
+     - 1,445
+     - 636.9 of 329.9
+   * - top
+     - clock
+     - 577
+     - 12
+     - 13
+     - 438.3 of 165.0
+   * - top
+     - scan enable
+     - 300
+     - 45
+     - 47
+     - 592.9 of 165.0
+   * - top
+     - reset
+     - 56
+     - 27
+     - 26
+     - 493.5 of 165.0
+   * - top
+     - crossing
+     - 180
+     - 53
+     - 50
+     - 397.8 of 146.7
+   * - top
+     - data
+     - 26,906
+     - 4,137
+     - 4,213
+     - 743.7 of 329.9
+   * - across the pins
+     - clock, scan enable, reset
+     - 12
+     - 11
+     - 11
+     - 649.8 of 165.0
+   * - across the pins
+     - data
+     - 2,611
+     - 596
+     - 632
+     - 700.8 of 329.9
+
+The partition's counts are of its nets, each standing for four instances.
+The bound is no nearer the nets' real noise than its model allows: on the
+worst nets every aggressor's peak is added, and aligning them in time gives
+about three quarters of that sum (the partition's scan enable, 367 against
+485 mV on the release 1.1 layout). The aggressors' own wires barely slow
+them, since their wire delays are small against their 10 to 70 ps
+transitions: that refinement lowered the count by 2% on the release 1.1
+layout. The double-spacing rule of the clock nets is the only fix made for
+the noise. The nets over the threshold were not fixed, and the README lists
+this as open.
+
 
 Targets
 -------
@@ -1084,39 +1374,51 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level, flat timing (r15)
-     - met: partition +17.8 ps setup, +7.6 ps hold (+16.7 / +7.6 after the ECO); top +48.7 / +5.4 ps; flat +34.3 / +4.3 ps (+34.2 / +4.3 after the ECO)
+     - sign-off of each level, flat timing (r19)
+     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +84.2 / +10.5 ps; flat +52.3 / +9.0 ps (the same after the ECO)
+   * - delay bound under crosstalk
+     - setup at SS with every coupling doubled, hold at FF without them, both modes, no violation
+     - `make coupled_timing`, `make eco_coupled_timing` (r19)
+     - met: partition +4.6 / +2.6 ps, top +50.2 / +5.5 ps, flat +31.2 / +5.3 ps (partition the same and flat +31.1 / +5.3 ps after the ECO)
+   * - peak noise
+     - no net over its receiver's threshold
+     - `make glitch`, `make eco_glitch` (r19)
+     - not met: 6,760 nets over (6,832 after the ECO)
+   * - port budgets
+     - every group keeps 50 ps of setup and 20 ps of hold margin on both sides of the pin, the link budgets do not overlap
+     - `make port_budgets` (r17, r19)
+     - met: all 16; the links leave the channel 2.1 ps of setup and 0.2 ps of hold
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r15)
+     - sign-off of the top (r19)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r15)
-     - met: flat +712.9 ps setup, +4.3 ps hold
+     - sign-off of each level, flat timing (r19)
+     - met: flat +719.0 ps setup, +9.0 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r15)
+     - sign-off of the top (r19)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r15)
+     - sign-off of the top (r19)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r15)
+     - sign-off of the top (r19)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r15)
-     - 53.1% (53.2% after the ECO)
+     - floorplan check of the routed partition (r19)
+     - 53.5% (53.6% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r15)
+     - floorplan check of the routed top (r19)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1128,7 +1430,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r15)
+     - sign-off of each level (r19)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1146,7 +1448,7 @@ the planned size. It is twice each level's estimate, because synthesis
 settings alone move a cell count by about half.
 
 Placed cells by class, counted by `make cell_classes CELL_STAGE=final` on the
-final databases of run r15 (the block counts the partition four times):
+final databases of run r17 (the block counts the partition four times):
 
 .. list-table::
    :header-rows: 1
@@ -1157,9 +1459,9 @@ final databases of run r15 (the block counts the partition four times):
      - `sarangi_top` own
      - block
    * - logic from synthesis (tie cells included)
-     - 17,415
-     - 13,851
-     - 83,511
+     - 17,281
+     - 13,827
+     - 82,951
    * - flip-flops
      - 6,065
      - 7,083
@@ -1169,45 +1471,51 @@ final databases of run r15 (the block counts the partition four times):
      - 31
      - 383
    * - clock tree buffers
-     - 657
-     - 424
-     - 3,052
+     - 682
+     - 548
+     - 3,276
    * - port buffers
      - 788
-     - 396
-     - 3,548
+     - 399
+     - 3,551
    * - electrical repair
-     - 169
-     - 780
-     - 1,456
+     - 178
+     - 1,127
+     - 1,839
    * - timing repair
-     - 933
-     - 2,710
-     - 6,442
+     - 1,015
+     - 3,575
+     - 7,635
    * - hold buffers
-     - 1,281
-     - 632
-     - 5,756
+     - 1,735
+     - 872
+     - 7,812
    * - **placed cells**
-     - **27,396**
-     - **25,907**
-     - **135,491**
+     - **27,832**
+     - **27,462**
+     - **138,790**
    * - taps and end caps (not counted above)
      - 1,790
      - 8,068
      - 15,228
 
-The ECO adds 221 gates and removes 130 in each partition, which gives 27,487
-placed cells a partition and 135,855 for the block (run r15).
+The ECO adds 221 gates and removes 131 in each partition, which gives 27,922
+placed cells a partition and 139,150 for the block (run r17). Release 1.1
+placed 135,491 (r15). Against it the block's hold cells grew by 2,056, its
+timing and electrical repair by 1,576 and its clock trees by 224, most of it
+for the delay bound under crosstalk, while synthesis gave 560 fewer cells,
+3,299 more in all. The block misses its
+ceiling of 138,000 by 790 cells (0.6%).
 
-Synthesis gives 23,690 cells a partition and 20,827 for the top's own logic.
-The partition's growth is mostly hold buffers at its ports: the south
-inputs arrive too early at FF for a positive minimum input delay, and the
-south outputs carry the top's hold requirement plus the 20 ps budget margin.
-The top's growth is mostly repeaters on the nets that cross the strip
-(shared-unit requests and responses, the context broadcast, ingress and
-egress), which the nets' slew needs. Run r10 traces the hold buffers to
-their causes and run r15 the repair cells.
+Synthesis gives 23,731 cells a partition and 20,827 for the top's own logic.
+The partition's growth is mostly hold buffers: at its ports, where the south
+inputs arrive too early at FF for a positive minimum input delay and the
+budgets keep a 20 ps margin on either side, and on paths that meet hold as
+extracted but not without their couplings. The top's growth is mostly
+repeaters on the nets that cross the strip (shared-unit requests and
+responses, the context broadcast, ingress and egress) and the repair that the
+delay bound asks on them. Run r10 traces the hold buffers to their causes and
+run r15 the repair cells.
 
 The design adds three margins:
 
@@ -1216,7 +1524,7 @@ The design adds three margins:
 * writeback 2 keeps at least 350 ps of setup slack at SS before the ECO, for the rounding logic (routed partition)
 * scan chains stay under 1,200 flip-flops (floorplan check)
 
-On the routed partition of r15, timed with the flow's constraints and its own
+On the routed partition of r17, timed with the flow's constraints and its own
 extraction, the worst path into writeback 2 (`u_mac.wb2_data_q`) has
-691.2 ps of setup slack at SS before the ECO. The longest chain holds
+637.3 ps of setup slack at SS before the ECO. The longest chain holds
 1,164 flip-flops.
