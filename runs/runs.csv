@@ -46,3 +46,4 @@ r19,6163e8b,sarangi_top,release sign-off (clean clone),84.2,0,10.5,,,91383,27462
 r19,6163e8b,flat,routed (sign-off extraction),52.3,0,9.0,,,,,shift +719.0 / +9.0; delay bound +31.2 / +5.3; every budget keeps its margin; 6760 nets over the peak-noise threshold; block 138790 placed cells
 r19,6163e8b,lane_part_eco,release sign-off (clean clone),24.4,0,9.0,,,13845,27922,SIGNOFF PASS; repair under the delay bound: 7 patch cells resized; 221 added 131 removed 663 nets rerouted; bound +4.6 / +2.6 ps; 29.22 mW
 r19,6163e8b,sarangi_top_eco,release sign-off (clean clone),84.2,0,10.5,,,,,SIGNOFF FAIL on frozen only (tool row); eco_top_frozen passes; flat +52.3 / +9.0 and bound +31.1 / +5.3 with the ECO'd partition; 6832 nets over the peak-noise threshold; block 140.42 mW; hand-off 36 views
+r20,6163e8b,lane_part,trials (flow views; not signed off),,,,,,,,peak-noise trials on the partition: 1389 nets over on the flow extraction; drivers sized up 1209; double spacing from global routing 570 (bound +5.3 / +5.1 ps); both 443; double spacing on the routed partition left 29984 router markers
