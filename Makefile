@@ -31,12 +31,12 @@ PART := lane_part
 TOP := sarangi_top
 LEVELS := $(PART) $(TOP)
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-  7_cts 8_global_route 9_detailed_route
+  7_cts 7_noise 8_global_route 9_detailed_route
 
 # LAYOUT STAGES
 # A level's own script is taken where it has one, else the common one.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
-FLOW_COMMON := flow/common/setup.tcl flow/common/package.tcl rtl/common/sarangi_pkg.sv
+FLOW_COMMON := flow/common/setup.tcl flow/common/noise_rule.tcl flow/common/package.tcl rtl/common/sarangi_pkg.sv
 PART_VIEWS := $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_slow.lib
 
 # Results repeat exactly only at a fixed thread count, so each level's stages
@@ -55,6 +55,7 @@ endef
 
 # Scripts that a stage sources besides the common ones.
 STAGE_SOURCES_7_cts := flow/common/scan_order.tcl
+STAGE_SOURCES_7_noise := flow/common/noise_screen.py scripts/glitch/glitch.py scripts/glitch/noise_thresholds.toml
 
 # A level's settings and the procedures its stages share.
 level_files = $(filter-out $(wildcard flow/$(1)/[0-9]*.tcl),$(wildcard flow/$(1)/*.tcl))
@@ -86,7 +87,8 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),5_scan_stitch,$(BUILD)/$(level)/4_global_place.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),7_cts,$(BUILD)/$(level)/6_detail_place.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
-  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),7_noise,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),CORNER=fast $(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_noise.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))))
 
 # FINAL VIEWS

@@ -158,3 +158,6 @@ proc repair_hold {args} {
   set_dont_use $::dont_use_cells
   repair_electrical
 }
+
+# NOISE RULE (flow/common/noise_rule.tcl)
+source flow/common/noise_rule.tcl

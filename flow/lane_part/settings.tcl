@@ -78,3 +78,13 @@ foreach vt $threshold_flavors {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# NOISE SCREEN (flow/common/7_noise.tcl)
+# At its threshold the screen lists 1,840 nets, which route with the rule
+# without overflow. At 0.6 (4,264 nets) the global routes grew by 29% and
+# missed setup by 170 ps on the estimates; at 0.9 (2,280 nets) the partition
+# kept 86 fewer nets over the bound, but the top rebuilt on it missed the
+# flat delay bound by 2.3 ps on a scan path (run r21).
+set noise_strict_ports {scan_en rst_n}
+set noise_screen_margin 1.0
+set noise_strict_margin 1.0

@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The route fails on any overflow left after its rounds, which stops the flow
 # ahead of detailed routing.
 rule_clock_nets
+rule_noise_nets
 global_route -verbose -congestion_report_file $build/8_congestion.rpt
 
 estimate_parasitics -global_routing

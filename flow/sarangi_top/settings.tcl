@@ -120,3 +120,14 @@ foreach vt $threshold_flavors {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# NOISE SCREEN (flow/common/7_noise.tcl)
+# The strip has room for the rule on few nets: with the 1,805 nets at 1.6 of
+# the threshold its global routes overflowed, and with the 964 at 1.8 the
+# routed top missed the delay bound by 21.5 ps after repair (run r21). Its
+# data nets take the rule from twice the threshold, its stricter nets from
+# the threshold.
+set noise_strict_ports {scan_en core_rst_n fab_rst_n}
+set noise_screen_margin 2.0
+set noise_strict_margin 1.0
+set noise_block_driver BUFx2_ASAP7_75t_R/Y   ;# the partition's outputs: BUFx2 and hold delay cells
