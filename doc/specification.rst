@@ -1147,6 +1147,9 @@ The flow meets the bound at its cause, where the couplings are made:
   registers too. Under the bound, the couplings of the launching clock's
   wires had cost up to 45 ps of setup on the top's register tree, more than
   any data net on the worst paths.
+* The nets that the noise screen lists take the same rule before the first
+  global route (Peak noise, Noise rule), which also lowers their couplings
+  under the delay bound.
 * The partition repairs hold on its routed wires alone: the passes on the
   tree's and the global routes' estimates left it 1,970 hold cells where
   1,670 served. The top repairs hold on the estimates as well, since on its
@@ -1353,9 +1356,51 @@ about three quarters of that sum (the partition's scan enable, 367 against
 485 mV on the release 1.1 layout). The aggressors' own wires barely slow
 them, since their wire delays are small against their 10 to 70 ps
 transitions: that refinement lowered the count by 2% on the release 1.1
-layout. The double-spacing rule of the clock nets is the only fix made for
-the noise. The nets over the threshold were not fixed, and the README lists
-this as open.
+layout.
+
+Noise rule
+~~~~~~~~~~
+
+Most nets over the threshold are long and coupled to parallel neighbours
+along much of their length, and their drivers are slow against the
+aggressors' edges, so the victim's peak is close to the share of its
+capacitance that couples to switching nets. A stronger driver barely lowers
+it (run r20: 1,205 drivers sized up took 180 of 1,389 partition nets off the
+list), while spacing the victim from its neighbours lowers the coupling
+itself. The flow therefore gives the nets that a screen finds the clock
+nets' double-spacing rule before the first global route, where the router
+can still make room for it; on the routed partition the rule did not fit
+(run r20).
+
+The screen (stage `7_noise`) routes the built tree's placement once,
+extracts it with every coupling kept and takes each signal net as a lumped
+victim: its capacitance C, couplings included, held by its driver's holding
+resistance R, the Liberty slope that the bound uses. Each aggressor ramps
+over its driver's fastest transition t at FF and injects through its
+coupling Cc, and the peaks add::
+
+    V = sum over aggressors of VDD * Cc / C * (R C / t) * (1 - exp(-t / (R C)))
+
+which tends to Devgan's bound for a fast victim and to the charge share for a
+slow one. The screen leaves out the victim's wire resistance, which raises
+the bound at the far receivers, and runs at FF alone. A net is listed when
+its peak reaches a share of its threshold: the partition's nets at the
+threshold, the top's data nets at twice it, the top's stricter nets (scan
+enable and reset trees, reset synchronizer outputs, the nets into the
+synchronizers' first stages) at the threshold. A net that a partition
+drives takes a BUFx2's holding resistance at the top, since the partition's
+timing view gives none. The next stage starts again from the tree, so the
+trial route leaves nothing but its list.
+
+The shares come from the routes (run r21). The partition takes the rule on
+1,840 nets for 13% more global-route wire and no overflow; from 0.6 of the
+threshold (4,264 nets) its global routes grew by 29% and missed setup by
+170 ps. The top's strip has room for a few hundred: its 391 nets cost 3% of
+wire, while 1,805 nets overflowed its global routes and 964 left the routed
+top 21.5 ps short of the delay bound. Most of the top's victims are buffers
+that the repairs on global routes insert after the tree, which the screen
+cannot name. The nets over the threshold that remain stay open, and the
+README lists them.
 
 
 Targets
