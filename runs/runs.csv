@@ -47,3 +47,6 @@ r19,6163e8b,flat,routed (sign-off extraction),52.3,0,9.0,,,,,shift +719.0 / +9.0
 r19,6163e8b,lane_part_eco,release sign-off (clean clone),24.4,0,9.0,,,13845,27922,SIGNOFF PASS; repair under the delay bound: 7 patch cells resized; 221 added 131 removed 663 nets rerouted; bound +4.6 / +2.6 ps; 29.22 mW
 r19,6163e8b,sarangi_top_eco,release sign-off (clean clone),84.2,0,10.5,,,,,SIGNOFF FAIL on frozen only (tool row); eco_top_frozen passes; flat +52.3 / +9.0 and bound +31.1 / +5.3 with the ECO'd partition; 6832 nets over the peak-noise threshold; block 140.42 mW; hand-off 36 views
 r20,6163e8b,lane_part,trials (flow views; not signed off),,,,,,,,peak-noise trials on the partition: 1389 nets over on the flow extraction; drivers sized up 1209; double spacing from global routing 570 (bound +5.3 / +5.1 ps); both 443; double spacing on the routed partition left 29984 router markers
+r21,d4ae240,lane_part,trials (flow views; not signed off),1.7,,7.9,0,0,,27951,slack under the delay bound; noise rule from a screen of a trial route: 1840 nets at the threshold; 560 partition nets over on the flow extraction (1389 before); at 0.6 of the threshold 4264 nets grew global routes by 29% and missed setup by 170 ps; at 0.9 2280 nets left 474 over
+r21,d4ae240,sarangi_top,trials (flow views; not signed off),38.4,,5.2,0,0,,26385,slack under the delay bound; noise rule on 391 nets (data at twice the threshold, stricter nets at it); 3214 top nets over (4042 before) and 702 across the pins (564); at 1.0 and 1.6 the strip overflowed; at 1.8 the bound after repair was -21.5 ps
+r21,d4ae240,flat,trials (flow views; not signed off),38.3,,3.6,,,,138189,slack under the delay bound of trial A; block cells; 4476 nets over the peak-noise bound on the flow extraction (5995 before); trial C (partition at 0.9) missed the flat bound by 2.3 ps on a scan path
