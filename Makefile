@@ -31,7 +31,7 @@ PART := lane_part
 TOP := sarangi_top
 LEVELS := $(PART) $(TOP)
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-  7_cts 7_noise 8_global_route 9_detailed_route
+  7_cts 8_global_route 9_detailed_route
 
 # LAYOUT STAGES
 # A level's own script is taken where it has one, else the common one.
@@ -67,6 +67,15 @@ $(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(1)-$(2)) $(4)
 	$$(call run_stage,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(2).log,$(5))
 endef
 
+# The noise screen's trial route keeps only its list of nets for the next
+# stage (flow/common/7_noise.tcl), so its target is that list.
+# noise_rule LEVEL EXTRA [ENVIRONMENT]
+define noise_rule
+$(call content_stamp,$(1)-7_noise,$(call stage_script,$(1),7_noise) $(call level_files,$(1)) $(FLOW_COMMON) $(STAGE_SOURCES_7_noise))
+$(BUILD)/$(1)/7_noise_nets.txt: $(BUILD)/$(1)/7_cts.odb $(call stamp,$(1)-7_noise) $(2)
+	$$(call run_stage,$(1),$(call stage_script,$(1),7_noise),$(BUILD)/$(1)/7_noise.log,CORNER=fast $(3))
+endef
+
 # The top's stages read the partition's slow and fast timing views, and its
 # layout stages time the partition by its budget views (flow/common/budget_view.py),
 # so that the top keeps each port budget's margin whatever the partition does
@@ -87,8 +96,8 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),5_scan_stitch,$(BUILD)/$(level)/4_global_place.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),6_detail_place,$(BUILD)/$(level)/5_scan_stitch.odb,$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),7_cts,$(BUILD)/$(level)/6_detail_place.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
-  $(eval $(call stage_rule,$(level),7_noise,$(BUILD)/$(level)/7_cts.odb,$(call level_inputs,$(level)),CORNER=fast $(STAGE_ENV_$(level)))) \
-  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_noise.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
+  $(eval $(call noise_rule,$(level),$(call level_inputs,$(level)),$(STAGE_ENV_$(level)))) \
+  $(eval $(call stage_rule,$(level),8_global_route,$(BUILD)/$(level)/7_cts.odb,$(BUILD)/$(level)/7_noise_nets.txt $(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))) \
   $(eval $(call stage_rule,$(level),9_detailed_route,$(BUILD)/$(level)/8_global_route.odb,$(call level_inputs,$(level)),$(TREE_CORNERS) $(STAGE_ENV_$(level)))))
 
 # FINAL VIEWS

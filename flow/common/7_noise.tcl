@@ -9,7 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # glitches: it is routed, extracted with every coupling kept and screened
 # (flow/common/noise_screen.py). The next stage starts again from the tree
 # and gives the listed nets the rule ahead of its first global route. Nothing
-# of this route is kept but its list of nets and its database for inspection.
+# of this route is kept but its list of nets, each net's screened peak and the
+# drivers' transitions: its database and extraction would take 400 MB of the
+# build for nothing that a later step reads.
 # The screen runs at the fast corner alone (CORNER=fast), where the holding
 # resistances and the aggressors' transitions are smallest and the bound
 # fails on about as many nets as at the slow one.
@@ -45,5 +47,6 @@ exec python3 flow/common/noise_screen.py --spef $build/7_noise.spef \
   --liberty-dir $platform/lib/NLDM --thresholds scripts/glitch/noise_thresholds.toml \
   --corner [dict get {slow SS fast FF typical TT} $corner] --margin $noise_screen_margin --strict-margin $noise_strict_margin \
   {*}[concat {*}[lmap block $block_masters {list --block $block $noise_block_driver}]] \
-  --output $build/7_noise_nets.txt --dump $build/7_noise_peaks.txt >@ stdout 2>@ stderr
-write_db $build/7_noise.odb
+  --output $build/7_noise_nets.tmp --dump $build/7_noise_peaks.txt >@ stdout 2>@ stderr
+file delete $build/7_noise.spef
+file rename -force $build/7_noise_nets.tmp $build/7_noise_nets.txt

@@ -57,8 +57,11 @@ proc bound_slack {label} {
 }
 
 set block [ord::get_db_block]
+# A level may keep more hold in hand here (coupling_hold_margin), where the
+# flow's extraction reads less coupling than sign-off's.
+set bound_hold_margin [expr {[info exists coupling_hold_margin] ? $coupling_hold_margin : $hold_margin}]
 lassign [bound_slack "before repair"] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $bound_hold_margin} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -66,7 +69,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   global_route -start_incremental
   repair_electrical
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  repair_hold -hold_margin $hold_margin -skip_cell_moves
+  repair_hold -hold_margin $bound_hold_margin -skip_cell_moves
 
   set changed {}
   set moving [dict create]

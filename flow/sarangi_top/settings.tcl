@@ -109,6 +109,11 @@ set scan_order_late_share 10.0   ;# ps, steps reported as late
 # TIMING REPAIR
 set setup_margin 10.0        ;# ps
 set hold_margin 5.0          ;# ps
+# Under the delay bound the routed top's hold read 5.1 ps on the flow's
+# extraction and 0.2 ps on sign-off's, which holds more coupling on the
+# ingress data's input nets; flat it was -2.5 ps (run r22). The repair after
+# routing keeps 12 ps in hand.
+set coupling_hold_margin 12.0 ;# ps
 set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
 set hold_after_route_only 0  ;# 1,400 more cells without the earlier passes
 
