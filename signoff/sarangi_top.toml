@@ -461,8 +461,9 @@ name = "scan_chains_crossed"
 build = "python3 tests/cases/restitch_scan.py build/sarangi_top/final.v cross --chain 25 --other 28"
 command = "make scan_shift-sarangi_top SCAN_STAGE=final"
 says = "SCAN SHIFT FAIL 2 of 31 chains"
-needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.v",
-  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib", "build/sarangi_top/final.v"]
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.*",
+  "build/lane_part/final_coupled.spef", "build/lane_part/lane_part.lef", "build/lane_part/lane_part_*.lib",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/sarangi_top/final.*", "build/sarangi_top/final_coupled.spef"]
 
 # A control flip-flop without reset leaves an AHB output unknown.
 [[fault]]
@@ -478,8 +479,9 @@ name = "channel_widened"
 build = "make edit_layout EDIT_SCRIPT=tests/cases/widen_channel.tcl"
 command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
 says = "CHECK FAIL partition_row"
-needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
-  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.*",
+  "build/lane_part/final_coupled.spef", "build/lane_part/lane_part.lef", "build/lane_part/lane_part_*.lib",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/sarangi_top/final.*", "build/sarangi_top/final_coupled.spef"]
 
 # Two ingress data pins swapped against the fabric's order.
 [[fault]]
@@ -487,8 +489,9 @@ name = "pin_order_swapped"
 build = "make edit_layout EDIT_SCRIPT=tests/cases/swap_pins.tcl"
 command = "make check_floorplan-sarangi_top CHECK_STAGE=final"
 says = "CHECK FAIL pin_order"
-needs = ["build/lane_part/synth.v", "build/lane_part/*.odb",
-  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/lane_part/lane_part_slow.lib"]
+needs = ["build/lane_part/synth.v", "build/lane_part/*.odb", "build/lane_part/final.*",
+  "build/lane_part/final_coupled.spef", "build/lane_part/lane_part.lef", "build/lane_part/lane_part_*.lib",
+  "build/sarangi_top/synth.v", "build/sarangi_top/*.odb", "build/sarangi_top/final.*", "build/sarangi_top/final_coupled.spef"]
 
 # The partition's placed netlist, without its clock tree and repair, read
 # with the routed partition's parasitics. Flat timing fails on the nets,
