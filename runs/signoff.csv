@@ -66,7 +66,7 @@ sarangi_top_eco,exceptions,15
 sarangi_top_eco,hold_slack_ns,0.01343
 sarangi_top_eco,max_delays_ns,1
 sarangi_top_eco,period_ns,1
-sarangi_top_eco,power_mw,23.5934
+sarangi_top_eco,power_mw,140.678
 sarangi_top_eco,setup_slack_ns,0.05656
 sarangi_top_eco,synth_cells,20827
 sarangi_top_eco,timed_endpoints,32122
