@@ -541,13 +541,14 @@ needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
 
 # One net of the top on the worst shift-mode path (the register port's
 # response flag into the AHB state machine) with its coupling capacitances
-# scaled four hundredfold in the top's SS parasitics. Plain timing still passes
-# at that value, and the coupling bound, which doubles them, fails: on the top
-# of run r21 that is +233.6 against -246.3 ps, where two hundredfold left the
-# bound at +225.7 ps.
+# scaled 250-fold in the top's SS parasitics. Plain timing still passes at
+# that value, and the coupling bound, which doubles them, fails: on the top of
+# run r22 that is +200.2 against -313.3 ps. The factor follows the top's
+# layout: four hundredfold made plain timing fail too there (-105.1 ps), and
+# two hundredfold had left the bound at +225.7 ps on the top of run r21.
 [[fault]]
 name = "coupling_victim"
-build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 400"
+build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 250"
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make coupled_timing-sarangi_top-shift-slow"
 says = "XTALK FAIL sarangi_top shift slow setup"
 needs = ["build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/lane_part_slow.lib"]
