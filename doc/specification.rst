@@ -1384,23 +1384,29 @@ coupling Cc, and the peaks add::
 which tends to Devgan's bound for a fast victim and to the charge share for a
 slow one. The screen leaves out the victim's wire resistance, which raises
 the bound at the far receivers, and runs at FF alone. A net is listed when
-its peak reaches a share of its threshold: the partition's nets at the
-threshold, the top's data nets at twice it, the top's stricter nets (scan
-enable and reset trees, reset synchronizer outputs, the nets into the
-synchronizers' first stages) at the threshold. A net that a partition
+its peak reaches a share of its threshold: the top's data nets at twice
+it, the top's stricter nets (scan enable and reset trees, reset synchronizer
+outputs, the nets into the synchronizers' first stages) at the threshold.
+The partition's nets take no rule (below). A net that a partition
 drives takes a BUFx2's holding resistance at the top, since the partition's
 timing view gives none. The next stage starts again from the tree, so the
 trial route leaves nothing but its list.
 
-The shares come from the routes (run r21). The partition takes the rule on
-1,840 nets for 13% more global-route wire and no overflow; from 0.6 of the
-threshold (4,264 nets) its global routes grew by 29% and missed setup by
-170 ps. The top's strip has room for a few hundred: its 391 nets cost 3% of
-wire, while 1,805 nets overflowed its global routes and 964 left the routed
-top 21.5 ps short of the delay bound. Most of the top's victims are buffers
-that the repairs on global routes insert after the tree, which the screen
-cannot name. The nets over the threshold that remain stay open, and the
-README lists them.
+The shares come from the routes (run r21). The top's strip has room for a
+few hundred nets: its 391 cost 3% of wire, while 1,805 nets overflowed its
+global routes and 964 left the routed top 21.5 ps short of the delay bound.
+Most of the top's victims are buffers that the repairs on global routes
+insert after the tree, which the screen cannot name. The partition took the
+rule on 1,840 nets at the threshold for 13% more global-route wire and no
+overflow, and its count over the bound fell from 1,618 to 790 on sign-off's
+extraction (run r22); from 0.6 of the threshold (4,264 nets) its global
+routes grew by 29% and missed setup by 170 ps. But the rounding ECO, routed
+on that partition, moved 2,438 nets against its goal of 700, since the
+router clears its way around the patch through the spaced wires; with the
+rule on 431 nets it moved 1,063, and 663 without the rule (run r22). The
+partition therefore takes no rule until the ECO's route holds the other
+wires. The nets over the threshold that remain stay open, and the README
+lists them.
 
 
 Targets

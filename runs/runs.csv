@@ -50,3 +50,8 @@ r20,6163e8b,lane_part,trials (flow views; not signed off),,,,,,,,peak-noise tria
 r21,d4ae240,lane_part,trials (flow views; not signed off),1.7,,7.9,0,0,,27951,slack under the delay bound; noise rule from a screen of a trial route: 1840 nets at the threshold; 560 partition nets over on the flow extraction (1389 before); at 0.6 of the threshold 4264 nets grew global routes by 29% and missed setup by 170 ps; at 0.9 2280 nets left 474 over
 r21,d4ae240,sarangi_top,trials (flow views; not signed off),38.4,,5.2,0,0,,26385,slack under the delay bound; noise rule on 391 nets (data at twice the threshold, stricter nets at it); 3214 top nets over (4042 before) and 702 across the pins (564); at 1.0 and 1.6 the strip overflowed; at 1.8 the bound after repair was -21.5 ps
 r21,d4ae240,flat,trials (flow views; not signed off),38.3,,3.6,,,,138189,slack under the delay bound of trial A; block cells; 4476 nets over the peak-noise bound on the flow extraction (5995 before); trial C (partition at 0.9) missed the flat bound by 2.3 ps on a scan path
+r22,1f55f9e,lane_part,release attempt (clean clone),22.1,0,8.5,,,13845,27951,SIGNOFF FAIL on faults (slvt_share copy lacked the SPEF) and record (wire length +8.3%); noise rule on 1840 nets; 790 partition nets over the peak-noise bound (1618 in r19)
+r22,1f55f9e,sarangi_top,release attempt (clean clone),68.2,0,10.0,,,91383,26385,SIGNOFF FAIL on levels faults (three uncaught in copies that lacked large files) and record; 3608 top nets over the peak-noise bound (4485 in r19)
+r22,1f55f9e,lane_part_eco,release attempt (clean clone),21.9,0,8.5,,,13845,,SIGNOFF FAIL on goals (2438 nets rerouted; at most 700) frozen (except list) and record; on a partition with the rule on 431 nets the ECO rerouted 1063
+r22,1f55f9e,flat,routed (sign-off extraction),64.2,0,8.5,,,,138189,delay bound flat hold -2.5 ps (ingress data input nets); budgets pass; 5233 nets over the peak-noise bound
+r22,d2748d5,sarangi_top,main rebuilt (--only sign-off runs; not released),65.9,0,14.7,,,91383,27073,partition as release 1.2; top rule on 444 nets and 12 ps hold margin under the bound; bound +27.9 / +11.0 (flat +28.9 / +7.1); 2 port budgets short (south inputs -min 17.3 of 20; scan outputs -max 41.4 of 50); 5939 nets over the peak-noise bound; block 138401 cells

@@ -148,7 +148,7 @@ except = [
   "_32571_",  # INVx1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
   "_32572_",  # AO21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 30)
   "_32573_",  # AOI21x1_ASAP7_75t_R: gate of the old wb2_data_q select (lane 1 bit 31)
-  "hold4533",  # HB1xp67_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 31)
+  "hold4061",  # HB1xp67_ASAP7_75t_R: gate of the old wb2_data_q select (lane 0 bit 31)
   "rebuffer384",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 0, lane 1 bit 1, lane 1 bit 2 and 13 more)
   "rebuffer385",  # BUFx3_ASAP7_75t_R: repair buffer of the old wb2_data_q select (lane 1 bit 16, lane 1 bit 17, lane 1 bit 18 and 13 more)
 ]

@@ -80,11 +80,12 @@ foreach vt $threshold_flavors {
 }
 
 # NOISE SCREEN (flow/common/7_noise.tcl)
-# At its threshold the screen lists 1,840 nets, which route with the rule
-# without overflow. At 0.6 (4,264 nets) the global routes grew by 29% and
-# missed setup by 170 ps on the estimates; at 0.9 (2,280 nets) the partition
-# kept 86 fewer nets over the bound, but the top rebuilt on it missed the
-# flat delay bound by 2.3 ps on a scan path (run r21).
+# The partition takes no noise rule, so both shares are out of reach. With
+# the rule on the 1,840 nets that the screen lists at the threshold its count
+# over the peak-noise bound fell from 1,618 to 790 (run r22), but the
+# rounding ECO then rerouted 2,438 nets against its goal of 700, and 1,063
+# with the rule on 431 nets (1.6 of the threshold), against 663 without it:
+# the router clears its way around the patch through the spaced wires.
 set noise_strict_ports {scan_en rst_n}
-set noise_screen_margin 1.0
-set noise_strict_margin 1.0
+set noise_screen_margin inf
+set noise_strict_margin inf
