@@ -191,8 +191,11 @@ What is open
   ECO routed as it is. Routing the patch with every other wire held as
   fixed metal (the other nets made special in a scratch session, the patch's
   wiring spliced back) is the way left; it was not tried.
-* The two port budgets above, which main's top misses; main has not been
-  through a release run.
+* The two port budgets above, which main's top misses: the hold side of
+  the south inputs at `u_part1/rst_n` (the top's share 17.9 ps at FF) and
+  the setup side of the scan outputs at `u_part0/scan_out[2]` (the top's
+  share 718.6 ps at SS, on its way to the scan output port); main has not
+  been through a release run.
 * The planted coupling fault's factor follows the top's layout: four
   hundredfold made plain timing fail too on main's top (-105.1 ps), and it
   is 250-fold now (+200.2 ps plain, -313.3 ps under the bound, run by hand
