@@ -33,10 +33,14 @@ Results
    * - `sarangi_top_eco`
      - SIGNOFF FAIL
      - frozen, its 'tool:' row, which the command still declines with
-       "frozen.start is the final layout itself", and the items that follow
-       from the partition's failures
+       "frozen.start is the final layout itself"; levels (the ECO'd
+       partition's run failed); record (wire length)
 
-Every other sign-off item of the four configurations passed: partition
+`make final_checks` failed on the delay bound and the peak-noise bound
+(below), `make final_checks_eco` on the same two and on `eco_top_frozen`,
+which stands in for the tool row only when the frozen top's sign-off has
+passed. `make handoff` wrote its views. Every other sign-off item of the
+four configurations passed: partition
 setup +22.1 ps and hold +8.5 ps, top +68.2 / +10.0 ps. Of the own checks,
 flat timing passed (func +64.2 / +8.5 ps, shift +716.8 / +8.5 ps), as did
 clock insertion (partition pin skew 2.9 / 2.2 / 1.9 ps at SS / TT / FF,
