@@ -192,9 +192,17 @@ What is open
   nets first. A partition built with the screen's share at 1.6 of the
   threshold, whose rule took 431 nets, still had 1,063 nets rerouted by the
   ECO, so the goal leaves room for almost no rule near the patch with the
-  ECO routed as it is. Routing the patch with every other wire held as
-  fixed metal (the other nets made special in a scratch session, the patch's
-  wiring spliced back) is the way left; it was not tried.
+  ECO routed as it is. A probe of the ECO's route on the partition with the
+  rule held every other net's wires as fixed special metal for the route
+  and gave them back afterwards (a scratch script, not in the flow; its
+  repair stage not run). With every other net held, the router found no
+  access to 9 of the patch's pins. With the 1,298 nets that have a pin on a
+  patch cell left free it routed clean and changed 630 existing nets, so
+  that the count the goal takes (changed nets with the 221 added and 131
+  removed cells' nets, 663 on release 1.2's partition, whose route changed
+  311) would be about 982; with the 2,930 nets that have a pin within 1 um
+  left free it changed 1,134. Holding the wires cuts the count but not to
+  the goal.
 * The two port budgets above, which main's top misses: the hold side of
   the south inputs at `u_part1/rst_n` (the top's share 17.9 ps at FF) and
   the setup side of the scan outputs at `u_part0/scan_out[2]` (the top's
