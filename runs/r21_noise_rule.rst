@@ -127,3 +127,10 @@ What limits it
   layout were not on its list.
 * The rule changes the cell count little: the block's count moved by -601
   and +49 in trials A and C, within the top's known swing between rebuilds.
+
+Later
+-----
+
+Run r22 found that the rounding ECO, routed on trial A's partition, moves
+2,438 nets against its goal of 700, and the partition's rule was taken off
+again; the top keeps its rule (`runs/r22_release_attempt.rst`).

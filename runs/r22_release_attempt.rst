@@ -212,3 +212,12 @@ What is open
   hundredfold made plain timing fail too on main's top (-105.1 ps), and it
   is 250-fold now (+200.2 ps plain, -313.3 ps under the bound, run by hand
   on the flow's views).
+
+Files
+-----
+
+`runs/r22_signoff_excerpt.txt` holds the sign-off verdicts and failing
+items of the release attempt and the own checks' lines of both parts above.
+`runs/r22_sarangi_top_routed.png` is main's routed top of this run (the
+flow's picture script on `build/sarangi_top/final.def`); the README's
+picture stays release 1.2's ECO'd top.
