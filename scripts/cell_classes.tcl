@@ -114,7 +114,9 @@ proc classify {inst} {
   if {[regexp {^(BUF|INV)} $cell] && [drives_clock $inst]} {
     return clock_tree
   }
-  if {[regexp {^hold\d+$} $name]} {
+  # The hold repair's cells, and those that the top's port budget repair
+  # puts ahead of the partition's inputs.
+  if {[regexp {^(budget_)?hold\d+$} $name]} {
     return hold
   }
   foreach {class prefixes} $::repair_prefixes {

@@ -111,11 +111,28 @@ set setup_margin 10.0        ;# ps
 set hold_margin 5.0          ;# ps
 # Under the delay bound the routed top's hold read 5.1 ps on the flow's
 # extraction and 0.2 ps on sign-off's, which holds more coupling on the
-# ingress data's input nets; flat it was -2.5 ps (run r22). The repair after
-# routing keeps 12 ps in hand.
-set coupling_hold_margin 12.0 ;# ps
+# ingress data's input nets; flat it was -2.5 ps (run r22). With 12 ps kept in
+# hand on the ingress data's paths alone, the path from scan_in[27] lost 48 ps
+# without its couplings and read -2.9 ps (run r23). So the repair after
+# routing keeps 12 ps in hand on the paths from the top's data inputs, and
+# the flow's 5 ps on every other path; kept on every path, the 12 ps cost 609
+# cells on the top of run r21's trial A.
+set coupling_hold_ports {in_valid in_data* out_ready scan_in* ahb_*}
+set coupling_hold_port_margin 12.0 ;# ps
 set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
 set hold_after_route_only 0  ;# 1,400 more cells without the earlier passes
+
+# PORT BUDGETS (flow/sarangi_top/port_budget_repair.tcl)
+# The margins that the budget check asks of every budget, and the allowance
+# on the outputs that reach the top's own ports: those are timed from the
+# register nearest the mean clock arrival, which the top alone and the
+# assembled design pick apart: 13.1 ps later in the top alone at SS on the
+# top of run r22 (u_sequencer.ctx_word[100] against
+# g_part[0].u_station.ctx_valid, run r23).
+set budget_setup_margin 50.0  ;# ps
+set budget_hold_margin 20.0   ;# ps
+set budget_port_allowance 15.0 ;# ps
+set budget_hold_cell HB1xp67_ASAP7_75t_R
 
 # FILL
 # Each threshold flavor has its own implant, so each needs its own fillers.
