@@ -804,10 +804,39 @@ view (`flow/common/budget_view.py`): the south edge outputs are driven at the
 latest time their budget allows the partition, plus the setup margin, and the
 inputs must arrive by their budget less the margin. The top is then built to
 keep each setup margin whatever the partition does within its budget, instead
-of using the slack that the partition happens to leave. The trial that held
-the hold minimums the same way, and the scan ports too, cost 3,744 more hold
-cells at the top and missed the top's setup at its own scan ports (r17), so
-the hold budgets are held by measurement alone.
+of using the slack that the partition happens to leave. The view cannot hold
+the rest. Held the same way, the hold minimums cost 3,744 more hold cells at
+the top (r17) and about 4,000 on main's top (r23), most of them on strip nets
+that meet their budget once their couplings count, which the repairs before
+and after routing leave out or remove. Held in the view, the scan outputs
+read 38 ps shorter of their budget than the flat measurement, since the
+view's clock-to-output tables are shifted at their smallest entry and take
+the timer's late derate on top, and the top's repair left them 85 ps short
+under the delay bound's reading (r23).
+
+So the top's routing stage repairs the port budgets on the routed top
+(`flow/sarangi_top/port_budget_repair.tcl`). It extracts the routed top with
+every coupling at its extracted value, as the budget check reads the
+assembled design, and sets the partition's arcs at the budgets in each
+instance. Each output toward the top (south edge, shared units, scan) gets a
+clock-to-output arc that puts its data on the pin at the instance's mean
+register clock plus the period less the budget plus the 50 ps margin; each
+input toward the top (south edge, shared units) gets a hold check at the
+mean register clock plus the budget's minimum plus the 20 ps margin. The
+mean register clock is the clock pin's mean arrival plus the insertion of the
+partition's own view at the pin's slew, within 3 ps of the flat design's
+mean over the registers on main's pair. The arcs take the timer's late
+derate, so each is set, read back and set again. Outputs under the flow's
+10 ps setup margin are sized and buffered; inputs under its 5 ps hold margin
+take one hold cell each just outside the pin. The timer's hold repair, given
+these checks, put every held pin 18 ps past its margin (767 cells for two
+pins under it, r23), so it is not used here. The scan outputs reach the
+top's own ports, which the constraints time from the register nearest the
+mean clock arrival: the top alone picks another register than the assembled
+design, 13.1 ps later at SS on main's pair, so those outputs keep a further
+15 ps. On main's pair of run r23 the repair added 107 hold cells and sized 9
+cells, and every budget kept its margin (below). The outputs' hold and the
+inputs' setup keep their margins by measurement alone.
 
 `make port_budgets` prints, for every group, the committed budget, the
 generated one and the margin the committed one keeps, and the room the link
@@ -1150,6 +1179,14 @@ The flow meets the bound at its cause, where the couplings are made:
 * The nets that the noise screen lists take the same rule before the first
   global route (Peak noise, Noise rule), which also lowers their couplings
   under the delay bound.
+* Sign-off's extraction holds more coupling than the flow's on the nets from
+  the top's data input ports, so hold without couplings reads lower there at
+  sign-off: -2.5 ps flat on the ingress data with the flow's 5 ps (r22), and
+  -2.9 ps on the path from `scan_in[27]` with 12 ps kept on the ingress data
+  alone (r23). The top's repair after routing keeps 12 ps of hold in hand on
+  every path from its data inputs (the capturing registers take the extra
+  7 ps as hold uncertainty for the repair) and its 5 ps elsewhere; kept on
+  every path, the 12 ps cost 609 cells (r21).
 * The partition repairs hold on its routed wires alone: the passes on the
   tree's and the global routes' estimates left it 1,970 hold cells where
   1,670 served. The top repairs hold on the estimates as well, since on its

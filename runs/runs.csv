@@ -55,3 +55,4 @@ r22,1f55f9e,sarangi_top,release attempt (clean clone),68.2,0,10.0,,,91383,26385,
 r22,1f55f9e,lane_part_eco,release attempt (clean clone),21.9,0,8.5,,,13845,,SIGNOFF FAIL on goals (2438 nets rerouted; at most 700) frozen (except list) and record; on a partition with the rule on 431 nets the ECO rerouted 1063
 r22,1f55f9e,flat,routed (sign-off extraction),64.2,0,8.5,,,,138189,delay bound flat hold -2.5 ps (ingress data input nets); budgets pass; 5233 nets over the peak-noise bound
 r22,5e440e8,sarangi_top,main rebuilt with the partition rule off (--only sign-off runs; not released),65.9,0,14.7,,,91383,27073,partition as release 1.2; top rule on 444 nets and 12 ps hold margin under the bound; bound +27.9 / +11.0 (flat +28.9 / +7.1); 2 port budgets short (south inputs -min 17.3 of 20; scan outputs -max 41.4 of 50); 5939 nets over the peak-noise bound; block 138401 cells
+r23,562f567,sarangi_top,main rebuilt with the port budget repair (--only sign-off runs; not released),77.6,0,9.1,,,91383,26661,top rule on; 12 ps hold margin on the data inputs' paths only; 107 budget hold cells; every port budget keeps its margin (south inputs -min 22.6; scan outputs -max 53.6); bound top +28.2 / +6.2 (flat +30.1 / +6.2); 5945 nets over the peak-noise bound; block 137989 cells (138349 after the ECO)
