@@ -842,7 +842,7 @@ inputs' setup keep their margins by measurement alone.
 generated one and the margin the committed one keeps, and the room the link
 budgets leave the channel, and fails where a committed budget keeps less
 than its margin or the link budgets overlap. On the signed-off pair of run
-r17 every budget keeps its margin:
+r23 every budget keeps its margin:
 
 .. list-table::
    :header-rows: 1
@@ -855,59 +855,59 @@ r17 every budget keeps its margin:
      - setup margin (ps)
      - hold margin (ps)
    * - south inputs (context, stream, reset)
-     - 302.9
-     - 20.1
+     - 313.9
+     - 17.6
      - 505 / -5
-     - 202.1
-     - 25.1
-   * - south outputs (stream, context done)
-     - 270.5
-     - -41.8
-     - 485 / -65
-     - 214.5
-     - 23.2
-   * - shared-unit inputs (responses, credits)
-     - 349.5
+     - 191.1
      - 22.6
+   * - south outputs (stream, context done)
+     - 248.2
+     - -37.9
+     - 485 / -65
+     - 236.8
+     - 27.1
+   * - shared-unit inputs (responses, credits)
+     - 352.4
+     - 24.2
      - 565 / -5
-     - 215.5
-     - 27.6
+     - 212.6
+     - 29.2
    * - shared-unit outputs (requests)
-     - 410.3
-     - -3.0
+     - 414.7
+     - 5.1
      - 630 / -25
-     - 219.7
-     - 22.0
+     - 215.3
+     - 30.1
    * - link inputs
-     - 259.7
-     - 40.8
+     - 259.2
+     - 41.5
      - 440 / 10
-     - 180.3
-     - 30.8
+     - 180.8
+     - 31.5
    * - link outputs
-     - 422.6
-     - 34.9
+     - 421.1
+     - 35.3
      - 575 / -5
-     - 152.4
-     - 39.9
+     - 153.9
+     - 40.3
    * - scan inputs
-     - 614.5
-     - 16.2
+     - 605.6
+     - 17.3
      - 690 / -20
-     - 75.5
-     - 36.2
+     - 84.4
+     - 37.3
    * - scan outputs
-     - 677.5
-     - 18.1
+     - 706.4
+     - 15.5
      - 760 / -5
-     - 82.5
-     - 23.1
+     - 53.6
+     - 20.5
 
 The hold column gives, for inputs, the earliest arrival after the mean. For
 outputs it gives the mean less the top's earliest required time, so a
 negative value is the time after the mean before which the data must not
-change at the pin. The links leave the channel 2.1 ps of setup and 0.2 ps of
-hold beyond its own delay (6.2 ps at SS) and the 6.7 ps between the
+change at the pin. The links leave the channel 6.2 ps of setup and 3.0 ps of
+hold beyond its own delay (6.0 ps at SS) and the 2.8 ps between the
 partitions' mean clock arrivals. The margins of the outputs still hold the
 top's 30 ps setup uncertainty, which the partition's constraints apply again,
 and an input share is followed by the delay of the partition's driving cell.
@@ -929,8 +929,8 @@ In functional mode `scan_en` is held low and has no timed path, the two
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
 do not count.
 
-The figures come from the signed-off pair of run r17 (partition DEF
-95234257, top DEF 89a8dd86). They rest on the SRAMs' typical-only models and
+The figures come from the signed-off pair of run r23 (partition DEF
+95234257, top DEF 0622b416). They rest on the SRAMs' typical-only models and
 are estimates.
 
 Power
@@ -1192,7 +1192,7 @@ The flow meets the bound at its cause, where the couplings are made:
   1,670 served. The top repairs hold on the estimates as well, since on its
   routed wires alone it took 1,400 more cells (r17).
 
-On the pair of run r17 the bound passes at every level and flat, in both
+On the pair of run r23 the bound passes at every level and flat, in both
 modes (ps):
 
 .. list-table::
@@ -1210,22 +1210,27 @@ modes (ps):
      - +9.0
      - +2.6
    * - `sarangi_top` with the partition's views
-     - +76.1
-     - +50.2
-     - +10.5
-     - +5.5
+     - +60.6
+     - +28.2
+     - +9.1
+     - +6.2
    * - flat
      - +52.3
-     - +31.2
+     - +30.1
      - +9.0
-     - +5.3
+     - +6.2
 
 Shift mode keeps more than 700 ps of setup at the top and flat and gives the
-same hold. The worst flat setup path under the bound runs inside `u_part3`
-and loses 37.4 ps on its clocks, the worst flat hold path enters at the
-ingress data pins and loses 20.6 ps on them. The partition's figures alone
-read a few ps apart from its sign-off's, because the check reads the
-constraints ahead of the parasitics, as the flat timing does.
+same hold. The worst flat setup path under the bound runs from the read data
+of unit 1's seed SRAM into its row register (+147.5 ps extracted) and loses
+26.2 ps on its clocks; the worst flat hold path runs inside the context
+sequencer into a scan input (+17.2 ps extracted) and loses 19.1 ps on its
+clocks. The same figures hold with the ECO'd partition. The partition's
+figures alone read a few ps apart from its sign-off's, because the check
+reads the constraints ahead of the parasitics, as the flat timing does. The
+top's extracted setup reads 17.0 ps below its sign-off's (+60.6 against
++77.6 ps); the check reads the top's constraints in the same order, and the
+difference was not traced further.
 
 Peak noise
 ~~~~~~~~~~
@@ -1462,51 +1467,51 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level, flat timing (r19)
-     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +84.2 / +10.5 ps; flat +52.3 / +9.0 ps (the same after the ECO)
+     - sign-off of each level, flat timing (r23)
+     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +77.6 / +9.1 ps; flat +52.3 / +9.0 ps (the same after the ECO)
    * - delay bound under crosstalk
      - setup at SS with every coupling doubled, hold at FF without them, both modes, no violation
-     - `make coupled_timing`, `make eco_coupled_timing` (r19)
-     - met: partition +4.6 / +2.6 ps, top +50.2 / +5.5 ps, flat +31.2 / +5.3 ps (partition the same and flat +31.1 / +5.3 ps after the ECO)
+     - `make coupled_timing`, `make eco_coupled_timing` (r23)
+     - met: partition +4.6 / +2.6 ps, top +28.2 / +6.2 ps, flat +30.1 / +6.2 ps (the same after the ECO)
    * - peak noise
      - no net over its receiver's threshold
-     - `make glitch`, `make eco_glitch` (r19)
-     - not met: 6,760 nets over (6,832 after the ECO)
+     - `make glitch`, `make eco_glitch` (r23)
+     - not met: 5,945 nets over (6,017 after the ECO)
    * - port budgets
      - every group keeps 50 ps of setup and 20 ps of hold margin on both sides of the pin, the link budgets do not overlap
-     - `make port_budgets` (r17, r19)
-     - met: all 16; the links leave the channel 2.1 ps of setup and 0.2 ps of hold
+     - `make port_budgets` (r23)
+     - met: all 16; the links leave the channel 6.2 ps of setup and 3.0 ps of hold
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r19)
+     - sign-off of the top (r23)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r19)
-     - met: flat +719.0 ps setup, +9.0 ps hold
+     - sign-off of each level, flat timing (r23)
+     - met: flat +720.3 ps setup, +9.0 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r19)
+     - sign-off of the top (r23)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r19)
+     - sign-off of the top (r23)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r19)
+     - sign-off of the top (r23)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r19)
+     - floorplan check of the routed partition (r23; after the ECO, r19)
      - 53.5% (53.6% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r19)
+     - floorplan check of the routed top (r23)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1518,7 +1523,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r19)
+     - sign-off of each level (r23)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1536,7 +1541,7 @@ the planned size. It is twice each level's estimate, because synthesis
 settings alone move a cell count by about half.
 
 Placed cells by class, counted by `make cell_classes CELL_STAGE=final` on the
-final databases of run r17 (the block counts the partition four times):
+final databases of run r23 (the block counts the partition four times):
 
 .. list-table::
    :header-rows: 1
@@ -1548,8 +1553,8 @@ final databases of run r17 (the block counts the partition four times):
      - block
    * - logic from synthesis (tie cells included)
      - 17,281
-     - 13,827
-     - 82,951
+     - 13,894
+     - 83,018
    * - flip-flops
      - 6,065
      - 7,083
@@ -1560,40 +1565,40 @@ final databases of run r17 (the block counts the partition four times):
      - 383
    * - clock tree buffers
      - 682
-     - 548
-     - 3,276
+     - 547
+     - 3,275
    * - port buffers
      - 788
      - 399
      - 3,551
    * - electrical repair
      - 178
-     - 1,127
-     - 1,839
+     - 717
+     - 1,429
    * - timing repair
      - 1,015
-     - 3,575
-     - 7,635
+     - 2,807
+     - 6,867
    * - hold buffers
      - 1,735
-     - 872
-     - 7,812
+     - 1,183
+     - 8,123
    * - **placed cells**
      - **27,832**
-     - **27,462**
-     - **138,790**
+     - **26,661**
+     - **137,989**
    * - taps and end caps (not counted above)
      - 1,790
      - 8,068
      - 15,228
 
 The ECO adds 221 gates and removes 131 in each partition, which gives 27,922
-placed cells a partition and 139,150 for the block (run r17). Release 1.1
-placed 135,491 (r15). Against it the block's hold cells grew by 2,056, its
-timing and electrical repair by 1,576 and its clock trees by 224, most of it
-for the delay bound under crosstalk, while synthesis gave 560 fewer cells,
-3,299 more in all. The block misses its
-ceiling of 138,000 by 790 cells (0.6%).
+placed cells a partition and 138,349 for the block (run r23). Release 1.1
+placed 135,491 (r15) and release 1.2 138,790 (r19). Against release 1.2 the
+top's timing and electrical repair fell by 1,178 cells with the noise rule on
+444 of its nets, and its hold cells grew by 311, 107 of them from the port
+budget repair (Port budgets). The frozen block meets its ceiling of 138,000
+with 11 cells to spare; after the ECO it misses it by 349 (0.3%).
 
 Synthesis gives 23,731 cells a partition and 20,827 for the top's own logic.
 The partition's growth is mostly hold buffers: at its ports, where the south

@@ -1,5 +1,5 @@
-r23: port budgets repaired on the routed top (commit 562f567)
-==============================================================
+r23: port budgets repaired on the routed top; release 1.3 (commit 95cd015)
+===========================================================================
 
 Main's top of run r22, with the noise rule on its worst victims and 12 ps of
 hold kept in hand on every path in its repair after routing, left two port
@@ -92,5 +92,53 @@ ports). Main's build was made with `make`; the top's DEF is 0622b416
 The sign-off records of the top and of the ECO'd top were written again with
 `signoff run --record` on the size, placement, routing, parasitics, slack and
 power checks (commit 95cd015).
+
+Release run
+-----------
+
+`make release` and then `make handoff` in a clean clone of commit 95cd015,
+with the lock beside it, started 2026-12-23 03:37 UTC: 6,235 s for the
+release and 13 s for the hand-off, which wrote all 36 views. The layouts
+repeat main's byte for byte (partition DEF 95234257, top 0622b416, ECO'd
+partition f1feea41, the last two as in release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - figures
+   * - `lane_part`
+     - SIGNOFF PASS (30 passed)
+     - setup +23.8 ps, hold +9.0 ps, 28.9 mW
+   * - `sarangi_top`
+     - SIGNOFF PASS (31 passed, all ten planted faults caught)
+     - setup +77.6 ps, hold +9.1 ps, block 139.0 mW
+   * - `lane_part_eco`
+     - SIGNOFF PASS (30 passed)
+     - setup +24.4 ps, hold +9.0 ps, 29.2 mW
+   * - `sarangi_top_eco`
+     - SIGNOFF FAIL under `--release` on frozen only, its 'tool:' row (the
+       command still stops with "frozen.start is the final layout itself")
+     - setup +77.6 ps, hold +9.1 ps, block 140.4 mW
+
+`make final_checks` failed on `glitch` alone and `make final_checks_eco` on
+`eco_glitch` alone; `eco_top_frozen` passed (the ECO'd top's DEF is the
+signed-off frozen top's, 0622b4166f27). With the frozen and with the ECO'd
+partition alike: flat timing +52.3 / +9.0 ps (shift +720.3 / +9.0 ps), the
+delay bound flat +30.1 / +6.2 ps (shift +713.3 / +6.2 ps), every port budget
+keeping its margin, the link split leaving 6.2 ps of setup and 3.0 ps of
+hold, partition pin skew 2.7 to 2.8 ps, the partitions' registers +2.8 to
++5.6 ps after the top's mean at SS and +10.3 to +13.1 ps at FF. The
+peak-noise bound fails on 5,945 nets of the frozen block and 6,017 after the
+ECO (partition 1,689, top 3,591, across the pins 737). Scan order and shift
+passed through all 31 chains, the SLVT share (0%) and both floorplan checks
+(partition utilization 53.5%, 53.6% after the ECO), and the rounding runs
+(143 of 143 directed cases, and the toggle run) passed.
+
+The sign-off excerpts of the four configurations are `runs/*_signoff.txt`.
+The pictures `runs/sarangi_top_routed.png` and `runs/sarangi_top_eco.png`
+were drawn from main's build, whose layouts the release repeated byte for
+byte.
 
 Figures rest on the SRAMs' typical-only models and are estimates.

@@ -56,3 +56,8 @@ r22,1f55f9e,lane_part_eco,release attempt (clean clone),21.9,0,8.5,,,13845,,SIGN
 r22,1f55f9e,flat,routed (sign-off extraction),64.2,0,8.5,,,,138189,delay bound flat hold -2.5 ps (ingress data input nets); budgets pass; 5233 nets over the peak-noise bound
 r22,5e440e8,sarangi_top,main rebuilt with the partition rule off (--only sign-off runs; not released),65.9,0,14.7,,,91383,27073,partition as release 1.2; top rule on 444 nets and 12 ps hold margin under the bound; bound +27.9 / +11.0 (flat +28.9 / +7.1); 2 port budgets short (south inputs -min 17.3 of 20; scan outputs -max 41.4 of 50); 5939 nets over the peak-noise bound; block 138401 cells
 r23,562f567,sarangi_top,main rebuilt with the port budget repair (--only sign-off runs; not released),77.6,0,9.1,,,91383,26661,top rule on; 12 ps hold margin on the data inputs' paths only; 107 budget hold cells; every port budget keeps its margin (south inputs -min 22.6; scan outputs -max 53.6); bound top +28.2 / +6.2 (flat +30.1 / +6.2); 5945 nets over the peak-noise bound; block 137989 cells (138349 after the ECO)
+r23,95cd015,lane_part,release 1.3 (clean clone),23.8,0,9.0,,,13845,27832,SIGNOFF PASS; layout as release 1.2 (DEF 95234257); 1617 partition nets over the peak-noise bound
+r23,95cd015,sarangi_top,release 1.3 (clean clone),77.6,0,9.1,,,91383,26661,SIGNOFF PASS with all ten faults caught; noise rule on 444 nets; port budget repair (107 hold cells); 12 ps hold margin on the data inputs' paths; 3591 top nets over the peak-noise bound
+r23,95cd015,lane_part_eco,release 1.3 (clean clone),24.4,0,9.0,,,13845,27922,SIGNOFF PASS; ECO as release 1.2 (DEF f1feea41)
+r23,95cd015,sarangi_top_eco,release 1.3 (clean clone),77.6,0,9.1,,,91383,26661,SIGNOFF FAIL under --release on frozen only (tool row); eco_top_frozen passes
+r23,95cd015,flat,routed (sign-off extraction),52.3,0,9.0,,,,137989,delay bound +30.1 / +6.2 (the same after the ECO); every budget keeps its margin; 5945 nets over the peak-noise bound (6017 after the ECO); block 138349 cells after the ECO
