@@ -1507,7 +1507,7 @@ SRAMs' typical-only models are estimates.
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r23; after the ECO, r19)
+     - floorplan check of the routed partition (r23)
      - 53.5% (53.6% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
