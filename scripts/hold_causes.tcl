@@ -135,12 +135,13 @@ proc clock_gate_of {net_name} {
 set gate_cache {}
 
 # HOLD BUFFERS
-# The repair names its cells hold<N>. Each buffer serves the timing endpoints
+# The repair names its cells hold<N>, and the top's port budget repair
+# budget_hold<N>. Each buffer serves the timing endpoints
 # that its output reaches through further hold buffers and plain logic. The
 # database escapes brackets in names and the timer does not, so endpoints are
 # kept in the timer's form.
 proc is_hold {inst} {
-  return [regexp {^hold\d+$} [$inst getName]]
+  return [regexp {^(budget_)?hold\d+$} [$inst getName]]
 }
 
 proc net_endpoints {net depth} {
