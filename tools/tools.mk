@@ -8,6 +8,9 @@ pnr_at = laypnr -threads $(1) -exit
 # Settings of the router's own that every layout stage sources.
 LAYOUT_HOOK := tools/layout_hook.tcl
 export LAYOUT_HOOK
+# Settings of the timer's own that the own timing checks source.
+TIMER_HOOK := tools/timer_hook.tcl
+export TIMER_HOOK
 SIM   := poppy sim
 EQUIV := tools/equiv.sh
 NETLIST_EQUIV := tools/netlist_equiv.sh
