@@ -48,6 +48,12 @@ if {$level eq "flat"} {
     return [regexp -all -line {^\[(WARNING|ERROR)} $text]
   }
 
+  # TIMER SETTINGS
+  if {![info exists ::env(TIMER_HOOK)]} {
+    fail "TIMER_HOOK is not set"
+  }
+  source [need $::env(TIMER_HOOK)]
+
   # LIBRARIES
   foreach suffix {RVT LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -79,6 +85,12 @@ if {$level eq "flat"} {
   }
 
   # CONSTRAINTS
+  # The port budgets take as reference the register nearest the mean clock
+  # arrival when the constraints are read. Sign-off reads the parasitics
+  # first, as extracted, and so does this run. Read the other way round, the
+  # top's inputs were timed against another register, up to 5 ps off sign-off.
+  set spef [need $out/$run/parasitics/$corner_tag.spef]
+  set spef_warnings [read_counted $spef]
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
   read_sdc [need constraints/$level[dict get {func "" shift _shift} $mode].sdc]
@@ -88,9 +100,7 @@ if {$level eq "flat"} {
   # As in the flat design, a warning of read_spef, a partly annotated driver
   # or an unannotated one with loads stops the run.
   source scripts/coupling.tcl
-  set spef [need $out/$run/parasitics/$corner_tag.spef]
   set spef_files [list [list $spef]]
-  set spef_warnings 0
   foreach reading $coupling_reads {
     incr spef_warnings [read_counted {*}$reading $spef]
   }

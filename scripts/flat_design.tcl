@@ -53,11 +53,15 @@ if {[llength $blind]} {
   fail "[llength $blind] instances have no timing view, first [lindex $blind 0]"
 }
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc [need [dict get {func constraints/sarangi_top.sdc shift constraints/sarangi_top_shift.sdc} $mode]]
-set_propagated_clock [all_clocks]
+# TIMER SETTINGS
+# The peak-noise screen keeps the timer's defaults (keep_timer_defaults), so
+# that its transitions stay those that its counts were judged on.
+if {![info exists keep_timer_defaults] || !$keep_timer_defaults} {
+  if {![info exists ::env(TIMER_HOOK)]} {
+    fail "TIMER_HOOK is not set"
+  }
+  source [need $::env(TIMER_HOOK)]
+}
 
 # PARASITICS
 # A netlist other than the extracted one, such as the placed partition's,
@@ -84,6 +88,21 @@ if {$coupling_bound} {
 set top_spef [need $out/$top_run/parasitics/$corner_tag.spef]
 set part_spef [need $out/$part_run/parasitics/$corner_tag.spef]
 set spef_warnings 0
+
+# CONSTRAINTS
+# The port budgets take as reference the register nearest the mean clock
+# arrival when the constraints are read, so the parasitics are read first,
+# as sign-off does. The loads that the constraints set are timed only once
+# the parasitics are read again, below.
+incr spef_warnings [read_counted $top_spef]
+foreach instance $partitions {
+  incr spef_warnings [read_counted -path $instance $part_spef]
+}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [need [dict get {func constraints/sarangi_top.sdc shift constraints/sarangi_top_shift.sdc} $mode]]
+set_propagated_clock [all_clocks]
+
 foreach reading $readings {
   incr spef_warnings [read_counted {*}$reading $top_spef]
   foreach instance $partitions {

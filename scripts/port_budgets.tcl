@@ -35,6 +35,12 @@ foreach {level run} [list lane_part $part_run sarangi_top $top_run] {
   lappend runs "$level (DEF $hash)"
 }
 
+# TIMER SETTINGS
+if {![info exists ::env(TIMER_HOOK)]} {
+  fail "TIMER_HOOK is not set"
+}
+source [need $::env(TIMER_HOOK)]
+
 # LIBRARIES
 foreach suffix {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -64,15 +70,21 @@ if {[llength $blind]} {
 }
 
 # CONSTRAINTS AND PARASITICS
+# The ports' reference register is chosen when the constraints are read, so
+# the parasitics come first, as at sign-off, and again after the constraints
+# so that the loads that they set are timed.
+proc read_parasitics {} {
+  read_spef [need $::out/$::top_run/parasitics/$::corner_tag.spef]
+  foreach instance $::partitions {
+    read_spef -path $instance [need $::out/$::part_run/parasitics/$::corner_tag.spef]
+  }
+}
+read_parasitics
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc [need constraints/sarangi_top.sdc]
 set_propagated_clock [all_clocks]
-
-read_spef [need $out/$top_run/parasitics/$corner_tag.spef]
-foreach instance $partitions {
-  read_spef -path $instance [need $out/$part_run/parasitics/$corner_tag.spef]
-}
+read_parasitics
 
 # Dangling nets (unused AHB address bits, adder carries) have no parasitics
 # and no loads. Any loaded net without them fails the run.

@@ -5,6 +5,7 @@ set label GLITCH
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set case "$mode $corner"
+set keep_timer_defaults 1
 source scripts/flat_design.tcl
 if {$failed} {
   puts "GLITCH ERROR $case parasitics do not match the netlists"
