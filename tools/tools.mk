@@ -11,6 +11,9 @@ export LAYOUT_HOOK
 # Settings of the timer's own that the own timing checks source.
 TIMER_HOOK := tools/timer_hook.tcl
 export TIMER_HOOK
+# The router's coupling queries, which the delay bound sources.
+COUPLING_QUERIES := tools/coupling_queries.tcl
+export COUPLING_QUERIES
 SIM   := poppy sim
 EQUIV := tools/equiv.sh
 NETLIST_EQUIV := tools/netlist_equiv.sh
