@@ -278,16 +278,7 @@ foreach path $described {
     lassign $entry driver delay
     if {$delay < 0.1} break
     foreach net [dict get $nets $driver] {
-      with_output_to_variable text {report_net_couplings -$bound_side -digits 4 $net}
-      if {![regexp {Net \S+: ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)} $text -> wire coupled unnamed]} {
-        fail "unread report_net_couplings of [get_full_name $net]: [string trim $text]"
-      }
-      set aggressors {}
-      foreach line [split $text \n] {
-        if {[regexp {^  (\S+) ([0-9.]+)$} $line -> aggressor value]} {
-          lappend aggressors [list $aggressor $value]
-        }
-      }
+      lassign [net_coupling_pairs $bound_side $net] wire coupled unnamed aggressors
       set strongest [lmap pair [lrange [lsort -real -decreasing -index 1 $aggressors] 0 $aggressor_limit-1] {join $pair " "}]
       if {![llength $strongest]} {
         set strongest none

@@ -4,7 +4,7 @@
 # as for aggressors that switch against the victim (SS, late side, twice the
 # value) or with it (FF, early side, none), and the other side as extracted.
 # The first entry of each corner is the bounded side. The couplings are kept
-# by pairs of nets for report_net_couplings.
+# by pairs of nets, so that each net's strongest aggressors can be named.
 set coupling_reads [dict get {
   slow {{-max -coupling_reduction_factor 2} {-min -coupling_reduction_factor 1}}
   fast {{-min -coupling_reduction_factor 0} {-max -coupling_reduction_factor 1}}
@@ -16,13 +16,14 @@ foreach reading $coupling_reads {
 set bound_side [string range [lindex $coupling_reads 0 0] 1 end]
 set coupling_reads [lmap reading $coupling_reads {linsert $reading end -keep_capacitive_coupling}]
 
-# The summary of report_net_couplings, {wire coupled unnamed} in fF, of one side.
+# {wire coupled unnamed} in fF of one side, from the router's coupling
+# queries (COUPLING_QUERIES).
+if {![info exists ::env(COUPLING_QUERIES)]} {
+  fail "COUPLING_QUERIES is not set"
+}
+source [need $::env(COUPLING_QUERIES)]
 proc coupling_sums {side} {
-  with_output_to_variable text {report_net_couplings -$side}
-  if {![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)\.} $text -> wire coupled unnamed]} {
-    fail "unread summary of report_net_couplings -$side: [string trim $text]"
-  }
-  return [list $wire $coupled $unnamed]
+  return [coupling_totals $side]
 }
 
 # The timer takes the factor without a word, so the wire capacitance of both
