@@ -1192,8 +1192,8 @@ The flow meets the bound at its cause, where the couplings are made:
   1,670 served. The top repairs hold on the estimates as well, since on its
   routed wires alone it took 1,400 more cells (r17).
 
-On the pair of run r23 the bound passes at every level and flat, in both
-modes (ps):
+On release 1.3's layouts (run r25) the bound passes at every level and flat,
+in both modes (ps):
 
 .. list-table::
    :header-rows: 1
@@ -1205,32 +1205,39 @@ modes (ps):
      - hold at FF, extracted
      - hold at FF, no couplings
    * - `lane_part`
-     - +26.2
-     - +4.6
+     - +24.5
+     - +1.9
      - +9.0
-     - +2.6
+     - +0.9
    * - `sarangi_top` with the partition's views
-     - +60.6
-     - +28.2
-     - +9.1
-     - +6.2
-   * - flat
-     - +52.3
+     - +77.5
      - +30.1
+     - +9.1
+     - +4.3
+   * - flat
+     - +54.5
+     - +22.8
      - +9.0
      - +6.2
 
 Shift mode keeps more than 700 ps of setup at the top and flat and gives the
-same hold. The worst flat setup path under the bound runs from the read data
-of unit 1's seed SRAM into its row register (+147.5 ps extracted) and loses
-26.2 ps on its clocks; the worst flat hold path runs inside the context
+same hold. The worst flat setup path under the bound now runs from the
+egress ready input to `u_egress.loading` (+125.7 ps extracted), whose input
+constraint is taken from the annotated reference register, and loses
+34.5 ps on its clocks; the worst flat hold path runs inside the context
 sequencer into a scan input (+17.2 ps extracted) and loses 19.1 ps on its
-clocks. The same figures hold with the ECO'd partition. The partition's
-figures alone read a few ps apart from its sign-off's, because the check
-reads the constraints ahead of the parasitics, as the flat timing does. The
-top's extracted setup reads 17.0 ps below its sign-off's (+60.6 against
-+77.6 ps); the check reads the top's constraints in the same order, and the
-difference was not traced further.
+clocks. The same figures hold with the ECO'd partition. The check times as sign-off
+does: it reads the parasitics ahead of the constraints, so that the ports'
+reference register comes from annotated clock arrivals, and it turns off the
+timer's delay term for gate inputs that carry one signal and switch
+together, which sign-off does not have. With that term the top's extracted
+setup read 17.0 ps below sign-off's (+60.6 against +77.6 ps), 16.9 ps of it
+on two full-adder carry arcs of the worst path; without it the check reads
++77.5 ps (run r24). One difference remains: for outputs timed against a
+reference register the timer takes the reference's early and late arrival
+the other way round from sign-off, 3 to 55 ps lower on those outputs, which
+sets the partition's shift-mode setup at 6,556.6 ps against sign-off's
+6,566.8 ps (run r24).
 
 Peak noise
 ~~~~~~~~~~

@@ -31,10 +31,10 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -violators
 
 # PARASITICS FOR THE CROSSTALK CHECKS
-# The flow's own views for the checks keep every coupling, however small, as
-# sign-off's extraction does: at the default threshold the small ones are
-# grounded (27% coupling in the partition where sign-off reads 49%), and the
-# crosstalk checks would see none on most nets. The timing views above keep
+# The flow's own views for the checks keep every coupling, however small.
+# Sign-off's extraction grounds those under 0.1 fF; at the default threshold
+# far more are grounded (27% coupling in the partition where sign-off reads
+# 49%), and the crosstalk checks would see none on most nets. The timing views above keep
 # the default, which gives the same grounded capacitance.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -coupling_threshold 0
 write_spef $build/final_coupled.spef
