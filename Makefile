@@ -246,7 +246,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 # The project's own checks on the final databases and on the sign-off runs'
 # netlists and parasitics. Each runs even when an earlier one fails.
 FINAL_CHECKS := four_state scan_shift vt_share flat_timing clock_insertion port_budgets \
-  coupled_timing glitch check_floorplan-$(PART) check_floorplan-$(TOP)
+  coupled_timing glitch noise_check noise_faults check_floorplan-$(PART) check_floorplan-$(TOP)
 
 .PHONY: final_checks signoff
 final_checks:
@@ -286,5 +286,8 @@ clean-layout:
 include scripts/checks.mk
 include scripts/coupled.mk
 include scripts/glitch.mk
+include scripts/noise/immunity.mk
+include scripts/noise/check.mk
+include scripts/noise/correlate.mk
 include eco/eco.mk
 include scripts/handoff.mk

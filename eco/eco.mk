@@ -270,7 +270,7 @@ eco_vt_share: $(ECO_PART)/final.v $(BUILD)/$(TOP)/final.v
 
 final_checks_eco:
 	@failed=; for check in eco_four_state eco-scan_shift eco_vt_share eco_flat_timing eco_clock_insertion \
-	    eco_port_budgets eco_coupled_timing eco_glitch eco-check_floorplan eco_top_frozen; do \
+	    eco_port_budgets eco_coupled_timing eco_glitch eco_noise_check eco-check_floorplan eco_top_frozen; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
