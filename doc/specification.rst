@@ -1458,6 +1458,111 @@ wires. The nets over the threshold that remain stay open, and the README
 lists them.
 
 
+Noise check
+~~~~~~~~~~~
+
+The peak-noise bound is a screen: it judges every glitch as if it lasted for
+ever, switches every aggressor at once whatever its timing and stops at the
+first receiver. The noise check (`make noise_check`, `make eco_noise_check`,
+`scripts/noise/check.py`) judges what a glitch does. It runs on the sign-off
+runs' netlists and parasitics of the flat design, at SS and FF, for a low and
+a high victim, in both modes.
+
+*Receivers.* Each receiving pin has a noise immunity curve: at each glitch
+width, the height that the pin takes without upset (`make noise_immunity`,
+`scripts/noise/immunity.py`, which writes `scripts/noise/noise_immunity.json`,
+a generated file). The generator takes every input pin of every cell type
+that receives a signal net in the layouts (the partition, the top and the
+ECO'd partition) and simulates it in transient with the kit's BSIM-CMG
+models at the supply and temperature of the SS and FF Liberty headers, with
+the cell's outputs at a light load (INVx1's input) and at the cell type's
+typical load (the median load it drives in the layouts' extraction, to
+0.1 fF), and keeps the lower. The glitch is a trapezoid of 50% width w with
+edges of min(w/4, 3 ps) at w = 5, 10, 20, 40, 80, 160 and 320 ps, and DC;
+its height is searched on a grid of VDD/128. A combinational pin's
+criterion is the screen's: every output stays within 10% of VDD of its rail,
+with the side inputs at the sensitizing assignment of lowest DC immunity. On
+a sample of 24 pins a glitch with an exponential decay of the same 50% width
+never lowered the curve (526 of 672 points lower with the trapezoid, the
+rest equal), so the other pins take the trapezoid alone. At a flip-flop's
+clock pin the glitch must make no edge; at a set or reset pin it must clear
+or set nothing; at data, scan input and scan enable pins, placed anywhere
+from 50 ps before the capturing edge to 50 ps after it in steps of
+max(2, min(w/4, 5)) ps, it must not change what is captured; at the clock
+gate's enables the gated clock must not pulse when gated nor lose its pulse
+when enabled. The SRAMs' input pins have no transistor model and keep the
+screen's DC threshold at every width. The stricter classes (clock, scan
+enable, reset, crossing) take half the curve, as the screen halves their
+threshold. Each curve is made non-increasing in width (a simulated point
+above a narrower width's is lowered to it), and a glitch of width w is read
+at the next grid width at or above w, so the value read is never above the
+immunity at the glitch's own width: reading between grid points cannot pass
+a glitch that simulation at its own width would fail, up to the VDD/128
+height step. For each passing pin the table also gives the glitch that the
+cell passes on, height and width at its output, on a grid of tenths of VDD
+up to the immunity; the check reads it at the next grid height and width at
+or above the glitch's.
+
+*Glitch.* The glitch at each receiver comes from the screen's linear model:
+the victim's extracted network held by its driver's holding resistance, each
+aggressor a ramp over its driver's fastest transition carried by its own
+network to each coupling. The check keeps each aggressor's response at
+each receiver as a waveform. An aggressor switches only within its window:
+from its driver pin's earliest to its latest transition in the mode and
+corner, from the timer on the sign-off parasitics (`scripts/noise/windows.tcl`),
+widened by its slowest transition on both sides and folded onto the core
+clock's period. An aggressor launched by another clock, or whose window the
+timer does not give, switches at any time and adds at its peak. A net held
+constant in a mode by the constraints is no aggressor in it (the scan enable
+in the functional mode, the scan-only nets). The victim is sensitive at
+every time. The waveforms of all aggressors, each placed anywhere in its
+window, add to the glitch's envelope; its peak is the glitch's height and
+the run above half that height around the peak its width.
+
+*Propagation.* A glitch that a logic, buffer or clock gate clock pin passes
+on is added, peak on peak and at the larger width, to the coupled glitch at
+every receiver of the cell's output net, and judged there again, until it
+dies out (under a tenth of VDD) or reaches a flip-flop, clock, reset, clock
+gate enable or SRAM pin. Partition nets are followed in each instance.
+
+*Failure.* A receiver whose glitch is above its curve fails the check. The
+check stops with status 2 on an unread input, an unparsed line of the
+window tables, a receiver pin without a curve, a driver without a window
+entry or an aggressor that does not settle.
+
+*State (run r25).* The check and the generator are built, but the generator
+has produced no table yet, so the check stops with status 2 on the missing
+file and judges no net. Of the generator's 1,068 pin and corner simulations
+1,051 completed. At SS, 12 scan flip-flop pins (the clock pins of
+`SDFHx1_ASAP7_75t_R`, `SDFHx2` in both flavours, `SDFHx3_ASAP7_75t_L` and
+`SDFHx4_ASAP7_75t_R`, and all four pins of `SDFHx2_ASAP7_75t_R` and
+`SDFHx3_ASAP7_75t_R` but the clock's) end the scenario's set-up of the
+stored state with the output 32 to 399 mV off its rail before the glitch,
+which the generator stops on rather than judge from an unsettled state; the
+set-up sequence does not yet settle the larger registers at SS and 100 C.
+Two pins of `SDFHx4_ASAP7_75t_R` at FF (data and scan enable) were still
+running after two hours. Three full-adder pins at SS stopped on an output
+glitch of about 1 mV that had not ended by the run's end; such a glitch,
+under 1% of VDD, is now taken as lasting to the run's end (it dies out in
+the check at a tenth of VDD), and those pins were not run again. A register
+pin takes up to 97 minutes a corner on this machine, the sweep of glitch
+positions being most of it. The completed curves are in line with the
+screen's thresholds at DC and rise well above them for short glitches: at
+FF (VDD 770 mV), `INVx1_ASAP7_75t_R`'s input takes 349 mV at DC and
+385 mV at 5 ps for a low victim, `SDFHx1_ASAP7_75t_R`'s data input 355 mV
+at DC and the full swing up to 10 ps, and `SDFHx4_ASAP7_75t_R`'s scan input
+307 mV at DC and the full swing up to 10 ps.
+
+The correlation against circuit simulation (`make noise_correlate`,
+`scripts/noise/correlate.py`) builds decks of the victim's extracted network
+with its real driver and receivers and each aggressor's network with its
+real driver. On the screen's two worst victims it calibrated 1,020 driver
+models in 6.5 minutes and had not finished its eight main decks (about 1,100
+cell instances each) after 20 minutes, when the run was stopped; it has not
+completed a run. The check's planted faults choose their nets from a
+passing run and so have not run either.
+
+
 Targets
 -------
 
@@ -1474,19 +1579,23 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level, flat timing (r23)
-     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +77.6 / +9.1 ps; flat +52.3 / +9.0 ps (the same after the ECO)
+     - sign-off of each level (r23), flat timing (r25)
+     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +77.6 / +9.1 ps (r23); flat +54.5 / +9.0 ps (the same after the ECO, r25)
    * - delay bound under crosstalk
      - setup at SS with every coupling doubled, hold at FF without them, both modes, no violation
-     - `make coupled_timing`, `make eco_coupled_timing` (r23)
-     - met: partition +4.6 / +2.6 ps, top +28.2 / +6.2 ps, flat +30.1 / +6.2 ps (the same after the ECO)
+     - `make coupled_timing`, `make eco_coupled_timing` (r25)
+     - met: partition +1.9 / +0.9 ps (+1.8 / +1.3 after the ECO), top +30.1 / +4.3 ps, flat +22.8 / +6.2 ps (+19.2 / +6.2 after the ECO)
    * - peak noise
      - no net over its receiver's threshold
-     - `make glitch`, `make eco_glitch` (r23)
+     - `make glitch`, `make eco_glitch` (r23, again in r25)
      - not met: 5,945 nets over (6,017 after the ECO)
+   * - noise check
+     - no receiver's glitch over its noise immunity, with timing windows and propagation
+     - `make noise_check`, `make eco_noise_check` (r25)
+     - not measured: the immunity table is not yet generated, and the check stops on its absence
    * - port budgets
      - every group keeps 50 ps of setup and 20 ps of hold margin on both sides of the pin, the link budgets do not overlap
-     - `make port_budgets` (r23)
+     - `make port_budgets`, `make eco_port_budgets` (r25)
      - met: all 16; the links leave the channel 6.2 ps of setup and 3.0 ps of hold
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
@@ -1494,8 +1603,8 @@ SRAMs' typical-only models are estimates.
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r23)
-     - met: flat +720.3 ps setup, +9.0 ps hold
+     - sign-off of each level (r23), flat timing (r25)
+     - met: flat +720.6 ps setup, +9.0 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level

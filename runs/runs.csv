@@ -61,3 +61,6 @@ r23,95cd015,sarangi_top,release 1.3 (clean clone),77.6,0,9.1,,,91383,26661,SIGNO
 r23,95cd015,lane_part_eco,release 1.3 (clean clone),24.4,0,9.0,,,13845,27922,SIGNOFF PASS; ECO as release 1.2 (DEF f1feea41)
 r23,95cd015,sarangi_top_eco,release 1.3 (clean clone),77.6,0,9.1,,,91383,26661,SIGNOFF FAIL under --release on frozen only (tool row); eco_top_frozen passes
 r23,95cd015,flat,routed (sign-off extraction),52.3,0,9.0,,,,137989,delay bound +30.1 / +6.2 (the same after the ECO); every budget keeps its margin; 5945 nets over the peak-noise bound (6017 after the ECO); block 138349 cells after the ECO
+r24,058629d,sarangi_top,routed (sign-off extraction; own checks),77.5,0,9.1,,,91383,26661,release 1.3's layout; delay bound top +30.1 / +4.3 with the timer's joint-inputs term off (was +28.2 / +6.2 with it); trials S (double spacing on strict nets: 6521 over the screen) and M (+253 cells) and D (488 strict drivers sized: bound hold -6.4 top; 5866 over) not kept
+r25,058629d,flat,routed (sign-off extraction),54.5,0,9.0,,,,137989,release 1.3's layouts byte for byte; delay bound +22.8 / +6.2 (+19.2 / +6.2 after the ECO); every budget keeps its margin; 5945 / 6017 nets over the screen; noise check stops: no immunity table (1051 of 1068 pin simulations completed)
+r25,trial E,sarangi_top,routed (slack and electrical only),77.3,0,9.7,,,,,525 strict drivers sized; delay bound top +40.6 / -7.3 and flat -7.4 ps hold; 5834 nets over the screen; not kept
