@@ -841,8 +841,9 @@ inputs' setup keep their margins by measurement alone.
 `make port_budgets` prints, for every group, the committed budget, the
 generated one and the margin the committed one keeps, and the room the link
 budgets leave the channel, and fails where a committed budget keeps less
-than its margin or the link budgets overlap. On the signed-off pair of run
-r23 every budget keeps its margin:
+than its margin or the link budgets overlap. On release 1.3's signed-off pair,
+measured again in run r25 with the check timing as sign-off does, every
+budget keeps its margin:
 
 .. list-table::
    :header-rows: 1
@@ -874,10 +875,10 @@ r23 every budget keeps its margin:
      - 29.2
    * - shared-unit outputs (requests)
      - 414.7
-     - 5.1
+     - 5.4
      - 630 / -25
      - 215.3
-     - 30.1
+     - 30.4
    * - link inputs
      - 259.2
      - 41.5
@@ -891,17 +892,17 @@ r23 every budget keeps its margin:
      - 153.9
      - 40.3
    * - scan inputs
-     - 605.6
-     - 17.3
+     - 616.4
+     - 13.6
      - 690 / -20
-     - 84.4
-     - 37.3
+     - 73.6
+     - 33.6
    * - scan outputs
-     - 706.4
-     - 15.5
+     - 677.7
+     - 24.3
      - 760 / -5
-     - 53.6
-     - 20.5
+     - 82.3
+     - 29.3
 
 The hold column gives, for inputs, the earliest arrival after the mean. For
 outputs it gives the mean less the top's earliest required time, so a
@@ -930,7 +931,9 @@ In functional mode `scan_en` is held low and has no timed path, the two
 do not count.
 
 The figures come from the signed-off pair of run r23 (partition DEF
-95234257, top DEF 0622b416). They rest on the SRAMs' typical-only models and
+95234257, top DEF 0622b416), measured in run r25; before the check timed as
+sign-off does (run r24) the scan rows read 84.4 / 37.3 ps (inputs) and
+53.6 / 20.5 ps (outputs), the shared-unit outputs' hold 30.1 ps. They rest on the SRAMs' typical-only models and
 are estimates.
 
 Power

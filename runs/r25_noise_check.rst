@@ -20,6 +20,11 @@ Sign-off
 
 These are release 1.3's results (run r23); the ECO'd top stays open on its
 'tool:' row only.
+The top's routed picture, drawn again from this run's DEF, is pixel for
+pixel `runs/sarangi_top_routed.png` (the other pictures are of the same
+DEFs and were not drawn again). `signoff/pending` holds its one row,
+`sarangi_top_eco:frozen`, with its 'tool:' reason; `signoff lock` passes
+and copying the lock again changed no file.
 
 Own checks
 ----------
