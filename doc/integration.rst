@@ -516,11 +516,14 @@ The block's run passed every check but its frozen check, which sign-off
 cannot make on a top left as it was, so that item stays open. The own check
 that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
 the one that the frozen top's passing sign-off read (run r23). Flat
-timing of the ECO'd block (`make eco_flat_timing`) gave +52.3 ps setup at SS
-and +9.0 ps hold at FF in func mode, and +720.3 ps and +9.0 ps in shift mode.
-Its delay bound under crosstalk (`make eco_coupled_timing`) gave +30.1 ps
-setup at SS with the couplings doubled and +6.2 ps hold at FF without them
-in func mode, and +713.3 ps and +6.2 ps in shift mode. Its peak-noise bound
+timing of the ECO'd block (`make eco_flat_timing`), timing as sign-off does,
+gave +54.5 ps setup at SS and +9.0 ps hold at FF in func mode, and +720.6 ps
+and +9.0 ps in shift mode (run r25). Its delay bound under crosstalk (`make
+eco_coupled_timing`) gave +19.2 ps setup at SS with the couplings doubled
+and +6.2 ps hold at FF without them in func mode, and +713.6 ps and +6.2 ps
+in shift mode (run r25). The noise check by receiver immunity and timing
+windows (`make eco_noise_check`) does not yet run, for want of its immunity
+table, and the hand-off carries no report of it. Its peak-noise bound
 (`make eco_glitch`) fails on 6,017 nets, which are listed by level and class
 in `noise/peak_noise.md`: the block does not meet its noise target, and the
 chip should take that report into its own noise analysis. These figures rest

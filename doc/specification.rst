@@ -933,7 +933,8 @@ do not count.
 The figures come from the signed-off pair of run r23 (partition DEF
 95234257, top DEF 0622b416), measured in run r25; before the check timed as
 sign-off does (run r24) the scan rows read 84.4 / 37.3 ps (inputs) and
-53.6 / 20.5 ps (outputs), the shared-unit outputs' hold 30.1 ps. They rest on the SRAMs' typical-only models and
+53.6 / 20.5 ps (outputs), the shared-unit outputs' hold 30.1 ps. They
+rest on the SRAMs' typical-only models and
 are estimates.
 
 Power
