@@ -40,6 +40,12 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] 1000
 # An asynchronous reset input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# ahb_hreadyout, ahb_hresp and irq follow a fabric reset at once, through the
+# synchronizer's asynchronous clear, because the bus must be released in reset
+# with or without fab_clk. That assertion has no relation to fab_clk, and the
+# testbench checks the outputs before the next fab_clk edge. Their release is
+# timed from the synchronizer's clock.
+set_false_path -from [get_ports fab_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp irq}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -1,7 +1,8 @@
 // AHB-Lite slave on the fabric clock and the fabric side of the crossing to the core.
 module ahb_slave (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,               // registered, for the flip-flops
+  input  logic        rst_async_n,         // asserts with the pin
 
   // AHB-LITE
   input  logic        hsel,
@@ -54,6 +55,7 @@ module ahb_slave (
   logic   address_phase;
   logic   in_map;
   logic   can_send;
+  logic   in_reset;
 
   // SYNCHRONIZERS
   sync_2ff u_ack_sync (
@@ -185,12 +187,14 @@ module ahb_slave (
       irq_q <= irq_sync;
   end
 
-  // Reset must release the bus at once, before the synchronous reset acts. The
-  // port's reset ends two edges before the synchronized one, so an address
-  // phase offered in between is held with wait states until the slave is out
-  // of reset and takes it.
-  assign hreadyout = rst_n ? ready_q : !(hsel && htrans[1]);
-  assign hresp = resp_q && rst_n;
-  assign irq = irq_q && rst_n;
+  // BUS RELEASE IN RESET
+  // The outputs follow the synchronizer's output, which falls with the pin, so the
+  // bus is released with or without fab_clk. The flip-flops' reset ends three
+  // fab_clk edges after the pin's, so an address phase offered in between is
+  // held with wait states until the slave takes it.
+  assign in_reset = !rst_n || !rst_async_n;
+  assign hreadyout = in_reset ? !(hsel && htrans[1]) : ready_q;
+  assign hresp = resp_q && !in_reset;
+  assign irq = irq_q && !in_reset;
 
 endmodule

@@ -43,6 +43,7 @@ module context_sequencer
 
   state_t           state;
   logic [7:0]       address;
+  logic [7:0]       last;
   logic [PARTS-1:0] finished;
   logic             complete;
   logic             sequence_end;
@@ -67,13 +68,15 @@ module context_sequencer
   assign host_rdata = read_data;
 
   // SEQUENCE CONTROL
+  // The range is taken at the start, so a write of SEQ while busy applies to the next sequence.
   assign complete = state == RUN && (&finished) && !ingress_busy && !egress_busy;
-  assign sequence_end = complete && address == seq_last;
+  assign sequence_end = complete && address == last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       address <= '0;
+      last <= '0;
       busy <= 1'b0;
     end else begin
       case (state)
@@ -81,6 +84,7 @@ module context_sequencer
           if (start) begin
             state <= FETCH;
             address <= seq_first;
+            last <= seq_last;
             busy <= 1'b1;
           end
         end

@@ -263,38 +263,40 @@ module sarangi_top
   );
 
   // REGISTER PORT, FABRIC SIDE
-  // The slave's reset is synchronous, so its assertion is also registered, as
-  // the core blocks' is. The synchronizer asserts its output as soon as the
-  // pin falls, which the slave's flip-flops would otherwise sample at random.
+  // The slave's flip-flops take a registered reset, as the core blocks do,
+  // because the synchronizer's output falls with the pin and the flip-flops
+  // would sample it at random. Its bus outputs take the synchronizer's output
+  // too, so that a fabric reset releases the bus at once.
   always_ff @(posedge fab_clk) begin
     ahb_rst_n <= fab_rst_sync_n;
   end
 
   ahb_slave u_ahb (
-    .clk       (fab_clk),
-    .rst_n     (ahb_rst_n),
-    .hsel      (ahb_hsel),
-    .haddr     (ahb_haddr),
-    .htrans    (ahb_htrans),
-    .hwrite    (ahb_hwrite),
-    .hsize     (ahb_hsize),
-    .hwdata    (ahb_hwdata),
-    .hready    (ahb_hready),
-    .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp),
-    .hrdata    (ahb_hrdata),
-    .irq       (irq),
-    .req       (cross_req),
-    .flush     (cross_flush),
-    .cmd_write (cross_write),
-    .cmd_addr  (cross_addr),
-    .cmd_wdata (cross_wdata),
-    .ack       (cross_ack),
-    .flush_ack (cross_flush_ack),
-    .alive     (cross_alive),
-    .irq_level (cross_irq),
-    .rsp_rdata (cross_rdata),
-    .rsp_err   (cross_err)
+    .clk         (fab_clk),
+    .rst_n       (ahb_rst_n),
+    .rst_async_n (fab_rst_sync_n),
+    .hsel        (ahb_hsel),
+    .haddr       (ahb_haddr),
+    .htrans      (ahb_htrans),
+    .hwrite      (ahb_hwrite),
+    .hsize       (ahb_hsize),
+    .hwdata      (ahb_hwdata),
+    .hready      (ahb_hready),
+    .hreadyout   (ahb_hreadyout),
+    .hresp       (ahb_hresp),
+    .hrdata      (ahb_hrdata),
+    .irq         (irq),
+    .req         (cross_req),
+    .flush       (cross_flush),
+    .cmd_write   (cross_write),
+    .cmd_addr    (cross_addr),
+    .cmd_wdata   (cross_wdata),
+    .ack         (cross_ack),
+    .flush_ack   (cross_flush_ack),
+    .alive       (cross_alive),
+    .irq_level   (cross_irq),
+    .rsp_rdata   (cross_rdata),
+    .rsp_err     (cross_err)
   );
 
   // REGISTER PORT, CORE SIDE
