@@ -352,9 +352,11 @@ Each clock domain has its own reset, `core_rst_n` and `fab_rst_n`, both active
 low. A reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain. The constraints bound each reset pin's path
 to its synchronizers to 1,000 ps and check no hold on it, so the chip can
-drive the resets from either clock or from none. The core reset reaches the
-four partitions through a register in each station, and they leave reset in
-the same cycle.
+drive the resets from either clock or from none. `fab_rst_n` also reaches
+`ahb_hreadyout`, `ahb_hresp` and `irq` through its synchronizer's
+asynchronous clear, and that path is not timed (Design specification, Clocks
+and resets). The core reset reaches the four partitions through a register in
+each station, and they leave reset in the same cycle.
 The AHB-Lite slave leaves reset on the third `fab_clk` edge after `fab_rst_n`
 rises. Each domain can be reset alone (Interface specification, Resets).
 

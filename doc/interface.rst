@@ -459,7 +459,7 @@ Only `ahb_haddr[15:0]` is decoded.
    * - 0x000C
      - `SEQ`
      - RW
-     - bits 7:0 first context address, bits 15:8 last context address (inclusive)
+     - bits 7:0 first context address, bits 15:8 last context address (inclusive). Both are read when a sequence starts, and a write while busy applies to the next start
    * - 0x0010
      - `IRQ_EN`
      - RW
@@ -532,12 +532,13 @@ Core reset alone (`core_rst_n` low, `fab_rst_n` high):
 
 Fabric reset alone (`fab_rst_n` low, `core_rst_n` high):
 
-* The AHB slave returns to idle with `ahb_hreadyout` high and `irq` low. The
-  core, its sequence and its streams run on. The slave's own reset follows
-  the synchronizer by one `fab_clk` register, so it is released on the third
-  `fab_clk` edge after `fab_rst_n` rises. While the slave is in reset,
-  `ahb_hreadyout` is high unless a transfer is offered, and an offered
-  transfer waits until the slave is out of reset.
+* The AHB slave returns to idle. As soon as `fab_rst_n` is low, with or
+  without `fab_clk`, `ahb_hresp` and `irq` are low and `ahb_hreadyout` is
+  high unless a transfer is offered. The core, its sequence and its streams
+  run on. The slave's own reset follows the synchronizer by one `fab_clk`
+  register, so it is released on the third `fab_clk` edge after `fab_rst_n`
+  rises. A transfer offered while the slave is in reset waits until the slave
+  is out of reset.
 * A transfer cut by the reset may or may not have taken effect, and its
   answer is lost.
 * Before it accepts a new transfer, the fabric side waits until the core side

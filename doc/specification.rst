@@ -459,10 +459,13 @@ the second flip-flop. In `scan_mode` it is bypassed. The kit's scan
 flip-flops have no asynchronous reset. All other flip-flops have a synchronous
 reset or none. The synchronized core reset reaches the partitions' `rst_n`
 through a register in each station, and the four partitions leave reset in
-the same cycle. The AHB-Lite slave takes the synchronized fabric reset
-through a register too. Its reset is synchronous, and the synchronizer's
-output falls as soon as the pin does, so without that register the slave's
-flip-flops would sample the assertion at any point of the `fab_clk` cycle.
+the same cycle. The AHB-Lite slave's flip-flops take the synchronized fabric
+reset through a register too. Their reset is synchronous, and the
+synchronizer's output falls as soon as the pin does, so without that register
+they would sample the assertion at any point of the `fab_clk` cycle. The
+slave's bus outputs `ahb_hreadyout`, `ahb_hresp` and `irq` take the
+synchronizer's output as well as the registered reset, so they follow
+`fab_rst_n` as soon as it falls, with or without `fab_clk`.
 
 Clocks and resets
 -----------------
@@ -486,7 +489,10 @@ clocks carry the names of their ports. At the partition the clock port is
 Each path between the two clocks goes through a two-flop synchronizer or
 starts at a holding register that the handshake keeps steady. The constraints
 bound these paths and the reset inputs with a maximum delay instead of
-cutting them.
+cutting them. The exception is the path from `fab_rst_n` through the fabric
+synchronizer's asynchronous clear to `ahb_hreadyout`, `ahb_hresp` and `irq`.
+That assertion has no relation to `fab_clk`, so the path is false. The
+release of those outputs is timed from `fab_clk`.
 
 Each domain can be reset alone. The port behaviour, including the AHB-Lite
 transfers cut by a reset and the first transfer after it, is given in
