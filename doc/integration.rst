@@ -387,6 +387,8 @@ flip-flops outside them.
 The chip must follow these rules:
 
 * In functional mode `scan_mode` and `scan_en` are held low.
+* `core_clk` runs while `core_rst_n` is low whenever the register port can be
+  accessed. With `core_clk` stopped, a transfer waits until the clock runs.
 * In shift mode `scan_mode` and `scan_en` are high, both clocks run at
   100 MHz, and both resets are held released, because the constraints of that
   mode take them as constant.

@@ -23,7 +23,9 @@ Q2.30 value, so `shift` = 15 returns a Q1.15 result.
 
 Each partition owns 1,024 bank words (2,048 samples). A word address is 10
 bits: bits 9:8 select the bank and bits 7:0 the row. A sample address is the
-word address with one more bit below it (bit 0 selects the odd sample).
+word address with one more bit below it (bit 0 selects the odd sample). Word
+addresses wrap modulo 1,024 everywhere: lane streams and results, ingress,
+egress and links.
 
 Lanes are numbered globally. Lane `l` of partition `p` is lane
 `g = p * LANES + l`; with `LANES` = 2 the lanes are 0 to 7, west to east.
@@ -167,7 +169,8 @@ Context words
 
 A context word is 128 bits. The sequencer broadcasts one word to all four
 partitions, waits until every part of it is finished, and only then sends the
-next. Unused bits are written as zero.
+next. Fields that the operation does not use, `out_order` entries past
+`out_parts` and `in_part` when `in_beats` is 0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +272,7 @@ Lane operations
 
 Every lane of every partition in `part_mask` runs the same operation on its
 own slice. Lane `l` (local index within its partition) adds `l * lane_off`
-words to `a_base`, `b_base` and `r_base`. Addresses wrap modulo 1,024 words.
+words to `a_base`, `b_base` and `r_base`.
 
 For element `k` = 0 to `count` - 1 of lane `l`:
 
@@ -281,7 +284,8 @@ For element `k` = 0 to `count` - 1 of lane `l`:
   j maps (I, Q) to (-Q, I), by -1 to (-I, -Q), by -j to (Q, -I). Negation is
   two's complement, and -(-32768) is 32767.
 * `MUL`: the product `a' * b'` at full precision (I and Q of 33 bits).
-  `ABS2`: `a' * conj(a')`, real, Q = 0. `MOVE`: `a'` itself, sign-extended.
+  `ABS2`: `I^2 + Q^2` of `a'`, exactly, Q = 0. `MOVE`: `a'` itself,
+  sign-extended.
 * The products of `group + 1` successive elements are summed in a 40-bit
   accumulator per part (I and Q), which wraps on overflow. The last group may
   be shorter when `count` is not a multiple of `group + 1`; it still gives a
@@ -369,9 +373,10 @@ so a lost grant delays a lane and never changes which samples meet in one
 product.
 
 Within one context, the words that lanes read, the words that lanes write,
-the ingress words and the egress words must not overlap. If they do, the
-value that a read returns (old or new) is not specified. Across contexts the
-order is strict, because a context ends only when all its writes are done.
+the ingress words, the egress words and the words that a partition sends or
+receives on a link must not overlap. If they do, the value that a read
+returns (old or new) is not specified. Across contexts the order is strict,
+because a context ends only when all its writes are done.
 
 A context ends when every partition has:
 
@@ -467,7 +472,7 @@ Only `ahb_haddr[15:0]` is decoded.
    * - 0x0014
      - `CYCLES`
      - RO
-     - `core_clk` cycles from the start of the last sequence to its end (saturating 32-bit count)
+     - `core_clk` cycles from the start of the last sequence to its end (saturating 32-bit count), counting from zero while the sequence runs
    * - 0x1000 to 0x1FFC
      - context memory
      - RW
@@ -482,10 +487,10 @@ Only `ahb_haddr[15:0]` is decoded.
      - word `haddr[9:2]` of unit 1's table
 
 Writes to RO registers and reads of WO registers are answered OKAY; reads of
-`CTRL` return zero. A 32-bit write into the context memory changes only its
-own part of the 128-bit word. Register and memory contents at reset are:
-`SEQ` = 0, `IRQ_EN` = 0, `STATUS` = 0, `CYCLES` = 0; the memories are not
-cleared.
+`CTRL` return zero. Bits that the table does not name read as zero. A 32-bit
+write into the context memory changes only its own part of the 128-bit word.
+Register and memory contents at reset are: `SEQ` = 0, `IRQ_EN` = 0,
+`STATUS` = 0, `CYCLES` = 0; the memories are not cleared.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -526,9 +531,12 @@ Core reset alone (`core_rst_n` low, `fab_rst_n` high):
   reset. A transfer already sent is never withdrawn. When the core side leaves
   reset and finds a request already raised, it acknowledges it with an error
   flag and makes no access, and the transfer gets ERROR. So the master sees
-  either the effect and OKAY or no effect and ERROR, and a transfer in the
-  first cycle after the reset ends is carried out normally once the core
-  answers.
+  either the effect and OKAY or no effect and ERROR. A transfer whose address
+  phase falls within four `fab_clk` cycles after `core_rst_n` rises may still
+  get ERROR, with no effect, and later transfers are carried out normally.
+
+`core_clk` runs while `core_rst_n` is low whenever the register port can be
+accessed. With `core_clk` stopped, a transfer waits until the clock runs.
 
 Fabric reset alone (`fab_rst_n` low, `core_rst_n` high):
 
@@ -549,11 +557,11 @@ Fabric reset alone (`fab_rst_n` low, `core_rst_n` high):
 Partition ports
 ---------------
 
-`lane_part` has the parameters `LANES` (1 to 3, release value 2) and
-`SCAN_CHAINS`. All its ports are on `clk` (clock `core_clk`). Every output
-comes straight from a flip-flop, and every input goes straight into one, apart
-from `scan_en` (static in function) and the neighbour `ready` inputs, which
-feed a two-entry skid buffer.
+`lane_part` has the parameters `LANES` (1 or 2 while the top has two shared
+units, release value 2) and `SCAN_CHAINS`. All its ports are on `clk` (clock
+`core_clk`). Every output comes straight from a flip-flop, and every input
+goes straight into one, apart from `scan_en` (static in function) and the
+neighbour `ready` inputs, which feed a two-entry skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +615,19 @@ feed a two-entry skid buffer.
    * - `scan_en`, `scan_in[SCAN_CHAINS-1:0]`, `scan_out[SCAN_CHAINS-1:0]`
      - in, in, out
      - scan
+
+Response bus `u` (unit `u`) takes bit `u` of `su_rsp_valid`, bits
+`4u+3:4u` of `su_rsp_lane` and `su_rsp_dest` and bits `22u+21:22u` of
+`su_rsp_data`. Lane `l` of the partition takes bit `l` of `su_req_valid`,
+`su_req_op`, `su_req_invalid` and `su_credit`, and bits `16l+15:16l` of
+`su_req_mant`, `5l+4:5l` of `su_req_exp` and `4l+3:4l` of `su_req_dest`.
+
+A link word moves when `valid` and `ready` are both high at a rising edge of
+`clk`, and the sender holds `valid` and the data until then.
+
+The partition accepts `sin_valid` and link words from the cycle after
+`ctx_valid`, a new `ctx_valid` from the second cycle after `ctx_done`, and the
+responses of one lane in any order.
 
 The top ties `part_id` of `u_part0` to `u_part3` to 0 to 3. The west link of
 `u_part0` and the east link of `u_part3` are tied off: no valid word arrives,

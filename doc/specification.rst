@@ -133,9 +133,9 @@ as swaps and saturating negations, because their carry chains would not fit
 in front of the product arrays. A negated -32,768 must give 32,767
 (Interface specification, Lane operations). The products are split on the
 multiplier's byte boundary so that product 1 holds only short products and
-product 2 does the long additions. `MOVE` forces operand B to (1, 0) and
-`ABS2` forces it to the conjugate of A. All operations then use the same
-products.
+product 2 does the long additions. `MOVE` forces operand B to (1, 0), and
+`ABS2` multiplies each part of A by itself and adds the two products. All
+operations then use the same product arrays.
 
 `RECIP` and `RSQRT` leave the MAC path after the operand register. The lane
 finds the leading one of `x`, normalizes it to `M` and `E` and loads the issue
@@ -439,10 +439,16 @@ follows from the two synchronizers each way. The ahb run will give it.
 
 Two flags protect the handshake across a reset of one domain:
 
-* The fabric side does not withdraw a raised `req`. A synchronized copy of the
-  core reset tells it when to answer ERROR by itself, and it does so only for
-  a transfer that it has not sent. When the core side leaves reset and finds
-  `req` high, it raises `ack` with the error flag and makes no access.
+* The fabric side does not withdraw a raised `req`. It learns of a core reset
+  from `alive`, a `core_clk` register of the core side, through a two-flop
+  synchronizer. The core side's block reset (the core reset synchronizer's
+  output one `core_clk` register later) clears `alive` on a `core_clk` edge,
+  and the core side sets it once it is idle after the reset. While `alive`
+  reads low, the fabric side answers ERROR by itself, and only to a transfer
+  that it has not sent. When the core side leaves reset and finds `req` high,
+  it raises `ack` with the error flag and makes no access. If `core_clk` is
+  stopped when `core_rst_n` falls, `alive` stays high until the clock runs
+  (Interface specification, Resets).
 * A fabric reset raises a flush flag towards the core side. The core side
   returns it only when its handshake is idle. The fabric side accepts no new
   transfer until the flag has been returned and cleared. An old `ack` cannot
