@@ -44,10 +44,17 @@ module sarangi_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // A held fab_clk stops low, and resumes on its own grid when released.
+  bit fab_clk_held;
+
   initial begin
     fab_clk = 1'b0;
     #(FAB_PHASE_NS);
-    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
+    forever begin
+      #(FAB_PERIOD_NS / 2.0);
+      if (fab_clk || !fab_clk_held)
+        fab_clk = ~fab_clk;
+    end
   end
 
   // PORTS
@@ -234,17 +241,52 @@ module sarangi_tb;
   end
 
   // FABRIC OUTPUTS
+  localparam real RESET_PATH_NS = 0.005;   // pin to outputs, combinational
+
   int fab_reset_edges;
+  bit fab_reset_armed;
+  int fab_reset_checks;
+
+  // A fabric reset asserts at once. From just after fab_rst_n falls until it rises, with or without
+  // fab_clk, irq and ahb_hresp are low and ahb_hreadyout is high unless a transfer is offered. The
+  // reset at power-up is not judged, because the runs start from unknown or random states.
+  function automatic void check_fab_reset_outputs(string when);
+    bit offered;
+    offered = (ahb_hsel !== 1'b0 && ahb_htrans[1] !== 1'b0);
+    check(irq === 1'b0, {"irq is not low ", when, " (a fabric reset asserts at once and clears irq)"});
+    check(ahb_hresp === 1'b0,
+          {"ahb_hresp is not low ", when, " (a fabric reset asserts at once and idles the slave)"});
+    check(offered || ahb_hreadyout === 1'b1,
+          {"ahb_hreadyout is not high ", when, " (a fabric reset asserts at once and idles the slave)"});
+    fab_reset_checks++;
+  endfunction
+
+  always @(negedge fab_rst_n) begin
+    if (fab_reset_armed) begin
+      #(RESET_PATH_NS);
+      if (fab_rst_n === 1'b0)
+        check_fab_reset_outputs("just after fab_rst_n falls");
+    end
+  end
+
+  always @(posedge fab_rst_n) begin
+    if (fab_reset_armed)
+      check_fab_reset_outputs("as fab_rst_n rises");
+  end
 
   always @(posedge fab_clk) begin
     if (fab_rst_n !== 1'b1)
       fab_reset_edges++;
     else
       fab_reset_edges = 0;
+    if (fab_reset_armed && fab_reset_edges >= 1)
+      check_fab_reset_outputs($sformatf("at fab_clk edge %0d of a fabric reset", fab_reset_edges));
     if (fab_reset_edges >= 2) begin
       check(ahb_hreadyout === 1'b1, "ahb_hreadyout is not high during fabric reset");
       check(irq === 1'b0, "irq is not low during fabric reset");
     end
+    if (fab_rst_n === 1'b1)
+      fab_reset_armed = 1;
     if (fab_live) begin
       check(!$isunknown(ahb_hreadyout), "ahb_hreadyout is unknown");
       check(!$isunknown(ahb_hresp), "ahb_hresp is unknown");
@@ -2225,6 +2267,87 @@ module sarangi_tb;
       check_registers(4'hf, 672);
     endtask
 
+    // FABRIC RESET BETWEEN EDGES
+    // fab_rst_n falls half a nanosecond after the master's sample point, between two fab_clk
+    // edges, and the fabric output monitor judges the outputs 5 ps later.
+    task automatic fab_reset_between_edges(bit hold_clock, string what);
+      int checks;
+      #(0.5);
+      check(fab_clk === 1'b0, {what, ": fab_rst_n would not fall between two fab_clk edges"});
+      checks = fab_reset_checks;
+      fab_rst_n = 1'b0;
+      #(2 * RESET_PATH_NS);
+      check(fab_reset_checks == checks + 1, {what, ": the outputs were not judged as fab_rst_n fell"});
+      if (hold_clock) begin
+        #(20.0);
+        check(fab_clk === 1'b0, {what, ": fab_clk did not stay stopped"});
+        check_fab_reset_outputs("after 20 ns of a fabric reset with fab_clk stopped");
+        fab_clk_held = 0;
+      end
+      repeat (2) @(posedge fab_clk);
+      #(0.4);
+      fab_rst_n = 1'b1;
+    endtask
+
+    // reset in a data phase, the master driving IDLE
+    task automatic fab_reset_in_data_phase(bit write, bit [31:0] address, bit [31:0] wdata, bit error_first,
+                                           bit hold_clock, string what);
+      bit [31:0] data;
+      bit error, aborted;
+      int waits;
+      fork
+        ahb_transfer(write, address, wdata, 3'd2, HTRANS_NONSEQ, data, error, waits, aborted);
+        begin
+          int steps;
+          bit reached;
+          steps = 0;
+          do begin
+            fab_step();
+            steps++;
+            reached = (ahb_htrans == HTRANS_IDLE && ahb_hreadyout === 1'b0 && irq === 1'b1
+                       && ahb_hresp === error_first);
+          end while (!reached && steps < 20);
+          check(reached, {what, ": the data phase with wait states was not reached before the reset"});
+          if (hold_clock) begin
+            fab_clk_held = 1;
+            #(FAB_PERIOD_NS);
+            check(fab_clk === 1'b0 && ahb_hreadyout === 1'b0 && irq === 1'b1,
+                  {what, ": fab_clk did not stop in the data phase"});
+          end
+          fab_reset_between_edges(hold_clock, what);
+        end
+      join
+      check(aborted, {what, ": the transfer ended before the fabric reset"});
+      wait_irq(1, 8, {"after the fabric reset, ", what});
+    endtask
+
+    // Done is set and enabled throughout, so irq is high at every fall.
+    task automatic fab_reset_at_once();
+      bit [31:0] data, old_value, new_value;
+
+      // irq high, done set and enabled
+      fab_step();
+      check(irq === 1'b1, "irq is not high before the fabric reset");
+      fab_reset_between_edges(0, "irq high");
+      wait_irq(1, 8, "after the fabric reset with irq high");
+
+      // a read and a write waiting for the core side, and the first cycle of an ERROR
+      fab_reset_in_data_phase(0, REG_ID, 32'h0, 0, 0, "read waiting for the core");
+      old_value = model.ctx_mem[210][31:0];
+      new_value = ~old_value;
+      fab_reset_in_data_phase(1, CTX_BASE + 16 * 210, new_value, 0, 0, "write waiting for the core");
+      ahb_read(CTX_BASE + 16 * 210, data);
+      check(data === old_value || data === new_value,
+            $sformatf("context word 210 after a write cut by the fabric reset: %h, expected %h or %h", data,
+                      old_value, new_value));
+      model.host_ctx_write(210, 0, data);
+      fab_reset_in_data_phase(0, 32'h0018, 32'h0, 1, 0, "first cycle of an ERROR");
+
+      // fab_clk stopped before the fall and held through 20 ns of the reset, a read waiting
+      fab_reset_in_data_phase(0, REG_ID, 32'h0, 0, 1, "read waiting for the core, fab_clk stopped");
+      ahb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after the fabric reset with fab_clk stopped");
+    endtask
+
     task automatic test_fab_reset();
       bit [127:0] none [$];
       bit [31:0] data, first_value, second_value;
@@ -2306,6 +2429,7 @@ module sarangi_tb;
         check(irq === 1'b0, $sformatf("irq high %0d fab_clk edges after the fabric reset ends", edge_count));
       end
       wait_irq(1, 8, "after the fabric reset with done set");
+      fab_reset_at_once();
       seq_active = 0;
       ahb_write(REG_CTRL, 32'h2);
       wait_irq(0, 6, "after done is cleared");
@@ -2339,6 +2463,9 @@ module sarangi_tb;
     out_waiting_data = '0;
     core_reset_edges = 0;
     fab_reset_edges = 0;
+    fab_reset_armed = 0;
+    fab_reset_checks = 0;
+    fab_clk_held = 0;
     ahb_max_waits = 0;
     ahb_transfers = 0;
     core_rst_n = 1'b0;
