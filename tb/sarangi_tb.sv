@@ -194,6 +194,7 @@ module sarangi_tb;
   bit         out_waiting;
   bit [127:0] out_waiting_data;
   int         core_reset_edges;
+  string      egress_rule;                 // the rule that an unexpected beat breaks, where a case names one
 
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1)
@@ -221,7 +222,7 @@ module sarangi_tb;
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
         out_seen++;
         if (model.egress.size() == 0) begin
-          check(0, $sformatf("egress beat %h arrives when none is expected", out_data));
+          check(0, $sformatf("egress beat %h arrives when none is expected%s", out_data, egress_rule));
         end else begin
           beat_t expected;
           expected = model.egress.pop_front();
@@ -2029,6 +2030,73 @@ module sarangi_tb;
             ahb_expect(SEED_BASE + 32'h400 * unit + 4 * spare[i], 32'hffff_ffff, model.seed[unit][spare[i]],
                        $sformatf("seed table %0d word %0d after writes during the kernel", unit, spare[i]));
       check_registers(4'hf, 512);
+
+      seq_written_while_busy();
+    endtask
+
+    // SEQ WRITTEN WHILE BUSY
+    // Word 82 waits for its ingress beats while SEQ moves the last word behind it. A sequence that
+    // read SEQ.last live would run on through the wrap, and every other word sends a beat from
+    // partition 2, where words 80 to 85 send theirs from partition 1.
+    task automatic seq_written_while_busy();
+      ctx_t c;
+      bit [127:0] beats [$];
+      bit [127:0] model_beats [$];
+      bit [127:0] none [$];
+      int bases [6];
+      int seen;
+      longint started, offered;
+
+      for (int n = 0; n < CTX_WORDS; n++)
+        if (n < 80 || n > 85)
+          ctx_store(n, ctx_pack(ctx_egress(8'b10, 1, 0, 1)));
+      bases = '{0, 4, 8, 12, 32, 36};
+      for (int n = 0; n < 6; n++) begin
+        c = ctx_egress(8'b01, 1, bases[n], 1);
+        if (n == 2) begin
+          c.in_part  = 3;
+          c.in_beats = 4;
+          c.in_base  = 64 / 4;
+        end
+        ctx_store(80 + n, ctx_pack(c));
+      end
+      random_beats(4, beats);
+      model_beats = beats;
+      void'(model.run_sequence(80, 85, model_beats));
+
+      seen = out_seen;
+      started = core_cycle;
+      ahb_write(REG_SEQ, 32'h0000_5550);
+      seq_active = 1;
+      ahb_write(REG_CTRL, 32'h1);
+      core_cycles(300);
+      check(in_ready === 1'b1, "context word 82 is not waiting for its ingress beats");
+      ahb_write(REG_SEQ, 32'h0000_5150);
+      ahb_expect(REG_SEQ, 32'hffff, 32'h5150, "SEQ written while busy");
+      ahb_expect(REG_STATUS, 32'h3, 32'h1, "STATUS before the ingress beats");
+      offered = core_cycle;
+      foreach (beats[i])
+        in_queue.push_back(beats[i]);
+      egress_rule = " (a sequence keeps the SEQ range it started with)";
+      finish_sequence(40000);
+      egress_rule = "";
+      $display("SEQ written while busy: %0d egress beats, CYCLES %0d, %0d cycles after the beats were offered",
+               out_seen - seen, last_cycles, core_cycle - offered);
+      check(out_seen - seen == 6,
+            $sformatf("sequence on words 80 to 85 sent %0d egress beats, expected 6 %s", out_seen - seen,
+                      "(a SEQ write while busy applies to the next start)"));
+      check(longint'(last_cycles) <= core_cycle - started,
+            $sformatf("CYCLES %0d exceeds the %0d core cycles the bench saw", last_cycles, core_cycle - started));
+
+      // the next start takes the range written while busy
+      seen = out_seen;
+      void'(model.run_sequence(80, 81, none));
+      seq_active = 1;
+      ahb_write(REG_CTRL, 32'h1);
+      finish_sequence(40000);
+      check(out_seen - seen == 2,
+            $sformatf("sequence on words 80 to 81 sent %0d egress beats, expected 2 %s", out_seen - seen,
+                      "(a SEQ write while busy applies to the next start)"));
     endtask
 
     // RESETS ALONE
@@ -2462,6 +2530,7 @@ module sarangi_tb;
     out_waiting = 0;
     out_waiting_data = '0;
     core_reset_edges = 0;
+    egress_rule = "";
     fab_reset_edges = 0;
     fab_reset_armed = 0;
     fab_reset_checks = 0;
