@@ -246,7 +246,7 @@ diff --git a/tb/sarangi_model.sv b/tb/sarangi_model.sv
 diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
 --- a/tb/sarangi_tb.sv
 +++ b/tb/sarangi_tb.sv
-@@ -566,7 +566,8 @@
+@@ -609,7 +609,8 @@
        run_contexts(list, beats, 0);
      endtask
  
@@ -256,7 +256,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
      task automatic check_words(bit [3:0] parts, int first_word, int n);
        ctx_t list [$];
        bit [127:0] none [$];
-@@ -579,9 +580,11 @@
+@@ -622,9 +623,11 @@
            order[2 * count +: 2] = p;
            count++;
          end
@@ -270,7 +270,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
          list.push_back(ctx_egress(order, count, first_word + done, beats));
        end
        run_contexts(list, none, 0);
-@@ -2312,6 +2315,503 @@
+@@ -2504,6 +2507,503 @@
        ahb_write(REG_IRQ_EN, 32'h0);
      endtask
  
@@ -774,7 +774,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
    endclass
  
    // MAIN
-@@ -2356,7 +2856,25 @@
+@@ -2552,7 +3052,25 @@
  
      tests = new();
      tests.reset_all();
@@ -801,7 +801,7 @@ diff --git a/tb/sarangi_tb.sv b/tb/sarangi_tb.sv
        "workload":     tests.test_workload();
        "recip":        tests.test_recip();
        "conflict":     tests.test_conflict();
-@@ -2369,10 +2887,11 @@
+@@ -2565,10 +3083,11 @@
        "saturate":     tests.test_saturate();
        "ahb":          tests.test_ahb();
        "hazards":      tests.test_hazards();
