@@ -471,7 +471,9 @@ A few points to note when reading the views:
   extraction, with the ECO'd partition's views in the four instances. No
   sign-off check judges a block's Liberty against its layout. The stage warns
   that the model leaves out path exceptions with `-through` or `-to`, so the
-  model can be tighter than the constraints for the two clocks' crossings.
+  model can be tighter than the constraints for the two clocks' crossings and
+  can time the path from `fab_rst_n` to `ahb_hreadyout`, `ahb_hresp` and
+  `irq`, which the constraints leave untimed.
 * The partition's LEF and Liberty come from the same stage on the ECO'd
   partition.
 
