@@ -539,16 +539,15 @@ says = "CLOCK FAIL slow partition pin skew"
 needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
   "build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef"]
 
-# One net of the top on the worst shift-mode path (the register port's
-# response flag into the AHB state machine) with its coupling capacitances
-# scaled 250-fold in the top's SS parasitics. Plain timing still passes at
-# that value, and the coupling bound, which doubles them, fails: on the top of
-# run r22 that is +200.2 against -313.3 ps. The factor follows the top's
-# layout: four hundredfold made plain timing fail too there (-105.1 ps), and
-# two hundredfold had left the bound at +225.7 ps on the top of run r21.
+# One net of the top on the worst shift-mode path (the AHB write data into
+# the core side's command register) with its coupling capacitances scaled
+# 120-fold in the top's SS parasitics. Plain timing still passes at that
+# value, and the coupling bound, which doubles them, fails: on the top of run
+# r26 that is +225.9 against -291.6 ps. The factor follows the top's layout:
+# 250-fold made plain timing fail too there (-312.9 ps).
 [[fault]]
 name = "coupling_victim"
-build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _23295_ --factor 250"
+build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _10654_ --factor 120"
 command = "make flow_views && SIGNOFF_OUT=build/flow_views make coupled_timing-sarangi_top-shift-slow"
 says = "XTALK FAIL sarangi_top shift slow setup"
 needs = ["build/sarangi_top/final.v", "build/sarangi_top/final_coupled.spef", "build/lane_part/lane_part_slow.lib"]
