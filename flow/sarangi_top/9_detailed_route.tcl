@@ -143,12 +143,80 @@ proc hold_port_endpoints {} {
   return [dict values $clocks]
 }
 
+# TRUNK BALANCE
+# The trunk's four paths are mirror images as placed, but the router can take
+# one branch round a blockage: in run r26 the root net ran 35 um longer on its
+# west half, and the west partitions' clocks came 10 ps late at SS. Each early
+# leaf is sized down to the size that brings its pin closest to the latest
+# one, and the resized leaves are placed and routed again.
+proc trunk_leaves {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_trunk_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $::block_masters} {
+        lappend leaves [$inst getName] [[$iterm getInst] getName]/$::block_clock_pin
+      }
+    }
+  }
+  if {[llength $leaves] != 8} {
+    error "expected four trunk leaves, found [expr {[llength $leaves] / 2}]"
+  }
+  return $leaves
+}
+
+proc report_trunk {label} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0
+  write_spef $::build/9_trunk.spef
+  read_spef $::build/9_trunk.spef
+  set arrivals {}
+  foreach {leaf pin} [trunk_leaves] {
+    set slow [rise_arrival [get_pins $pin] slow]
+    set fast [rise_arrival [get_pins $pin] fast]
+    dict set arrivals $leaf $slow
+    puts [format "TRUNK %s: %s %s %.1f ps at SS, %.1f ps at FF" $label $pin \
+      [[[$::block findInst $leaf] getMaster] getName] $slow $fast]
+  }
+  set values [dict values $arrivals]
+  puts [format "TRUNK %s: pin skew %.1f ps at SS" $label \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  return $arrivals
+}
+
+set arrivals [report_trunk "as routed"]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set before [snapshot_masters]
+set resized 0
+foreach {leaf pin} [trunk_leaves] {
+  set gap [expr {$target - [dict get $arrivals $leaf]}]
+  if {$gap < $trunk_balance_tolerance} continue
+  set inst [$block findInst $leaf]
+  set best [[$inst getMaster] getName]
+  set best_gap $gap
+  foreach master [lrange $trunk_balance_buffers [expr {[lsearch $trunk_balance_buffers $best] + 1}] end] {
+    replace_cell [get_cells $leaf] $master
+    set trial [expr {abs($target - [rise_arrival [get_pins $pin] slow])}]
+    if {$trial < $best_gap} {
+      set best $master
+      set best_gap $trial
+    }
+  }
+  replace_cell [get_cells $leaf] $best
+  if {$best ne [dict get $before $leaf]} {
+    incr resized
+  }
+}
+if {$resized} {
+  place_and_route_changed $before TRUNK "trunk balance" $build/9_trunk_drc.rpt
+  report_trunk "balanced"
+}
+
 lassign [bound_slack "before repair"] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin || [llength $coupling_hold_ports]} {
+if {$setup < $coupling_setup_margin || $hold < $hold_margin || [llength $coupling_hold_ports]} {
   set before [snapshot_masters]
   global_route -start_incremental
   repair_electrical
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $coupling_setup_margin -skip_cell_moves
   set port_clocks [hold_port_endpoints]
   if {[llength $port_clocks]} {
     set_clock_uncertainty -hold [expr {[session_hold_uncertainty] + $coupling_hold_port_margin - $hold_margin}] $port_clocks

@@ -92,6 +92,10 @@ set trunk_depth 3.0          ;# um from the partitions' south edge down to the t
 set trunk_pad_buffer BUFx4f_ASAP7_75t_L
 set trunk_pad_pitch 0.6      ;# um between padding buffers
 set trunk_pad_limit 12
+# Leaf sizes for the trunk's balance after routing, strongest first, and the
+# early arrival that the balance leaves alone.
+set trunk_balance_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set trunk_balance_tolerance 1.0 ;# ps
 set lead_retune_range 3     ;# padding counts tried again on global routes
 # Advance error at sign-off less its global-route estimate, in ps: pads -8 read
 # +12.4 (SS) and -3.7 (FF) on global routes and +21.4 and +2.2 extracted (r11).
@@ -119,6 +123,10 @@ set hold_margin 5.0          ;# ps
 # cells on the top of run r21's trial A.
 set coupling_hold_ports {in_valid in_data* out_ready scan_in* ahb_*}
 set coupling_hold_port_margin 12.0 ;# ps
+# The routed top is repaired for setup under the bound to this margin: the
+# flow's extraction read the worst bound path 11.4 ps better than sign-off's
+# (run r26), the same allowance that the hold side keeps on the ports' paths.
+set coupling_setup_margin 22.0 ;# ps
 set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
 set hold_after_route_only 0  ;# 1,400 more cells without the earlier passes
 
