@@ -543,8 +543,8 @@ needs = ["build/lane_part/final.v", "build/lane_part/final_coupled.spef",
 # the core side's command register) with its coupling capacitances scaled
 # 120-fold in the top's SS parasitics. Plain timing still passes at that
 # value, and the coupling bound, which doubles them, fails: on the top of run
-# r26 that is +225.9 against -291.6 ps. The factor follows the top's layout:
-# 250-fold made plain timing fail too there (-312.9 ps).
+# r26 that is +141.1 against -461.1 ps. The factor follows the top's layout:
+# 250-fold makes plain timing fail too there (-489.7 ps).
 [[fault]]
 name = "coupling_victim"
 build = "make flow_views && python3 tests/cases/scale_coupling.py build/flow_views/sarangi_top/parasitics/SS.spef --net _10654_ --factor 120"
