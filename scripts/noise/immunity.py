@@ -105,8 +105,44 @@ def group_body(text, start):
     raise ImmunityError("unbalanced Liberty group")
 
 
+def table_templates(text):
+    templates = {}
+    for match in re.finditer(r"^\s*lu_table_template\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M):
+        body = group_body(text, match.end())
+        templates[match.group(1)] = tuple(re.findall(r"variable_\d\s*:\s*(\w+)", body))
+    return templates
+
+
+def clock_arcs(pin_body, templates):
+    """Delay and transition tables of the pin's arcs from a rising clock edge."""
+    arcs = {}
+    for timing in re.finditer(r"^\s*timing\s*\(\s*\)", pin_body, re.M):
+        body = group_body(pin_body, timing.end())
+        if not re.search(r"timing_type\s*:\s*\"?rising_edge\b", body) \
+                or not re.search(r"related_pin\s*:\s*\"?CLK\b", body):
+            continue
+        if arcs:
+            raise ImmunityError("two arcs from the rising clock edge on one pin")
+        for table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+            match = re.search(rf"^\s*{table}\s*\(\s*(\w+)\s*\)", body, re.M)
+            if not match:
+                raise ImmunityError(f"clock arc without {table}")
+            if templates.get(match.group(1)) != ("input_net_transition", "total_output_net_capacitance"):
+                raise ImmunityError(f"unexpected table template {match.group(1)} for {table}")
+            table_body = group_body(body, match.end())
+            rows = [re.search(rf"{axis}\s*\(\s*\"([^\"]*)\"", table_body) for axis in ("index_1", "index_2")]
+            values = re.search(r"values\s*\((.*?)\)\s*;", table_body, re.S)
+            if not all(rows) or not values:
+                raise ImmunityError(f"unparsed {table} table")
+            arcs[table] = ([float(x) for x in rows[0].group(1).split(",")],
+                           [float(x) for x in rows[1].group(1).split(",")],
+                           [[float(x) for x in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values.group(1))])
+    return arcs
+
+
 def read_cells(path, wanted):
     text = liberty_text(path)
+    templates = table_templates(text)
     cells = {}
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text, re.M):
         name = match.group(1)
@@ -124,6 +160,8 @@ def read_cells(path, wanted):
                 "capacitance": float(capacitance.group(1)) if capacitance else 0.0,
                 "function": function.group(1) if function else None,
                 "bus": pin.group(1) == "bus"}
+            if family(name) and direction and direction.group(1) == "output" and "rising_edge" in pin_body:
+                pins[pin.group(2)]["clock_arcs"] = clock_arcs(pin_body, templates)
         cells[name] = pins
     return cells
 
@@ -145,6 +183,31 @@ def library_files(liberty_dir, flavour, corner):
             raise ImmunityError(f"no {group} {FLAVOURS[flavour]} {corner} Liberty in {liberty_dir}")
         files.append(found[0])
     return files
+
+
+def table_value(table, slew, load):
+    """Bilinear in a Liberty table, extrapolated along the edge segments."""
+    slews, loads, values = table
+
+    def segment(axis, value):
+        index = max(0, min(len(axis) - 2, next((i - 1 for i, x in enumerate(axis) if x > value), len(axis) - 2)))
+        return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+    row, u = segment(slews, slew)
+    column, v = segment(loads, load)
+    low = values[row][column] + v * (values[row][column + 1] - values[row][column])
+    high = values[row + 1][column] + v * (values[row + 1][column + 1] - values[row + 1][column])
+    return low + u * (high - low)
+
+
+def settle_time(library, slew, load):
+    """Clock edge to a settled output: the slower of rise and fall, delay plus one full output ramp."""
+    outputs = [info["clock_arcs"] for info in library.values() if info.get("clock_arcs")]
+    if len(outputs) != 1:
+        raise ImmunityError(f"{len(outputs)} outputs with a clock arc")
+    arcs = outputs[0]
+    return max(table_value(arcs[f"cell_{edge}"], slew, load) + table_value(arcs[f"{edge}_transition"], slew, load) / 0.8
+               for edge in ("rise", "fall"))
 
 
 # BOOLEAN FUNCTIONS
@@ -927,8 +990,12 @@ class Scenario:
         self.rest = rest
 
 
-def register_scenarios(bench, pin, state, clock_ramp):
-    """Cases of a register pin: each maps (points, centre offset, position) to a Scenario."""
+def register_scenarios(bench, pin, state, clock_ramp, settle):
+    """Cases of a register pin: each maps (points, centre offset, position) to a Scenario.
+
+    settle is the time from a clock edge to a settled QN, by which QN is read
+    after the edge that sets the register's state and after the glitch.
+    """
     vdd = bench.vdd
     cell = bench.cell
     name = family(cell)
@@ -978,6 +1045,7 @@ def register_scenarios(bench, pin, state, clock_ramp):
                     changes.append((first + CLOCK_HIGH, 0))
                 data_change = first + 60.0
                 start = first + CLOCK_HIGH + 60.0 if quiet == 0 else data_change + 60.0
+                start = max(start, first + settle)
                 clock = [(t, level(v)) for t, v in ramp_wave(0, changes, clock_ramp)]
                 clock = insert_glitch(clock, base, sign, 1.0, points, start)
                 waves = {"CLK": clock}
@@ -989,7 +1057,7 @@ def register_scenarios(bench, pin, state, clock_ramp):
                         waves[other] = [(0.0, level(value)), (1.0, level(value))]
                 if name == "SDFH":
                     waves["SI"] = [(t, level(v)) for t, v in ramp_wave(stored, [(data_change, 1 - stored)], clock_ramp)]
-                stop = start + points[-1][0] + 150.0
+                stop = start + points[-1][0] + max(150.0, settle)
                 return Scenario(waves, stop, qn_judge(stored, stop), qn_rest(stored, start))
             cases.append(("stored%d" % stored, make, False))
         return cases
@@ -1004,9 +1072,10 @@ def register_scenarios(bench, pin, state, clock_ramp):
         for polarity in polarities:
             def make(points, centre, position, polarity=polarity):
                 first = 30.0
-                settle = first + 60.0
+                data_change = first + 60.0
                 glitch_start_offset = position - centre
-                second = max(first + CLOCK_HIGH + 60.0, settle + clock_ramp + 40.0 - glitch_start_offset)
+                second = max(first + CLOCK_HIGH + 60.0, data_change + clock_ramp + 40.0 - glitch_start_offset,
+                             first + settle + clock_ramp)
                 clock = [(t, level(v)) for t, v in ramp_wave(0, [(first, 1), (first + CLOCK_HIGH, 0),
                                                                  (second, 1), (second + CLOCK_HIGH, 0)], clock_ramp)]
                 waves = {"CLK": clock}
@@ -1039,11 +1108,11 @@ def register_scenarios(bench, pin, state, clock_ramp):
                     other = "SETN" if pin == "RESETN" else "RESETN"
                     plan = {pin: [(0, 0)], other: [(1, 1)], "D": [(1 - forced, 1 - forced)]}
                 for other, ((before, after),) in plan.items():
-                    wave = [(t, level(v)) for t, v in ramp_wave(before, [(settle, after)], clock_ramp)]
+                    wave = [(t, level(v)) for t, v in ramp_wave(before, [(data_change, after)], clock_ramp)]
                     if other == pin:
                         wave = insert_glitch(wave, base, sign, 1.0, points, start)
                     waves[other] = wave
-                stop = max(second + CLOCK_HIGH + 60.0, second + 150.0)
+                stop = second + max(CLOCK_HIGH + 60.0, settle)
                 return Scenario(waves, stop, qn_judge(expected, stop), qn_rest(1 - expected if kind != "reset" else expected, second - clock_ramp))
             label = "edge" if polarity is None else f"D{polarity[0]}SI{polarity[1]}"
             cases.append((label, make, True))
@@ -1059,11 +1128,11 @@ def register_scenarios(bench, pin, state, clock_ramp):
                 first = 30.0
                 changes = [(first, 1)] if clock_level else [(first, 1), (first + CLOCK_HIGH, 0)]
                 clock = [(t, level(v)) for t, v in ramp_wave(0, changes, clock_ramp)]
-                start = first + CLOCK_HIGH + 60.0
+                start = max(first + CLOCK_HIGH + 60.0, first + settle)
                 waves = {"CLK": clock, other: [(0.0, vdd), (1.0, vdd)],
                          "D": [(0.0, level(1 - forced)), (1.0, level(1 - forced))]}
                 waves[pin] = insert_glitch([(0.0, vdd), (1.0, vdd)], base, sign, 1.0, points, start)
-                stop = start + points[-1][0] + 150.0
+                stop = start + points[-1][0] + max(150.0, settle)
                 return Scenario(waves, stop, qn_judge(1 - forced, stop), qn_rest(1 - forced, start))
             cases.append((f"clock{clock_level}", make, False))
         return cases
@@ -1112,11 +1181,11 @@ def positions_for(width, steps):
     return [-reach + index * step for index in range(count + 1)]
 
 
-def register_pin(bench, pin, loads, shapes, clock_ramp, steps, log_file):
+def register_pin(bench, pin, loads, shapes, clock_ramp, settle, steps, log_file):
     vdd = bench.vdd
     result = {"kind": pin_kind(bench.cell, pin)}
     for state in STATES:
-        cases = register_scenarios(bench, pin, state, clock_ramp)
+        cases = register_scenarios(bench, pin, state, clock_ramp, settle)
         curves = {}
         worst_at = {}
         guess = GRID // 2
@@ -1228,8 +1297,11 @@ def run_task(arguments):
             if combinational:
                 result = combinational_pin(bench, pin, loads, shapes, log_file)
             else:
+                settle = setup["settle_ps"].get(cell, {}).get(corner)
                 result = register_pin(bench, pin, loads, shapes, setup["corners"][corner]["clock_ramp_ps"],
-                                      setup["position_steps"], log_file)
+                                      settle, setup["position_steps"], log_file)
+                if settle is not None:
+                    result["settle_ps"] = settle
         result["runs"] = bench.runs
         result["gear_retries"] = bench.retries
         result["singular_warnings"] = bench.singular
@@ -1342,8 +1414,23 @@ def generate(args):
         # it by less keeps the cell's stored results.
         typical[cell] = max(0.1, round(loads[cell], 1))
 
+    # REGISTER SETTLE TIME
+    # The first edge of a register case sets the stored value, and the slow
+    # cells at SS with the typical load take longer than the cases' fixed
+    # delays to bring QN to its rail. QN is therefore read no sooner than the
+    # Liberty clock-to-QN delay plus one full output ramp after an edge, at
+    # the heavier of the two loads and the design's clock transition.
+    settle = {}
+    for cell in pins:
+        if family(cell) in ("SDFH", "DFFASRHQN"):
+            settle[cell] = {corner: round(settle_time(libraries[corner][cell], corners[corner]["clock_transition_ps"],
+                                                      max(corners[corner]["light_fF"], typical[cell])), 1)
+                            for corner in CORNERS}
+    for cell in sorted(settle):
+        log(f"{cell}: QN settles {settle[cell]['SS']} ps after a clock edge at SS, {settle[cell]['FF']} ps at FF")
+
     setup = {"work": str(work), "pdk": str(pdk), "models": str(models), "corners": corners,
-             "cells": None, "typical": typical, "position_steps": args.position_steps}
+             "cells": None, "typical": typical, "settle_ps": settle, "position_steps": args.position_steps}
 
     # TASKS
     simulated = sorted(cell for cell in pins if not cell.startswith("fakeram")
@@ -1361,6 +1448,8 @@ def generate(args):
     def digest_of(cell):
         settings = dict(common, typical=typical.get(cell), **(register_settings if family(cell) in ("SDFH", "DFFASRHQN") or
                                    cell.startswith("ICG") else {}))
+        if cell in settle:
+            settings["settle"] = settle[cell]
         return hashlib.sha1(json.dumps(settings, sort_keys=True).encode()).hexdigest()[:12]
 
     def result_path(cell, corner, pin):
@@ -1553,8 +1642,12 @@ def write_output(args, pins, libraries, corners, typical, counts, thresholds, re
         f"after, in steps of max({steps[0]:g}, min(w/4, {steps[1]:g})) ps, and the worst position is stored "
         f"(worst_case, position of the glitch's centre from the edge). Worst positions at an end of a sweep: "
         f"{at_end}. The clock edges have the design's transition (median over the registers' clock pins of the "
-        f"partition's sign-off timing) and a {CLOCK_HIGH:g} ps high phase. The register's state cannot be swept in "
-        f"DC, so its \"inf\" point is a glitch with a {LONG_PLATEAU:g} ps plateau over the edge.",
+        f"partition's sign-off timing) and a {CLOCK_HIGH:g} ps high phase. Every case starts with a clean edge that "
+        f"sets the stored value, and QN is read after an edge no sooner than settle_ps, the Liberty clock-to-QN "
+        f"delay plus one full output ramp at the heavier load and the design's clock transition. QN must be within "
+        f"{SETTLE_LIMIT:g} of VDD of its rail before the glitch (or before the edge under test). The register's "
+        f"state cannot be swept in DC, so its \"inf\" point is a glitch with a {LONG_PLATEAU:g} ps plateau over "
+        "the edge.",
         "Clock gate: CLK to GCLK is treated as a buffer, with the enables from the DC choice and the latch opened "
         "before a high victim's glitch. ENA and SE glitches are swept around both clock edges; the gated clock "
         "must stay within 10% of VDD of ground when gated and, when enabled, make one pulse that reaches 90% of VDD "
