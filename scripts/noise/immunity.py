@@ -1330,7 +1330,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=7)
     parser.add_argument("--sample", type=int, default=24, help="pins simulated with both shapes")
     parser.add_argument("--both-shapes", action="store_true", help="simulate both shapes on every pin")
-    parser.add_argument("--cells", nargs="*", help="only these cell types, for a trial")
+    parser.add_argument("--cells", nargs="*",
+                        help="only these cell types, pins or corners, for a trial (CELL, CELL:PIN or CELL:PIN:CORNER)")
     parser.add_argument("--register-shapes", nargs="+", choices=SHAPES, default=list(SHAPES),
                         help="shapes simulated on register and clock gate enable pins")
     parser.add_argument("--position-steps", nargs=2, type=float, default=[2.0, 5.0], metavar=("SMALLEST", "LARGEST"),
@@ -1433,13 +1434,22 @@ def generate(args):
              "cells": None, "typical": typical, "settle_ps": settle, "position_steps": args.position_steps}
 
     # TASKS
-    simulated = sorted(cell for cell in pins if not cell.startswith("fakeram")
-                       and (not args.cells or cell in args.cells))
+    selected = [tuple(item.split(":")) for item in args.cells or []]
+    for item in selected:
+        if item[0] not in pins or item[0].startswith("fakeram") or len(item) > 1 and item[1] not in pins[item[0]] \
+                or len(item) > 2 and item[2] not in CORNERS or len(item) > 3:
+            raise ImmunityError(f"--cells {':'.join(item)} names no receiver pin of the layouts")
+
+    def wanted(cell, corner, pin):
+        return not selected or any(item == (cell, pin, corner)[:len(item)] for item in selected)
+
+    simulated = sorted(cell for cell in pins if not cell.startswith("fakeram"))
     tasks = []
     for cell in simulated:
         for pin in pins[cell]:
             for corner in CORNERS:
-                tasks.append((cell, corner, pin))
+                if wanted(cell, corner, pin):
+                    tasks.append((cell, corner, pin))
     common = {"widths": WIDTHS, "grid": GRID, "fractions": PASS_FRACTIONS, "gmin": GMIN, "rshunt": RSHUNT,
               "corners": corners}
     register_settings = {"margin": SEQUENTIAL_MARGIN, "high": CLOCK_HIGH, "plateau": LONG_PLATEAU, "twin": "klu w/8",
