@@ -45,6 +45,7 @@ UNENDED_SHARE = 0.01
 COMMAND_TIMEOUT = 300
 GMIN = 1e-10
 RSHUNT = 1e9
+TWIN_ABSTOL = 1e-11
 
 KIND_BY_PIN = {
     "SDFH": {"CLK": "clock", "D": "data", "SI": "scan_in", "SE": "scan_enable"},
@@ -452,7 +453,12 @@ class Bench:
             nodes = [f"q_{port}" if port in self.outputs else node for port, node in zip(ports, nodes)]
             lines.append(f"xtwin {' '.join(nodes)} {cell}")
             # The register decks are large enough for KLU to halve the time.
-            lines.append(".option klu")
+            # They take a current tolerance of 10 pA, not the default 1 pA:
+            # with every input low at FF, a quiet SDFHx4_ASAP7_75t_R does not
+            # settle within 1 pA, and each Newton failure cuts the time step
+            # eightfold (80 s a run instead of under one). Every node's shunt
+            # already draws 0.77 nA at VDD.
+            lines.append(f".option klu abstol={TWIN_ABSTOL}")
         lines += [".end", ""]
         self.deck = self.work / f"{self.tag}.sp"
         self.deck.write_text("\n".join(lines))
@@ -1452,7 +1458,7 @@ def generate(args):
                     tasks.append((cell, corner, pin))
     common = {"widths": WIDTHS, "grid": GRID, "fractions": PASS_FRACTIONS, "gmin": GMIN, "rshunt": RSHUNT,
               "corners": corners}
-    register_settings = {"margin": SEQUENTIAL_MARGIN, "high": CLOCK_HIGH, "plateau": LONG_PLATEAU, "twin": "klu w/8",
+    register_settings = {"margin": SEQUENTIAL_MARGIN, "high": CLOCK_HIGH, "plateau": LONG_PLATEAU, "twin": f"klu w/8 abstol {TWIN_ABSTOL:g}",
                          "steps": args.position_steps}
 
     def digest_of(cell):
