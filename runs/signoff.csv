@@ -39,19 +39,19 @@ sarangi_top,bench_mac_rate_ingress_pct,98.04
 sarangi_top,bench_mac_rate_pct,98.04
 sarangi_top,bench_recip_rate_pct,99.33
 sarangi_top,bench_rsqrt_rate_pct,99.33
-sarangi_top,cell_area_um2,4626.04
+sarangi_top,cell_area_um2,4617.35
 sarangi_top,core_area_um2,91383.1
 sarangi_top,die_area_um2,94167.1
-sarangi_top,excepted_endpoints,392
-sarangi_top,exceptions,15
-sarangi_top,hold_slack_ns,0.009112
+sarangi_top,excepted_endpoints,401
+sarangi_top,exceptions,16
+sarangi_top,hold_slack_ns,0.00816
 sarangi_top,max_delays_ns,1
 sarangi_top,period_ns,1
-sarangi_top,power_mw,139.007
-sarangi_top,setup_slack_ns,0.077585
-sarangi_top,synth_cells,20827
-sarangi_top,timed_endpoints,32122
-sarangi_top,wire_length_um,428813
+sarangi_top,power_mw,139.035
+sarangi_top,setup_slack_ns,0.06839
+sarangi_top,synth_cells,20857
+sarangi_top,timed_endpoints,32154
+sarangi_top,wire_length_um,431518
 sarangi_top_eco,bench_cycles,1020
 sarangi_top_eco,bench_mac_rate_ingress_pct,98.04
 sarangi_top_eco,bench_mac_rate_pct,98.04
