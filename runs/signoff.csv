@@ -58,16 +58,16 @@ sarangi_top_eco,bench_mac_rate_pct,98.04
 sarangi_top_eco,bench_mac_rate_toggle_pct,98.04
 sarangi_top_eco,bench_recip_rate_pct,99.33
 sarangi_top_eco,bench_rsqrt_rate_pct,99.33
-sarangi_top_eco,cell_area_um2,4626.04
+sarangi_top_eco,cell_area_um2,4617.35
 sarangi_top_eco,core_area_um2,91383.1
 sarangi_top_eco,die_area_um2,94167.1
-sarangi_top_eco,excepted_endpoints,392
-sarangi_top_eco,exceptions,15
-sarangi_top_eco,hold_slack_ns,0.009112
+sarangi_top_eco,excepted_endpoints,401
+sarangi_top_eco,exceptions,16
+sarangi_top_eco,hold_slack_ns,0.00816
 sarangi_top_eco,max_delays_ns,1
 sarangi_top_eco,period_ns,1
-sarangi_top_eco,power_mw,140.416
-sarangi_top_eco,setup_slack_ns,0.077585
-sarangi_top_eco,synth_cells,20827
-sarangi_top_eco,timed_endpoints,32122
-sarangi_top_eco,wire_length_um,428813
+sarangi_top_eco,power_mw,140.443
+sarangi_top_eco,setup_slack_ns,0.06839
+sarangi_top_eco,synth_cells,20857
+sarangi_top_eco,timed_endpoints,32154
+sarangi_top_eco,wire_length_um,431518
