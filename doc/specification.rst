@@ -699,6 +699,15 @@ takes them off the clock net first.
   are mirror images, so the partition pins are matched by construction. The
   trunk nets take the wide-spacing rule of the tree's root net.
 
+The router can still take one branch of the trunk round a blockage. After
+detailed routing the flow times the four pins on its own extraction and sizes
+each early leaf down (BUFx8 to BUFx2) to the size that brings its pin closest
+to the latest one, then places and routes the resized leaves again. In run
+r26 the root net ran 35 um longer on its west half than on its east half,
+which left the pins 9.7 ps apart at SS. Three leaves were resized (BUFx3 at
+`u_part1`, BUFx4 at `u_part2` and `u_part3`), and the pins came within
+3.6 ps on the flow's extraction (3.8 ps at SS and 5.7 ps at FF on sign-off's).
+
 The trunk must run ahead of the top's registers by the partition's insertion (the
 mean of the clock-tree-path arcs of the partition's timing view), so that the
 registers on both sides see the clock together. A chain of BUFx4f, the
@@ -710,7 +719,7 @@ padding use the partition's buffer types, so that the advance follows the
 partition's insertion across corners. Global-route estimates read the error
 20.7 ps (SS) and 14.1 ps (FF) lower than sign-off's extraction, so those
 offsets are added before the choice (runs r11 and r15). The built top
-carries seven padding buffers on the register tree.
+carries six padding buffers on the register tree.
 
 Run r17 measured the built structure with sign-off's parasitics of both
 levels (`make clock_insertion`). The advance error is the partition registers'
@@ -818,13 +827,13 @@ inputs must arrive by their budget less the margin. The top is then built to
 keep each setup margin whatever the partition does within its budget, instead
 of using the slack that the partition happens to leave. The view cannot hold
 the rest. Held the same way, the hold minimums cost 3,744 more hold cells at
-the top (r17) and about 4,000 on main's top (r23), most of them on strip nets
+the top (r17) and about 4,000 on main's top (r26), most of them on strip nets
 that meet their budget once their couplings count, which the repairs before
 and after routing leave out or remove. Held in the view, the scan outputs
 read 38 ps shorter of their budget than the flat measurement, since the
 view's clock-to-output tables are shifted at their smallest entry and take
 the timer's late derate on top, and the top's repair left them 85 ps short
-under the delay bound's reading (r23).
+under the delay bound's reading (r26).
 
 So the top's routing stage repairs the port budgets on the routed top
 (`flow/sarangi_top/port_budget_repair.tcl`). It extracts the routed top with
@@ -853,9 +862,8 @@ inputs' setup keep their margins by measurement alone.
 `make port_budgets` prints, for every group, the committed budget, the
 generated one and the margin the committed one keeps, and the room the link
 budgets leave the channel, and fails where a committed budget keeps less
-than its margin or the link budgets overlap. On release 1.3's signed-off pair,
-measured again in run r25 with the check timing as sign-off does, every
-budget keeps its margin:
+than its margin or the link budgets overlap. On main's signed-off pair of
+run r26 every budget keeps its margin:
 
 .. list-table::
    :header-rows: 1
@@ -868,60 +876,60 @@ budget keeps its margin:
      - setup margin (ps)
      - hold margin (ps)
    * - south inputs (context, stream, reset)
-     - 313.9
-     - 17.6
+     - 260.5
+     - 19.6
      - 505 / -5
-     - 191.1
-     - 22.6
+     - 244.5
+     - 24.6
    * - south outputs (stream, context done)
-     - 248.2
-     - -37.9
+     - 280.6
+     - -25.7
      - 485 / -65
-     - 236.8
-     - 27.1
+     - 204.4
+     - 39.3
    * - shared-unit inputs (responses, credits)
-     - 352.4
-     - 24.2
+     - 321.9
+     - 19.6
      - 565 / -5
-     - 212.6
-     - 29.2
+     - 243.1
+     - 24.6
    * - shared-unit outputs (requests)
-     - 414.7
-     - 5.4
+     - 427.4
+     - 6.5
      - 630 / -25
-     - 215.3
-     - 30.4
-   * - link inputs
-     - 259.2
-     - 41.5
-     - 440 / 10
-     - 180.8
+     - 202.6
      - 31.5
+   * - link inputs
+     - 260.9
+     - 40.4
+     - 440 / 10
+     - 179.1
+     - 30.4
    * - link outputs
-     - 421.1
-     - 35.3
+     - 416.6
+     - 36.9
      - 575 / -5
-     - 153.9
-     - 40.3
+     - 158.4
+     - 41.9
    * - scan inputs
-     - 616.4
-     - 13.6
+     - 601.9
+     - 11.8
      - 690 / -20
-     - 73.6
-     - 33.6
+     - 88.1
+     - 31.8
    * - scan outputs
-     - 677.7
-     - 24.3
+     - 668.9
+     - 26.2
      - 760 / -5
-     - 82.3
-     - 29.3
+     - 91.1
+     - 31.2
 
 The hold column gives, for inputs, the earliest arrival after the mean. For
 outputs it gives the mean less the top's earliest required time, so a
 negative value is the time after the mean before which the data must not
-change at the pin. The links leave the channel 6.2 ps of setup and 3.0 ps of
-hold beyond its own delay (6.0 ps at SS) and the 2.8 ps between the
-partitions' mean clock arrivals. The margins of the outputs still hold the
+change at the pin. The links leave the channel 4.4 ps of setup and 0.5 ps of
+hold beyond its own delay (6.2 ps at SS) and the 4.4 ps between the
+partitions' mean clock arrivals (5.2 ps at FF). The margins of the outputs still hold the
 top's 30 ps setup uncertainty, which the partition's constraints apply again,
 and an input share is followed by the delay of the partition's driving cell.
 
@@ -942,12 +950,11 @@ In functional mode `scan_en` is held low and has no timed path, the two
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
 do not count.
 
-The figures come from the signed-off pair of run r23 (partition DEF
-95234257, top DEF 0622b416), measured in run r25; before the check timed as
-sign-off does (run r24) the scan rows read 84.4 / 37.3 ps (inputs) and
-53.6 / 20.5 ps (outputs), the shared-unit outputs' hold 30.1 ps. They
-rest on the SRAMs' typical-only models and
-are estimates.
+The figures come from the signed-off pair of run r26 (partition DEF
+95234257, top DEF 40d8f2be). On release 1.3's pair (run r25) the closest
+margins were the south inputs' hold (22.6 ps) and the scan outputs' hold
+(29.3 ps), and the links left 6.2 ps of setup and 3.0 ps of hold. The
+figures rest on the SRAMs' typical-only models and are estimates.
 
 Power
 -----
@@ -1199,17 +1206,22 @@ The flow meets the bound at its cause, where the couplings are made:
   the top's data input ports, so hold without couplings reads lower there at
   sign-off: -2.5 ps flat on the ingress data with the flow's 5 ps (r22), and
   -2.9 ps on the path from `scan_in[27]` with 12 ps kept on the ingress data
-  alone (r23). The top's repair after routing keeps 12 ps of hold in hand on
+  alone (r26). The top's repair after routing keeps 12 ps of hold in hand on
   every path from its data inputs (the capturing registers take the extra
   7 ps as hold uncertainty for the repair) and its 5 ps elsewhere; kept on
   every path, the 12 ps cost 609 cells (r21).
+* For setup the same repair aims at 22 ps under the bound, the top's 10 ps
+  margin and a 12 ps allowance for the extraction. On the top of run r26 the
+  flow's extraction read the worst path under the bound (a shared unit's
+  table row into its value register) at +10.6 ps and sign-off's at -0.8 ps.
+  Aiming at 22 ps resized 9 more cells and added none.
 * The partition repairs hold on its routed wires alone: the passes on the
   tree's and the global routes' estimates left it 1,970 hold cells where
   1,670 served. The top repairs hold on the estimates as well, since on its
   routed wires alone it took 1,400 more cells (r17).
 
-On release 1.3's layouts (run r25) the bound passes at every level and flat,
-in both modes (ps):
+On main's layouts of run r26 the bound passes at every level and flat, in
+both modes (ps):
 
 .. list-table::
    :header-rows: 1
@@ -1226,23 +1238,24 @@ in both modes (ps):
      - +9.0
      - +0.9
    * - `sarangi_top` with the partition's views
-     - +77.5
-     - +30.1
-     - +9.1
-     - +4.3
+     - +68.4
+     - +31.9
+     - +8.2
+     - +7.4
    * - flat
      - +54.5
-     - +22.8
-     - +9.0
-     - +6.2
+     - +6.8
+     - +8.2
+     - +4.8
 
 Shift mode keeps more than 700 ps of setup at the top and flat and gives the
-same hold. The worst flat setup path under the bound now runs from the
-egress ready input to `u_egress.loading` (+125.7 ps extracted), whose input
+same hold. The worst flat setup path under the bound runs from the egress
+ready input to `u_egress.loading` (+93.5 ps extracted), whose input
 constraint is taken from the annotated reference register, and loses
-34.5 ps on its clocks; the worst flat hold path runs inside the context
-sequencer into a scan input (+17.2 ps extracted) and loses 19.1 ps on its
-clocks. The same figures hold with the ECO'd partition. The check times as sign-off
+35.7 ps on its clocks; the worst flat hold path runs from the ingress ready
+register to `in_ready` (+21.9 ps extracted) and loses 16.9 ps on its clocks.
+With the ECO'd partition the flat bound reads +19.7 ps of setup and +4.6 ps
+of hold, and the ECO'd partition alone +1.8 and +1.3 ps. The check times as sign-off
 does: it reads the parasitics ahead of the constraints, so that the ports'
 reference register comes from annotated clock arrivals, and it turns off the
 timer's delay term for gate inputs that carry one signal and switch
@@ -1595,55 +1608,55 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level (r23), flat timing (r25)
-     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +77.6 / +9.1 ps (r23); flat +54.5 / +9.0 ps (the same after the ECO, r25)
+     - sign-off of each level, flat timing (r26)
+     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +68.4 / +8.2 ps; flat +54.5 / +8.2 ps (the same after the ECO)
    * - delay bound under crosstalk
      - setup at SS with every coupling doubled, hold at FF without them, both modes, no violation
-     - `make coupled_timing`, `make eco_coupled_timing` (r25)
-     - met: partition +1.9 / +0.9 ps (+1.8 / +1.3 after the ECO), top +30.1 / +4.3 ps, flat +22.8 / +6.2 ps (+19.2 / +6.2 after the ECO)
+     - `make coupled_timing`, `make eco_coupled_timing` (r26)
+     - met: partition +1.9 / +0.9 ps (+1.8 / +1.3 after the ECO), top +31.9 / +7.4 ps, flat +6.8 / +4.8 ps (+19.7 / +4.6 after the ECO)
    * - peak noise
      - no net over its receiver's threshold
-     - `make glitch`, `make eco_glitch` (r23, again in r25)
-     - not met: 5,945 nets over (6,017 after the ECO)
+     - `make glitch`, `make eco_glitch` (r26)
+     - not met: 6,257 nets over (6,329 after the ECO)
    * - noise check
      - no receiver's glitch over its noise immunity, with timing windows and propagation
-     - `make noise_check`, `make eco_noise_check` (r25)
+     - `make noise_check`, `make eco_noise_check` (r26)
      - not measured: the immunity table is not yet generated, and the check stops on its absence
    * - port budgets
      - every group keeps 50 ps of setup and 20 ps of hold margin on both sides of the pin, the link budgets do not overlap
-     - `make port_budgets`, `make eco_port_budgets` (r25)
-     - met: all 16; the links leave the channel 6.2 ps of setup and 3.0 ps of hold
+     - `make port_budgets`, `make eco_port_budgets` (r26)
+     - met: all 16; the links leave the channel 4.4 ps of setup and 0.5 ps of hold
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r23)
+     - sign-off of the top (r26)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level (r23), flat timing (r25)
-     - met: flat +720.6 ps setup, +9.0 ps hold
+     - sign-off of each level, flat timing (r26)
+     - met: flat +720.2 ps setup, +8.2 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r23)
+     - sign-off of the top (r26)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r23)
+     - sign-off of the top (r26)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r23)
+     - sign-off of the top (r26)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r23)
+     - floorplan check of the routed partition (r26)
      - 53.5% (53.6% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r23)
+     - floorplan check of the routed top (r26)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1655,7 +1668,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r23)
+     - sign-off of each level (r26)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1729,8 +1742,10 @@ placed cells a partition and 138,349 for the block (run r23). Release 1.1
 placed 135,491 (r15) and release 1.2 138,790 (r19). Against release 1.2 the
 top's timing and electrical repair fell by 1,178 cells with the noise rule on
 444 of its nets, and its hold cells grew by 311, 107 of them from the port
-budget repair (Port budgets). The frozen block meets its ceiling of 138,000
-with 11 cells to spare; after the ECO it misses it by 349 (0.3%).
+budget repair (Port budgets). Release 1.3's frozen block met its ceiling of
+138,000 with 11 cells to spare. The top rebuilt on main places 27,828 cells
+(run r26), so the block places 139,156 and misses the ceiling by 1,156
+(139,516 after the ECO).
 
 Synthesis gives 23,731 cells a partition and 20,827 for the top's own logic.
 The partition's growth is mostly hold buffers: at its ports, where the south
