@@ -1519,7 +1519,12 @@ or set nothing; at data, scan input and scan enable pins, placed anywhere
 from 50 ps before the capturing edge to 50 ps after it in steps of
 max(2, min(w/4, 5)) ps, it must not change what is captured; at the clock
 gate's enables the gated clock must not pulse when gated nor lose its pulse
-when enabled. The SRAMs' input pins have no transistor model and keep the
+when enabled. A register's stored state is read no sooner than its Liberty
+clock-to-output delay plus one output ramp after the edge that set it (150 to
+231 ps at SS), so that the glitch meets a settled register, and the register
+decks take a 10 pA current tolerance, at which one quiet register at FF
+stopped cutting its time step without moving its output by more than
+0.2 mV. The SRAMs' input pins have no transistor model and keep the
 screen's DC threshold at every width. The stricter classes (clock, scan
 enable, reset, crossing) take half the curve, as the screen halves their
 threshold. Each curve is made non-increasing in width (a simulated point
