@@ -1564,28 +1564,18 @@ check stops with status 2 on an unread input, an unparsed line of the
 window tables, a receiver pin without a curve, a driver without a window
 entry or an aggressor that does not settle.
 
-*State (run r25).* The check and the generator are built, but the generator
-has produced no table yet, so the check stops with status 2 on the missing
-file and judges no net. Of the generator's 1,068 pin and corner simulations
-1,051 completed. At SS, 12 scan flip-flop pins (the clock pins of
-`SDFHx1_ASAP7_75t_R`, `SDFHx2` in both flavours, `SDFHx3_ASAP7_75t_L` and
-`SDFHx4_ASAP7_75t_R`, and all four pins of `SDFHx2_ASAP7_75t_R` and
-`SDFHx3_ASAP7_75t_R` but the clock's) end the scenario's set-up of the
-stored state with the output 32 to 399 mV off its rail before the glitch,
-which the generator stops on rather than judge from an unsettled state; the
-set-up sequence does not yet settle the larger registers at SS and 100 C.
-Two pins of `SDFHx4_ASAP7_75t_R` at FF (data and scan enable) were still
-running after two hours. Three full-adder pins at SS stopped on an output
-glitch of about 1 mV that had not ended by the run's end; such a glitch,
-under 1% of VDD, is now taken as lasting to the run's end (it dies out in
-the check at a tenth of VDD), and those pins were not run again. A register
-pin takes up to 97 minutes a corner on this machine, the sweep of glitch
-positions being most of it. The completed curves are in line with the
-screen's thresholds at DC and rise well above them for short glitches: at
-FF (VDD 770 mV), `INVx1_ASAP7_75t_R`'s input takes 349 mV at DC and
-385 mV at 5 ps for a low victim, `SDFHx1_ASAP7_75t_R`'s data input 355 mV
-at DC and the full swing up to 10 ps, and `SDFHx4_ASAP7_75t_R`'s scan input
-307 mV at DC and the full swing up to 10 ps.
+*State (run r26).* The generator produced its first table from main's
+layouts: 170 cell types with driven inputs, 791 pins, each at SS and FF, the register pins 1 to
+25 minutes a pin and corner and the combinational ones 10 to 60 s. The check
+then fails on 8,226 nets of the frozen design (partition 2,613, top 4,831,
+across the pins 782) and 8,321 with the ECO'd partition, where the screen
+counts 6,257 and 6,329. The registers' data, scan input and scan enable
+pins take 133 to 300 mV at SS for the widest glitches, mostly below the
+screen's 277.5 mV threshold of the smallest inverter, and the worst failing
+data nets of both levels are judged against 167 to 177 mV at SS. Why a
+register's capture is that sensitive has not been examined in simulation,
+and the check has not been correlated, so the screen stays the measure of
+the design's noise.
 
 The correlation against circuit simulation (`make noise_correlate`,
 `scripts/noise/correlate.py`) builds decks of the victim's extracted network
@@ -1593,8 +1583,10 @@ with its real driver and receivers and each aggressor's network with its
 real driver. On the screen's two worst victims it calibrated 1,020 driver
 models in 6.5 minutes and had not finished its eight main decks (about 1,100
 cell instances each) after 20 minutes, when the run was stopped; it has not
-completed a run. The check's planted faults choose their nets from a
-passing run and so have not run either.
+completed a run. The check's planted faults take their nets from a run of
+the check, and all three were caught on the nets of run r26 (a coupling
+scaled 2.4-fold, an aggressor's window forced to overlap, a glitch widened
+twofold).
 
 
 Targets

@@ -170,9 +170,9 @@ partition):
    * - peak-noise bound, nets over
      - 6,257 (partition 1,615, top 3,946, across the pins 696)
      - 6,329 (partition 1,687)
-   * - noise check
-     - status 2, no immunity table
-     - status 2
+   * - noise check, nets failing
+     - 8,226 (partition 2,613, top 4,831, across the pins 782)
+     - 8,321 (partition 2,710, across the pins 780)
 
 Four-state runs, scan shift through all 31 chains (6 of the ECO'd
 partition), the SLVT share (0%), both floorplan checks and `make
@@ -184,8 +184,8 @@ and in its data nets; the trunk root is its worst clock net (387.8 mV against
 165.0 mV at FF).
 
 `signoff/pending` now lists each failing own check with its figure under a
-key of its own (`glitch`, `eco_glitch`, `noise_check`, `eco_noise_check`,
-`noise_faults`), beside the ECO'd top's 'tool:' row; `signoff lock` passes.
+key of its own (`glitch`, `eco_glitch`, `noise_check`, `eco_noise_check`),
+beside the ECO'd top's 'tool:' row; `signoff lock` passes.
 
 Noise immunity tables
 ---------------------
@@ -207,9 +207,36 @@ trials, all 12 register pins that had failed at SS and the three full-adder
 pins completed, and the two `SDFHx4_ASAP7_75t_R` pins at FF took 11.5 and
 25.7 minutes.
 
-The generator then ran on main's layouts: every combinational pin and part
-of the register pins were stored in the build folder, and no table was
-written in this run.
+The generator then ran on main's layouts, with the register cells split
+over four process pools sharing the stored results, and wrote the table
+(`make noise_immunity`, 170 cell types with driven inputs, 791 pins, each at
+SS and FF; the shape sample of 24 pins: trapezoid lower at 509 points, equal
+at 163, the exponential decay never lower). Register pins took 1 to 25
+minutes a pin and corner (clock pins the shortest, scan enable the longest),
+combinational pins 10 to 60 s.
+
+The noise check with that table:
+
+::
+
+    NOISE partition data nets 27748 fail 2477 worst _01376_ 485.7 mV at 217 ps of 177.2 mV (SS, low victim, func)
+    NOISE top data nets 27407 fail 4616 worst net6081 446.4 mV at 397 ps of 167.3 mV (SS, low victim, func)
+    NOISE boundary data nets 2619 fail 770 worst _08388_ 477.3 mV at 347 ps of 201.8 mV (SS, high victim, func)
+
+8,226 nets fail (partition 2,613, top 4,831, across the pins 782), and 8,321
+with the ECO'd partition, against the screen's 6,257 and 6,329. The check
+took about 16 minutes at four processes. The registers' data, scan input
+and scan enable pins read 133 to 300 mV at SS for the widest glitches
+(`SDFHx4_ASAP7_75t_R`'s scan enable 132.9 mV for a low victim), mostly
+below the 277.5 mV that the screen takes for the smallest inverter. That
+was not examined in simulation, and the correlation was not run, so the
+check's count is not taken as the design's noise.
+
+`make noise_faults` then ran for the first time on nets that a run of the
+check chose, and caught all three planted faults: a partition victim's
+couplings scaled 2.4-fold, a top victim's aggressor window forced to
+overlap, and a boundary victim's glitch widened twofold. Its row left
+`signoff/pending`.
 
 Not run: a release run (`make release`) and `make handoff`; the hand-off
 views and the integration notes' figures are release 1.3's.

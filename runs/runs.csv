@@ -69,4 +69,4 @@ r26,c58fb06,lane_part,routed (sign-off),23.8,0,9.0,,,13845,27832,release 1.3's p
 r26,c58fb06,sarangi_top,routed (sign-off),68.4,0,8.2,,,91383,27828,top rebuilt for the SEQ range and the fabric reset; trunk balanced after routing (pin skew 3.8 ps at SS); delay bound top +31.9 / +7.4
 r26,c58fb06,lane_part_eco,routed ECO (sign-off),24.4,0,9.0,,,13845,27922,release 1.3's ECO byte for byte
 r26,c58fb06,sarangi_top_eco,routed (sign-off),68.4,0,8.2,,,91383,27828,SIGNOFF OPEN on frozen only (tool row); eco_top_frozen passes
-r26,c58fb06,flat,routed (sign-off extraction),54.5,0,8.2,,,,139156,delay bound +6.8 / +4.8 (+19.7 / +4.6 after the ECO); every budget keeps its margin; 6257 / 6329 nets over the peak-noise bound; block 139516 cells after the ECO
+r26,c58fb06,flat,routed (sign-off extraction),54.5,0,8.2,,,,139156,delay bound +6.8 / +4.8 (+19.7 / +4.6 after the ECO); every budget keeps its margin; 6257 / 6329 nets over the peak-noise bound; block 139516 cells after the ECO; noise check 8226 / 8321 nets failing with the first immunity table, its three planted faults caught
