@@ -703,7 +703,8 @@ The router can still take one branch of the trunk round a blockage. After
 detailed routing the flow times the four pins on its own extraction and sizes
 each early leaf down (BUFx8 to BUFx2) to the size that brings its pin closest
 to the latest one, then places and routes the resized leaves again. In run
-r26 the root net ran 35 um longer on its west half than on its east half,
+r26 the root net ran 35 um longer than in release 1.3, by a detour on its
+west half,
 which left the pins 9.7 ps apart at SS. Three leaves were resized (BUFx3 at
 `u_part1`, BUFx4 at `u_part2` and `u_part3`), and the pins came within
 3.6 ps on the flow's extraction (3.8 ps at SS and 5.7 ps at FF on sign-off's).
@@ -1565,8 +1566,9 @@ window tables, a receiver pin without a curve, a driver without a window
 entry or an aggressor that does not settle.
 
 *State (run r26).* The generator produced its first table from main's
-layouts: 170 cell types with driven inputs, 791 pins, each at SS and FF, the register pins 1 to
-25 minutes a pin and corner and the combinational ones 10 to 60 s. The check
+layouts: 170 cell types with driven inputs, 791 pins, each at SS and FF,
+the register pins 40 s to 30 minutes a pin and corner and the combinational
+ones 4 to 120 s. The check
 then fails on 8,226 nets of the frozen design (partition 2,613, top 4,831,
 across the pins 782) and 8,321 with the ECO'd partition, where the screen
 counts 6,257 and 6,329. The registers' data, scan input and scan enable

@@ -67,7 +67,7 @@ again from its synthesis (20,857 cells against 20,827). Its first layout
      - +31.9
    * - delay bound, flat setup / hold (ps)
      - +22.8 / +6.2
-     - -0.9 / +6.1
+     - -0.8 / +6.1
      - +6.8 / +4.8
    * - top sign-off setup / hold (ps)
      - +77.6 / +9.1
@@ -78,9 +78,10 @@ again from its synthesis (20,857 cells against 20,827). Its first layout
      - 27,793
      - 27,828
 
-The router took the trunk's root net round a blockage on M6 on its west half
-(241.6 um against 206.3 um in release 1.3), so the west partitions' clock
-pins came 7 to 10 ps late. The port budget repair then saw the partitions'
+The router took the trunk's root net round other wires on its west half,
+where release 1.3's ran straight on M6 (241.6 um against 206.3 um), so the
+west partitions' clock pins came 4 to 10 ps later than the east ones
+(166.2 and 164.0 against 156.2 and 159.9 ps at SS). The port budget repair then saw the partitions'
 register clocks 9.8 ps apart at SS and added 370 hold cells, and the link
 split failed. The flow now times the four pins after detailed routing and
 sizes each early leaf down to the size that brings its pin closest to the
@@ -211,9 +212,10 @@ The generator then ran on main's layouts, with the register cells split
 over four process pools sharing the stored results, and wrote the table
 (`make noise_immunity`, 170 cell types with driven inputs, 791 pins, each at
 SS and FF; the shape sample of 24 pins: trapezoid lower at 509 points, equal
-at 163, the exponential decay never lower). Register pins took 1 to 25
-minutes a pin and corner (clock pins the shortest, scan enable the longest),
-combinational pins 10 to 60 s.
+at 163, the exponential decay never lower). Register pins took 40 s to
+30 minutes a pin and corner (clock pins the shortest, scan enable the
+longest), combinational pins 4 to 120 s, in pools that shared the machine
+with the sign-off runs.
 
 The noise check with that table:
 

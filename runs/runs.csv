@@ -64,7 +64,7 @@ r23,95cd015,flat,routed (sign-off extraction),52.3,0,9.0,,,,137989,delay bound +
 r24,058629d,sarangi_top,routed (sign-off extraction; own checks),77.5,0,9.1,,,91383,26661,release 1.3's layout; delay bound top +30.1 / +4.3 with the timer's joint-inputs term off (was +28.2 / +6.2 with it); trials S (double spacing on strict nets: 6521 over the screen) and M (+253 cells) and D (488 strict drivers sized: bound hold -6.4 top; 5866 over) not kept
 r25,058629d,flat,routed (sign-off extraction),54.5,0,9.0,,,,137989,release 1.3's layouts byte for byte; delay bound +22.8 / +6.2 (+19.2 / +6.2 after the ECO); every budget keeps its margin; 5945 / 6017 nets over the screen; noise check stops: no immunity table (1051 of 1068 pin simulations completed)
 r25,trial E,sarangi_top,routed (slack and electrical only),77.3,0,9.7,,,,,525 strict drivers sized; delay bound top +40.6 / -7.3 and flat -7.4 ps hold; 5834 nets over the screen; not kept
-r26,c58fb06,sarangi_top,routed first layout (slack and electrical),31.3,0,9.5,,,91383,27793,DEF 8448b5a6 before the trunk balance; partition pin skew 10.0 ps; link split -1.5 / -3.8 ps; delay bound top -0.8 ps; not kept
+r26,1ea18e6,sarangi_top,routed first layout (slack and electrical),31.3,0,9.5,,,91383,27793,DEF 8448b5a6 before the trunk balance; partition pin skew 10.0 ps; link split -1.5 / -3.8 ps; delay bound top -0.8 ps; not kept
 r26,c58fb06,lane_part,routed (sign-off),23.8,0,9.0,,,13845,27832,release 1.3's partition byte for byte
 r26,c58fb06,sarangi_top,routed (sign-off),68.4,0,8.2,,,91383,27828,top rebuilt for the SEQ range and the fabric reset; trunk balanced after routing (pin skew 3.8 ps at SS); delay bound top +31.9 / +7.4
 r26,c58fb06,lane_part_eco,routed ECO (sign-off),24.4,0,9.0,,,13845,27922,release 1.3's ECO byte for byte
