@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/sarangi_top/bound_repair.tcl
 open_checkpoint 7_cts
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -69,7 +70,56 @@ repair_electrical -slew_margin 30
 foreach net $held {
   $net setDoNotTouch 0
 }
-repair_timing_coupled
+
+# SETUP REPAIR UNDER THE DELAY BOUND
+# The platform's layer values read the top's wires above their extraction
+# (the register tree's root net 54.5 fF on global routes, 38.3 fF extracted;
+# endpoint slacks a median 20 ps and up to 65 ps under the extracted ones),
+# and the common repair raises them by the coupling share on top of that. On
+# the top of run r26 that read the seed SRAMs' read paths 150 ps below their
+# extracted slack under the bound (-68 against +82 ps), and the repair chased
+# 596 ends from -216 ps: its buffering step inserted 1,772 buffers, where on
+# release 1.3's top the same step was taken back because its worst end was a
+# scan input's wire that no step could mend. Both tops came to the same setup
+# under the bound once routed (+10.5 and +11.3 ps). With the kit's extraction
+# rules the estimates foretell the extraction (endpoint slacks within -20 to
+# +10 ps of the routed ones on that top), so setup is repaired here on the
+# rules with every lateral coupling doubled, as the delay bound reads it, to
+# the flow's margin; the repair after routing keeps coupling_setup_margin on
+# its extraction. Aimed at that margin here too, the repair inserted 836
+# buffers and took out 388 for a routed bound no better after its repair
+# (run r27's third layout).
+proc bound_rules {source target} {
+  set in [open $source]
+  set out [open $target w]
+  set section ""
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Metal \d+ (\w+)} $line -> kind]} {
+      set section $kind
+    } elseif {$section in {OVER UNDER OVERUNDER} && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+      lset line 1 [expr {2.0 * [lindex $line 1]}]
+      incr scaled
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "no coupling tables in $source"
+  }
+  puts "BOUND RULES $scaled coupling entries doubled in $target"
+  return $target
+}
+set_extraction_rules_file [bound_rules $platform/rcx_patterns.rules $build/8_bound.rules]
+estimate_parasitics -global_routing
+repair_bound_setup $setup_margin
+# Back to the layer values, on which hold is repaired as before.
+source $platform/setRC.tcl
+estimate_parasitics -global_routing
+if {!$hold_after_route_only} {
+  repair_hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/8_congestion.rpt
 check_placement

@@ -92,11 +92,9 @@ set trunk_depth 3.0          ;# um from the partitions' south edge down to the t
 set trunk_pad_buffer BUFx4f_ASAP7_75t_L
 set trunk_pad_pitch 0.6      ;# um between padding buffers
 set trunk_pad_limit 12
-# Leaf sizes for the trunk's balance after routing, strongest first, and the
-# early arrival that the balance leaves alone.
-set trunk_balance_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set trunk_balance_tolerance 1.0 ;# ps
-set lead_retune_range 3     ;# padding counts tried again on global routes
+# Leaf sizes that the trunk's balance after routing chooses from.
+set trunk_balance_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set lead_retune_range 3     ;# padding counts tried again either side, on global routes and after routing
 # Advance error at sign-off less its global-route estimate, in ps: pads -8 read
 # +12.4 (SS) and -3.7 (FF) on global routes and +21.4 and +2.2 extracted (r11).
 # With those offsets and the repair of r15, pads -8 read +8.3 and -4.2 on
@@ -123,10 +121,19 @@ set hold_margin 5.0          ;# ps
 # cells on the top of run r21's trial A.
 set coupling_hold_ports {in_valid in_data* out_ready scan_in* ahb_*}
 set coupling_hold_port_margin 12.0 ;# ps
-# The routed top is repaired for setup under the bound to this margin: the
-# flow's extraction read the worst bound path 11.4 ps better than sign-off's
-# (run r26), the same allowance that the hold side keeps on the ports' paths.
-set coupling_setup_margin 22.0 ;# ps
+# The routed top is repaired for setup under the bound to this margin on the
+# flow's extraction: the flow's 10 ps and the most that the flow's extraction
+# read a bound path better than sign-off's, 27.2 ps on the top of run r27's
+# second layout (the seed table's read into a shared unit's row register;
+# 11.4 ps on the worst path of run r26).
+set coupling_setup_margin 38.0 ;# ps
+# The scan inputs of the partitions' chains are timed at the partition's pin,
+# and the flat bound on the path from scan_in[11] into u_part1's chain read
+# 33.3 ps below the top's own (-37.8 against -4.5 ps, run r27's second
+# layout): the couplings inside the partition up to the chain's first
+# flip-flop, which the partition's view leaves out. The bound repairs time
+# those inputs that much later (flow/sarangi_top/bound_repair.tcl).
+set coupling_scan_input_allowance 34.0 ;# ps
 set coupling_share 0.61     ;# coupling, 61% of the extracted wire capacitance (release 1.1)
 set hold_after_route_only 0  ;# 1,400 more cells without the earlier passes
 
