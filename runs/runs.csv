@@ -70,3 +70,13 @@ r26,c58fb06,sarangi_top,routed (sign-off),68.4,0,8.2,,,91383,27828,top rebuilt f
 r26,c58fb06,lane_part_eco,routed ECO (sign-off),24.4,0,9.0,,,13845,27922,release 1.3's ECO byte for byte
 r26,c58fb06,sarangi_top_eco,routed (sign-off),68.4,0,8.2,,,91383,27828,SIGNOFF OPEN on frozen only (tool row); eco_top_frozen passes
 r26,c58fb06,flat,routed (sign-off extraction),54.5,0,8.2,,,,139156,delay bound +6.8 / +4.8 (+19.7 / +4.6 after the ECO); every budget keeps its margin; 6257 / 6329 nets over the peak-noise bound; block 139516 cells after the ECO; noise check 8226 / 8321 nets failing with the first immunity table, its three planted faults caught
+r27,d4d1494,sarangi_top,routed (stage logs only),,,,,,,26661,release 1.3's top built again in a scratch build (DEF 0622b416) to read its repair steps; not signed off
+r27,1f715ae,sarangi_top,routed layout 1 (slack and electrical),27.7,0,11.2,,,91383,26460,setup on global routes by extraction rules with couplings doubled; advance after routing; delay bound top -23.2 flat -52.5; not kept (uncommitted variant of the top flow on 1f715ae)
+r27,1f715ae,sarangi_top,routed layout 2 (slack and electrical),68.4,0,11.2,,,91383,,budget repair setup on the bound; delay bound top -4.5 flat -37.8; link split hold -0.5; not kept (uncommitted variant of the top flow on 1f715ae)
+r27,1f715ae,sarangi_top,routed layout 3 (slack and electrical),74.2,0,11.4,,,91383,26884,both bound repairs to 38 ps and scan inputs 34 ps late; bound +4.9 / +5.2; over the cell ceiling; not kept (uncommitted variant of the top flow on 1f715ae)
+r27,1f715ae,sarangi_top,routed layout 4 (slack and electrical),69.6,0,11.3,,,91383,26414,repair on global routes back to 10 ps; bound top +17.6 flat +17.6; link split 5.0 / 0.5; 5729 nets over the peak-noise bound; not kept (uncommitted variant of the top flow on 1f715ae)
+r27,829d476,lane_part,routed (sign-off),23.8,0,9.0,,,13845,27832,release 1.3's partition byte for byte
+r27,829d476,sarangi_top,routed (sign-off),69.6,0,11.3,,,91383,26401,layout 5 (DEF c374cfb5): trunk leaves balanced at SS and FF; advance chosen again after routing; delay bound top +21.1 / +10.4
+r27,829d476,lane_part_eco,routed ECO (sign-off),24.4,0,9.0,,,13845,27922,release 1.3's ECO byte for byte
+r27,829d476,sarangi_top_eco,routed (sign-off),69.6,0,11.3,,,91383,26401,SIGNOFF OPEN on frozen only (tool row); eco_top_frozen passes
+r27,829d476,flat,routed (sign-off extraction),54.5,0,9.0,,,,137729,delay bound +21.1 / +6.2 (+21.1 / +7.2 after the ECO); every budget keeps its margin; link split 7.5 / 1.5; 5729 / 5801 nets over the peak-noise bound; noise check 7735 / 7,827 nets failing with the regenerated immunity table; block 138089 cells after the ECO
