@@ -170,16 +170,16 @@ The static drop limit is 3% a rail, of which the partition has 1% and the top
      - design after the ECO
    * - partition
      - 1%
-     - 0.36% / 0.33% (run r23)
-     - 0.36% / 0.33% (run r23)
+     - 0.36% / 0.33% (run r27)
+     - 0.36% / 0.33% (run r27)
    * - top
      - 2%
-     - 1.74% / 1.90% (run r23)
-     - 1.74% / 1.90% (run r23)
+     - 1.74% / 1.90% (run r27)
+     - 1.74% / 1.90% (run r27)
 
 The frozen figures come from the whole sign-off runs of the rebuilt layouts,
 the ECO'd ones from `make signoff-lane_part_eco` and
-`make signoff-sarangi_top_eco` on the hand-off layouts (both run r23). The worst drop of
+`make signoff-sarangi_top_eco` on the hand-off layouts (both run r27). The worst drop of
 both levels lies at SRAMs: at a bank macro of `u_part0` in the partition, and
 at the seed SRAMs in the east column in the top. Every drop figure rests on
 the fixed macro powers and is an estimate.
@@ -202,7 +202,7 @@ it as the mean clock arrival at the top's own registers, from the pin, which
 is also the point from which every port budget counts (Port budgets below).
 The clock insertion check measures it in the assembled design with each
 level's sign-off parasitics, one corner a session. The figures below come
-from `make eco_clock_insertion` on the hand-off layouts (run r23), and its
+from `make eco_clock_insertion` on the hand-off layouts (run r27), and its
 logs are part of the hand-off.
 
 .. list-table::
@@ -214,27 +214,27 @@ logs are part of the hand-off.
      - TT
      - FF
    * - top registers, mean
-     - 332.7
-     - 241.2
-     - 190.0
+     - 354.1
+     - 258.2
+     - 203.9
    * - top registers, range
-     - 320.7 to 362.1
-     - 231.1 to 266.2
-     - 180.9 to 216.5
+     - 337.9 to 391.7
+     - 246.7 to 290.7
+     - 193.3 to 234.9
    * - partition clock pins
-     - 149.6 to 152.4
-     - 111.8 to 114.5
-     - 91.3 to 94.0
+     - 162.4 to 165.8
+     - 119.8 to 124.2
+     - 96.7 to 101.5
    * - partition insertion, pin to its registers' mean
-     - 185.9 to 186.1
-     - 136.5 to 136.6
-     - 109.1 to 109.2
+     - 187.2 to 189.2
+     - 137.1 to 138.3
+     - 109.4 to 110.0
    * - partitions' registers against the top's mean (limit 30)
-     - +2.8 to +5.6
-     - +7.0 to +9.8
-     - +10.4 to +13.1
+     - -2.5 to -1.1
+     - -0.1 to +3.2
+     - +2.9 to +7.0
 
-The frozen partition gives the same figures within 0.1 ps (run r23).
+The frozen partition gives the same figures within 0.1 ps (run r27).
 
 .. list-table::
    :header-rows: 1
@@ -245,15 +245,15 @@ The frozen partition gives the same figures within 0.1 ps (run r23).
      - TT
      - FF
    * - registers, mean
-     - 134.6
-     - 101.9
-     - 83.9
+     - 130.7
+     - 99.6
+     - 82.5
    * - registers, range
-     - 133.7 to 135.7
-     - 101.0 to 103.0
-     - 82.9 to 85.0
+     - 129.4 to 135.8
+     - 98.3 to 104.1
+     - 81.2 to 85.7
 
-These come from the same check on the hand-off top (run r23), over the 99
+These come from the same check on the hand-off top (run r27), over the 99
 registers of `fab_clk`. Clock uncertainty is 30 ps for setup and 10 ps for hold in
 both modes.
 
@@ -296,7 +296,7 @@ pin up to its capturing register's setup.
      - 3,000 / 0
 
 These budgets were met in the top's sign-off and in the ECO'd block's
-sign-off run on the hand-off layouts (run r23). Paths between the two clocks
+sign-off run on the hand-off layouts (run r27). Paths between the two clocks
 are bounded to 1,000 ps and have no hold check.
 
 The partition's port budgets split the cycle between the top and the
@@ -305,10 +305,10 @@ partition and are part of the partition's constraints
 budgets). They matter to the chip only in a hierarchical run.
 `make eco_port_budgets` measures the shares again on the ECO'd pair, without
 the margins, and the committed budgets must cover them. On the hand-off
-layouts every one did, each keeping at least 53.5 ps of setup and 20.5 ps of
-hold (both scan outputs) beyond the share measured outside the partition,
-and the two ends of each link left the channel 6.2 ps of setup and 3.0 ps of
-hold (run r23). The measured figures are the worst
+layouts every one did, each keeping at least 72.4 ps of setup (scan inputs)
+and 22.8 ps of hold (scan outputs) beyond the share measured outside the
+partition, and the two ends of each link left the channel 7.5 ps of setup
+and 1.5 ps of hold (run r27). The measured figures are the worst
 instance's outside share, setup at SS and hold at FF.
 
 .. list-table::
@@ -320,28 +320,28 @@ instance's outside share, setup at SS and hold at FF.
      - measured after the ECO
    * - south edge inputs (`south_inputs`)
      - 505 / -5
-     - 313.9 / 17.6
+     - 289.5 / 18.9
    * - south edge outputs (`south_outputs`)
      - 485 / -65
-     - 248.2 / -37.9
+     - 242.0 / -40.1
    * - shared-unit responses in (`unit_inputs`)
      - 565 / -5
-     - 352.3 / 24.2
+     - 356.5 / 19.9
    * - shared-unit requests out (`unit_outputs`)
      - 630 / -25
-     - 414.8 / 5.1
+     - 417.8 / -1.8
    * - link inputs (`link_inputs`)
      - 440 / 10
-     - 259.1 / 41.4
+     - 259.4 / 43.0
    * - link outputs (`link_outputs`)
      - 575 / -5
-     - 420.9 / 35.3
+     - 418.4 / 36.6
    * - scan inputs (`scan_inputs`)
      - 690 / -20
-     - 605.5 / 17.3
+     - 617.6 / 17.4
    * - scan outputs (`scan_outputs`)
      - 760 / -5
-     - 706.5 / 15.5
+     - 674.4 / 17.8
 
 The hand-off packs the measured tables when `make eco_port_budgets` has run.
 
@@ -460,10 +460,10 @@ A few points to note when reading the views:
 * The SRAMs have no layout in the kit, so both GDS files hold them as
   abstracts.
 * The netlists hold the physical-only cells, which have no timing view, as
-  the layout does. The flat netlist of run r23 holds 406,239 cell instances
-  and the 19 SRAMs: the block's 138,349 placed cells after the ECO, and
-  15,228 taps and end caps, 71,687 fill cells and 180,975 decap cells
-  (the top's own and four times the partition's).
+  the layout does. The flat netlist of run r27 holds 406,245 cell instances
+  and the 19 SRAMs: the block's 138,089 placed cells after the ECO, and
+  15,228 taps and end caps and 252,928 fill and decap cells (the top's own
+  and four times the partition's).
 * One set of RC rules serves every corner, so the three SPEF files of a level
   are equal.
 * The block's LEF and Liberty are written by the flow's abstract stage for the
@@ -521,16 +521,17 @@ the check of the hand-off. On the hand-off layouts the partition's run passed.
 The block's run passed every check but its frozen check, which sign-off
 cannot make on a top left as it was, so that item stays open. The own check
 that stands in for it (`make eco_top_frozen`) passed: the ECO'd top's DEF is
-the one that the frozen top's passing sign-off read (run r23). Flat
+the one that the frozen top's passing sign-off read (run r27). Flat
 timing of the ECO'd block (`make eco_flat_timing`), timing as sign-off does,
-gave +54.5 ps setup at SS and +9.0 ps hold at FF in func mode, and +720.6 ps
-and +9.0 ps in shift mode (run r25). Its delay bound under crosstalk (`make
-eco_coupled_timing`) gave +19.2 ps setup at SS with the couplings doubled
-and +6.2 ps hold at FF without them in func mode, and +713.6 ps and +6.2 ps
-in shift mode (run r25). The noise check by receiver immunity and timing
-windows (`make eco_noise_check`) does not yet run, for want of its immunity
-table, and the hand-off carries no report of it. Its peak-noise bound
-(`make eco_glitch`) fails on 6,017 nets, which are listed by level and class
-in `noise/peak_noise.md`: the block does not meet its noise target, and the
-chip should take that report into its own noise analysis. These figures rest
+gave +54.5 ps setup at SS and +9.0 ps hold at FF in func mode, and +719.3 ps
+and +9.0 ps in shift mode (run r27). Its delay bound under crosstalk (`make
+eco_coupled_timing`) gave +21.1 ps setup at SS with the couplings doubled
+and +7.2 ps hold at FF without them in func mode, and +700.6 ps and +7.2 ps
+in shift mode (run r27). The noise check by receiver immunity and timing
+windows (`make eco_noise_check`) fails on 7,827 nets; it has not been
+correlated against circuit simulation, and the hand-off carries no report
+of it. Its peak-noise bound (`make eco_glitch`) fails on 5,801 nets, which
+are listed by level and class in `noise/peak_noise.md`: the block does not
+meet its noise target, and the chip should take that report into its own
+noise analysis. These figures rest
 on the SRAMs' typical-only models.

@@ -699,15 +699,20 @@ takes them off the clock net first.
   are mirror images, so the partition pins are matched by construction. The
   trunk nets take the wide-spacing rule of the tree's root net.
 
-The router can still take one branch of the trunk round a blockage. After
-detailed routing the flow times the four pins on its own extraction and sizes
-each early leaf down (BUFx8 to BUFx2) to the size that brings its pin closest
-to the latest one, then places and routes the resized leaves again. In run
-r26 the root net ran 35 um longer than in release 1.3, by a detour on its
-west half,
-which left the pins 9.7 ps apart at SS. Three leaves were resized (BUFx3 at
-`u_part1`, BUFx4 at `u_part2` and `u_part3`), and the pins came within
-3.6 ps on the flow's extraction (3.8 ps at SS and 5.7 ps at FF on sign-off's).
+The router can still take one branch of the trunk round a blockage: in run
+r27 the root net ran longer on its west half, and the west partitions'
+clocks came up to 10 ps late at SS.
+After detailed routing the flow times each partition's registers on its own
+extraction, as the clock pin's arrival plus the insertion that the
+partition's view gives at the pin's slew (a smaller leaf also slows the slew
+into the partition's tree), for every leaf size from BUFx16f to BUFx2 at SS
+and FF. The four leaves take the sizes whose partitions' registers spread
+least at the worse corner, and the resized leaves are placed and routed
+again. In run r27 the routed trunk left the partitions' registers 9.7 ps
+apart at SS and 8.9 ps at FF; with BUFx4f at `u_part0`, BUFx5 at `u_part1`,
+BUFx4 at `u_part2` and BUFx3 at `u_part3` they came within 0.4 and 3.5 ps on
+the flow's extraction, and within 1.4 ps at SS and 4.2 ps at FF on
+sign-off's.
 
 The trunk must run ahead of the top's registers by the partition's insertion (the
 mean of the clock-tree-path arcs of the partition's timing view), so that the
@@ -715,14 +720,21 @@ registers on both sides see the clock together. A chain of BUFx4f, the
 partition's own leaf type, on the trunk's root or on the register tree's root
 sets that advance. The clock stage picks the chain on placement estimates and the
 global-route stage picks it again on routed wires, each choosing the count
-that leaves the smallest error at the worse of SS and FF. The trunk and the
-padding use the partition's buffer types, so that the advance follows the
-partition's insertion across corners. Global-route estimates read the error
-20.7 ps (SS) and 14.1 ps (FF) lower than sign-off's extraction, so those
-offsets are added before the choice (runs r11 and r15). The built top
-carries six padding buffers on the register tree.
+that leaves the smallest error at the worse of SS and FF, with offsets of
+20.7 ps (SS) and 14.1 ps (FF) added for the estimates' difference from
+extraction (runs r11 and r15). That difference moves with the routes by
+more than a padding buffer, so after detailed routing and the trunk's
+balance the flow takes the error again on its own extraction, which read
+the partitions' registers within 1.5 ps of sign-off's extraction on r26's
+top and within 3 ps on r27's, and
+chooses the count once more, each padding buffer worth the
+routed delay of one buffer of the chain (18 ps at SS, 10 ps at FF). Pads
+are added or taken out at the load end of the chain and placed and routed.
+In run r27 the routed error was -17.8 ps at SS and -15.2 ps at FF with six
+padding buffers on the register tree; a seventh took it to -1.2 and -5.8 ps
+on the flow's extraction.
 
-Run r17 measured the built structure with sign-off's parasitics of both
+Run r27 measured the built structure with sign-off's parasitics of both
 levels (`make clock_insertion`). The advance error is the partition registers'
 mean arrival less the top registers' mean, so a negative figure means that
 the partition's registers are early.
@@ -736,33 +748,29 @@ the partition's registers are early.
      - TT
      - FF
    * - top registers, mean arrival
-     - 348.3
-     - 252.7
-     - 199.0
+     - 354.1
+     - 258.2
+     - 203.9
    * - partition clock pins
-     - 151.9 to 158.4
-     - 113.7 to 119.5
-     - 93.0 to 98.4
+     - 162.4 to 165.8
+     - 119.8 to 124.2
+     - 96.7 to 101.5
    * - skew among the four partition pins
-     - 6.5
-     - 5.8
-     - 5.4
+     - 3.4
+     - 4.4
+     - 4.7
    * - partition insertion, pin to registers (measured)
-     - 185.9 to 186.1
-     - 136.4 to 136.6
-     - 109.1 to 109.2
+     - 187.2 to 189.2
+     - 137.1 to 138.3
+     - 109.4 to 110.0
    * - advance error, partition registers less top registers
-     - -10.5 to -3.9
-     - -2.5 to +3.4
-     - +3.1 to +8.6
+     - -2.5 to -1.2
+     - -0.1 to +3.2
+     - +2.8 to +7.0
 
 The check allows 30 ps of advance error and 30 ps of pin skew at each corner.
-Since every clock net took the double-spacing rule (r17), the global-route
-estimate reads the SS error about 20 ps higher than sign-off's extraction
-(+15.8 ps against -10.5 to -3.9), and the pin skew grew from 1.9 to 2.4 ps
-(r15) to 5.4 to 6.5 ps. The offsets were not measured again; the error stays
-within 11 ps at every corner. One padding buffer moves the advance by about 16 ps at SS and 10 ps at
-FF, which bounds how well the error can be centred between the corners.
+One padding buffer moves the advance by about 18 ps at SS and 10 ps at FF,
+which bounds how well the error can be centred between the corners.
 
 The macros' clock pins hang on the register tree of their level, not on a
 separate tree. The bank read stage is a full cycle from the macro's clock to
@@ -849,22 +857,26 @@ mean register clock is the clock pin's mean arrival plus the insertion of the
 partition's own view at the pin's slew, within 3 ps of the flat design's
 mean over the registers on main's pair. The arcs take the timer's late
 derate, so each is set, read back and set again. Outputs under the flow's
-10 ps setup margin are sized and buffered; inputs under its 5 ps hold margin
-take one hold cell each just outside the pin. The timer's hold repair, given
+10 ps setup margin are sized and buffered, on the delay bound's reading
+(setup at SS with every coupling doubled), so that the step gives no bound
+slack away elsewhere; inputs under its 5 ps hold margin take one hold cell
+each just outside the pin. The timer's hold repair, given
 these checks, put every held pin 18 ps past its margin (767 cells for two
 pins under it, r23), so it is not used here. The scan outputs reach the
 top's own ports, which the constraints time from the register nearest the
 mean clock arrival: the top alone picks another register than the assembled
 design, 13.1 ps later at SS on main's pair, so those outputs keep a further
-15 ps. On main's pair of run r23 the repair added 107 hold cells and sized 9
-cells, and every budget kept its margin (below). The outputs' hold and the
+15 ps. On main's pair of run r27 the repair added 14 hold cells and resized
+40 cells, and every budget kept its margin (below). The hold cells follow
+the partitions' clock advance: with the partitions' registers 13 to 19 ps
+after the top's, the repair took 406 (r26; Clock structure). The outputs' hold and the
 inputs' setup keep their margins by measurement alone.
 
 `make port_budgets` prints, for every group, the committed budget, the
 generated one and the margin the committed one keeps, and the room the link
 budgets leave the channel, and fails where a committed budget keeps less
 than its margin or the link budgets overlap. On main's signed-off pair of
-run r26 every budget keeps its margin:
+run r27 every budget keeps its margin:
 
 .. list-table::
    :header-rows: 1
@@ -877,60 +889,60 @@ run r26 every budget keeps its margin:
      - setup margin (ps)
      - hold margin (ps)
    * - south inputs (context, stream, reset)
-     - 260.5
-     - 19.6
+     - 289.6
+     - 18.9
      - 505 / -5
-     - 244.5
-     - 24.6
+     - 215.4
+     - 23.9
    * - south outputs (stream, context done)
-     - 280.6
-     - -25.7
+     - 242.0
+     - -40.1
      - 485 / -65
-     - 204.4
-     - 39.3
+     - 243.0
+     - 24.9
    * - shared-unit inputs (responses, credits)
-     - 321.9
-     - 19.6
+     - 356.5
+     - 19.9
      - 565 / -5
-     - 243.1
-     - 24.6
+     - 208.5
+     - 24.9
    * - shared-unit outputs (requests)
-     - 427.4
-     - 6.5
+     - 417.7
+     - -1.8
      - 630 / -25
-     - 202.6
-     - 31.5
+     - 212.3
+     - 23.2
    * - link inputs
-     - 260.9
-     - 40.4
+     - 259.4
+     - 43.1
      - 440 / 10
-     - 179.1
-     - 30.4
+     - 180.6
+     - 33.1
    * - link outputs
-     - 416.6
-     - 36.9
+     - 418.6
+     - 36.5
      - 575 / -5
-     - 158.4
-     - 41.9
+     - 156.4
+     - 41.5
    * - scan inputs
-     - 601.9
-     - 11.8
+     - 617.8
+     - 17.0
      - 690 / -20
-     - 88.1
-     - 31.8
+     - 72.2
+     - 37.0
    * - scan outputs
-     - 668.9
-     - 26.2
+     - 681.7
+     - 21.3
      - 760 / -5
-     - 91.1
-     - 31.2
+     - 78.3
+     - 26.3
 
 The hold column gives, for inputs, the earliest arrival after the mean. For
 outputs it gives the mean less the top's earliest required time, so a
 negative value is the time after the mean before which the data must not
-change at the pin. The links leave the channel 4.4 ps of setup and 0.5 ps of
-hold beyond its own delay (6.2 ps at SS) and the 4.4 ps between the
-partitions' mean clock arrivals (5.2 ps at FF). The margins of the outputs still hold the
+change at the pin. The links leave the channel 7.5 ps of setup and 1.5 ps of
+hold beyond its own delay (6.1 ps at SS) and the 1.4 ps between the
+partitions' mean clock arrivals (4.2 ps at FF). The margins of the outputs still hold the
 top's 30 ps setup uncertainty, which the partition's constraints apply again,
 and an input share is followed by the delay of the partition's driving cell.
 
@@ -951,8 +963,8 @@ In functional mode `scan_en` is held low and has no timed path, the two
 `u_part0` and the east link of `u_part3` are tied off in the top. These pins
 do not count.
 
-The figures come from the signed-off pair of run r26 (partition DEF
-95234257, top DEF 40d8f2be). On release 1.3's pair (run r25) the closest
+The figures come from the signed-off pair of run r27 (partition DEF
+95234257, top DEF c374cfb5). On release 1.3's pair (run r25) the closest
 margins were the south inputs' hold (22.6 ps) and the scan outputs' hold
 (29.3 ps), and the links left 6.2 ps of setup and 3.0 ps of hold. The
 figures rest on the SRAMs' typical-only models and are estimates.
@@ -1185,10 +1197,17 @@ named neighbours cannot break timing by crosstalk under any alignment.
 
 The flow meets the bound at its cause, where the couplings are made:
 
-* Setup repair on global routes raises every layer's capacitance by the
-  level's coupling share (48% in the partition, 61% in the top, from the
-  sign-off extraction of release 1.1), which is the setup side of the bound
-  on the estimates. Hold is repaired there as estimated.
+* Setup repair on global routes in the partition raises every layer's
+  capacitance by its coupling share (48%, from the sign-off extraction of
+  release 1.1), which is the setup side of the bound on the estimates. The
+  top's repair reads a copy of the kit's extraction rules with every lateral
+  coupling doubled instead, written into the build folder: the platform's
+  layer values already read the top's wires above their extraction, and
+  raised by its 61% share they read the top's ends a median 15 ps and up to
+  90 ps below the routed bound, and the repair buffered paths that the
+  routed top did not need (r27). With the rules the ends read within -15 to
+  +34 ps of the routed bound (deciles). Hold is repaired there as estimated
+  on the layer values.
 * After detailed routing each level is timed again on its own extraction with
   the bound's readings, and repaired: slew and load first, then setup by
   sizing in place and buffers, then hold by hold cells. The changed cells are
@@ -1211,17 +1230,25 @@ The flow meets the bound at its cause, where the couplings are made:
   every path from its data inputs (the capturing registers take the extra
   7 ps as hold uncertainty for the repair) and its 5 ps elsewhere; kept on
   every path, the 12 ps cost 609 cells (r21).
-* For setup the same repair aims at 22 ps under the bound, the top's 10 ps
-  margin and a 12 ps allowance for the extraction. On the top of run r26 the
-  flow's extraction read the worst path under the bound (a shared unit's
-  table row into its value register) at +10.6 ps and sign-off's at -0.8 ps.
-  Aiming at 22 ps resized 9 more cells and added none.
+* For setup the top's repair after routing aims at 38 ps under the bound:
+  the top's 10 ps margin and the 27.2 ps by which the flow's extraction read
+  a bound path better than sign-off's on the second layout of run r27 (a
+  seed table's read into a shared unit's row register; 11.4 ps on the worst
+  path of r26). Both setup repairs under the bound, on global routes (to the
+  top's 10 ps) and after routing, time the scan inputs of the partitions'
+  chains 34 ps later than the constraints: the partition's view times them
+  at its pin without the couplings inside the partition, and on that layout
+  the flat bound on the path from `scan_in[11]` into `u_part1`'s chain read
+  33.3 ps below the top's own (-37.8 against -4.5 ps). The port budget
+  repair that follows (Port budgets) repairs setup on the bound's reading as
+  well: on the plain extraction it had sized 13 cells down and swapped 9
+  thresholds on paths with room under the bound.
 * The partition repairs hold on its routed wires alone: the passes on the
   tree's and the global routes' estimates left it 1,970 hold cells where
   1,670 served. The top repairs hold on the estimates as well, since on its
   routed wires alone it took 1,400 more cells (r17).
 
-On main's layouts of run r26 the bound passes at every level and flat, in
+On main's layouts of run r27 the bound passes at every level and flat, in
 both modes (ps):
 
 .. list-table::
@@ -1239,23 +1266,23 @@ both modes (ps):
      - +9.0
      - +0.9
    * - `sarangi_top` with the partition's views
-     - +68.4
-     - +31.9
-     - +8.2
-     - +7.4
+     - +69.6
+     - +21.1
+     - +11.3
+     - +10.4
    * - flat
      - +54.5
-     - +6.8
-     - +8.2
-     - +4.8
+     - +21.1
+     - +9.0
+     - +6.2
 
 Shift mode keeps more than 700 ps of setup at the top and flat and gives the
-same hold. The worst flat setup path under the bound runs from the egress
-ready input to `u_egress.loading` (+93.5 ps extracted), whose input
-constraint is taken from the annotated reference register, and loses
-35.7 ps on its clocks; the worst flat hold path runs from the ingress ready
-register to `in_ready` (+21.9 ps extracted) and loses 16.9 ps on its clocks.
-With the ECO'd partition the flat bound reads +19.7 ps of setup and +4.6 ps
+same hold. The worst setup path under the bound, at the top and flat, runs
+from a seed table's read (`u_pool.g_unit[0].u_unit.u_seeds.u_macro`) into
+its shared unit's row register (+132.3 ps extracted) and loses 34.3 ps on
+its clocks; the worst flat hold path runs from `in_data[17]` to
+`u_ingress.beat_data[17]` (+32.2 ps extracted) and loses 23.2 ps on its
+clocks. With the ECO'd partition the flat bound reads +21.1 ps of setup and +7.2 ps
 of hold, and the ECO'd partition alone +1.8 and +1.3 ps. The check times as sign-off
 does: it reads the parasitics ahead of the constraints, so that the ports'
 reference register comes from annotated clock arrivals, and it turns off the
@@ -1565,19 +1592,19 @@ check stops with status 2 on an unread input, an unparsed line of the
 window tables, a receiver pin without a curve, a driver without a window
 entry or an aggressor that does not settle.
 
-*State (run r26).* The generator produced its first table from main's
-layouts: 170 cell types with driven inputs, 791 pins, each at SS and FF,
-the register pins 40 s to 30 minutes a pin and corner and the combinational
-ones 4 to 120 s. The check
-then fails on 8,226 nets of the frozen design (partition 2,613, top 4,831,
-across the pins 782) and 8,321 with the ECO'd partition, where the screen
-counts 6,257 and 6,329. The registers' data, scan input and scan enable
-pins take 133 to 300 mV at SS for the widest glitches, mostly below the
-screen's 277.5 mV threshold of the smallest inverter, and the worst failing
-data nets of both levels are judged against 167 to 177 mV at SS. Why a
-register's capture is that sensitive has not been examined in simulation,
-and the check has not been correlated, so the screen stays the measure of
-the design's noise.
+*State (run r27).* The generator made the table from main's layouts of run
+r27: 176 cell types with driven inputs, 801 pins, each at SS and FF (476 pin
+simulations run, 612 reused from run r26 with unchanged settings; a
+register pin took 44 s to 27 minutes a corner, a combinational one 2 to
+366 s, in pools that shared the machine with the sign-off runs). The check then fails on 7,735 nets of the frozen design (partition
+2,599, top 4,367, across the pins 769) and 7,827 with the ECO'd
+partition, where the screen counts 5,729 and 5,801. The registers' data,
+scan input and scan enable pins take 177 to 305 mV at SS for the widest
+glitches, and the worst failing data nets of both levels are judged against
+177 to 182 mV at SS, below the screen's 277.5 mV threshold of the smallest
+inverter. Why a register's capture is that sensitive has not been examined
+in simulation, and the check has not been correlated, so the screen stays
+the measure of the design's noise.
 
 The correlation against circuit simulation (`make noise_correlate`,
 `scripts/noise/correlate.py`) builds decks of the victim's extracted network
@@ -1586,9 +1613,9 @@ real driver. On the screen's two worst victims it calibrated 1,020 driver
 models in 6.5 minutes and had not finished its eight main decks (about 1,100
 cell instances each) after 20 minutes, when the run was stopped; it has not
 completed a run. The check's planted faults take their nets from a run of
-the check, and all three were caught on the nets of run r26 (a coupling
-scaled 2.4-fold, an aggressor's window forced to overlap, a glitch widened
-twofold).
+the check, and all three were caught on the nets of run r27 (a partition
+net's coupling scaled 2.4-fold, a partition aggressor's window forced to
+overlap, a boundary glitch widened threefold).
 
 
 Targets
@@ -1607,55 +1634,55 @@ SRAMs' typical-only models are estimates.
      - result
    * - `core_clk`
      - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
-     - sign-off of each level, flat timing (r26)
-     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +68.4 / +8.2 ps; flat +54.5 / +8.2 ps (the same after the ECO)
+     - sign-off of each level, flat timing (r27)
+     - met: partition +23.8 ps setup, +9.0 ps hold (+24.4 / +9.0 after the ECO); top +69.6 / +11.3 ps; flat +54.5 / +9.0 ps (+54.5 / +9.0 ps after the ECO)
    * - delay bound under crosstalk
      - setup at SS with every coupling doubled, hold at FF without them, both modes, no violation
-     - `make coupled_timing`, `make eco_coupled_timing` (r26)
-     - met: partition +1.9 / +0.9 ps (+1.8 / +1.3 after the ECO), top +31.9 / +7.4 ps, flat +6.8 / +4.8 ps (+19.7 / +4.6 after the ECO)
+     - `make coupled_timing`, `make eco_coupled_timing` (r27)
+     - met: partition +1.9 / +0.9 ps (+1.8 / +1.3 after the ECO), top +21.1 / +10.4 ps, flat +21.1 / +6.2 ps (+21.1 / +7.2 after the ECO)
    * - peak noise
      - no net over its receiver's threshold
-     - `make glitch`, `make eco_glitch` (r26)
-     - not met: 6,257 nets over (6,329 after the ECO)
+     - `make glitch`, `make eco_glitch` (r27)
+     - not met: 5,729 nets over (5,801 after the ECO)
    * - noise check
      - no receiver's glitch over its noise immunity, with timing windows and propagation
-     - `make noise_check`, `make eco_noise_check` (r26)
-     - not measured: the immunity table is not yet generated, and the check stops on its absence
+     - `make noise_check`, `make eco_noise_check` (r27)
+     - not met: 7,735 nets fail (7,827 after the ECO); the check is not correlated against circuit simulation
    * - port budgets
      - every group keeps 50 ps of setup and 20 ps of hold margin on both sides of the pin, the link budgets do not overlap
-     - `make port_budgets`, `make eco_port_budgets` (r26)
-     - met: all 16; the links leave the channel 4.4 ps of setup and 0.5 ps of hold
+     - `make port_budgets`, `make eco_port_budgets` (r27)
+     - met: all 16; the links leave the channel 7.5 ps of setup and 1.5 ps of hold
    * - `fab_clk`
      - 400 MHz, asynchronous to `core_clk`
-     - sign-off of the top (r26)
+     - sign-off of the top (r27)
      - met
    * - shift mode
      - both clocks at 100 MHz, scan ports 3.0 ns input and output
-     - sign-off of each level, flat timing (r26)
-     - met: flat +720.2 ps setup, +8.2 ps hold
+     - sign-off of each level, flat timing (r27)
+     - met: flat +719.3 ps setup, +9.0 ps hold
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - sign-off of each level
      - applied
    * - ingress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r26)
+     - sign-off of the top (r27)
      - met
    * - egress port delay
      - input 400 ps, output 450 ps
-     - sign-off of the top (r26)
+     - sign-off of the top (r27)
      - met
    * - AHB-Lite and `irq` port delay
      - 1,100 ps input and output
-     - sign-off of the top (r26)
+     - sign-off of the top (r27)
      - met
    * - partition utilization
      - 54%
-     - floorplan check of the routed partition (r26)
+     - floorplan check of the routed partition (r27)
      - 53.5% (53.6% after the ECO)
    * - channels between partitions
      - at most 12 um, plain
-     - floorplan check of the routed top (r26)
+     - floorplan check of the routed top (r27)
      - 11.592 um
    * - routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power only
@@ -1667,7 +1694,7 @@ SRAMs' typical-only models are estimates.
      - 0% (no SLVT cell is used)
    * - static IR drop
      - 3% a rail, 1% partition and 2% top
-     - sign-off of each level (r26)
+     - sign-off of each level (r27)
      - partition 0.36% / 0.33%, top 1.74% / 1.90% (VDD / VSS), estimates
    * - MAC rate
      - complex MACs per lane and cycle over a sustained accumulating kernel, at least 95% of one
@@ -1685,68 +1712,78 @@ the planned size. It is twice each level's estimate, because synthesis
 settings alone move a cell count by about half.
 
 Placed cells by class, counted by `make cell_classes CELL_STAGE=final` on the
-final databases of run r23 (the block counts the partition four times):
+final databases of run r27 (the block counts the partition four times), with
+release 1.3's top (run r23) beside them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - class
      - `lane_part`
      - `sarangi_top` own
      - block
+     - top, release 1.3
    * - logic from synthesis (tie cells included)
      - 17,281
+     - 13,939
+     - 83,063
      - 13,894
-     - 83,018
    * - flip-flops
      - 6,065
+     - 7,091
+     - 31,351
      - 7,083
-     - 31,343
    * - clock gates
      - 88
      - 31
      - 383
+     - 31
    * - clock tree buffers
      - 682
+     - 402
+     - 3,130
      - 547
-     - 3,275
    * - port buffers
      - 788
+     - 398
+     - 3,550
      - 399
-     - 3,551
    * - electrical repair
      - 178
+     - 839
+     - 1,551
      - 717
-     - 1,429
    * - timing repair
      - 1,015
+     - 2,562
+     - 6,622
      - 2,807
-     - 6,867
    * - hold buffers
      - 1,735
+     - 1,139
+     - 8,079
      - 1,183
-     - 8,123
    * - **placed cells**
      - **27,832**
+     - **26,401**
+     - **137,729**
      - **26,661**
-     - **137,989**
    * - taps and end caps (not counted above)
      - 1,790
      - 8,068
      - 15,228
+     - 8,068
 
 The ECO adds 221 gates and removes 131 in each partition, which gives 27,922
-placed cells a partition and 138,349 for the block (run r23). Release 1.1
-placed 135,491 (r15) and release 1.2 138,790 (r19). Against release 1.2 the
-top's timing and electrical repair fell by 1,178 cells with the noise rule on
-444 of its nets, and its hold cells grew by 311, 107 of them from the port
-budget repair (Port budgets). Release 1.3's frozen block met its ceiling of
-138,000 with 11 cells to spare. The top rebuilt on main places 27,828 cells
-(run r26), so the block places 139,156 and misses the ceiling by 1,156
-(139,516 after the ECO).
+placed cells a partition and 138,089 for the block (run r27; 138,349 in
+release 1.3, r23). Release 1.1 placed 135,491 (r15) and release 1.2 138,790
+(r19). Against release 1.2 the top's timing and electrical repair fell by
+1,178 cells with the noise rule on 444 of its nets, and its hold cells grew
+by 311, 107 of them from the port budget repair (Port budgets). The block
+places 137,729 cells, 271 under its ceiling (r27).
 
-Synthesis gives 23,731 cells a partition and 20,827 for the top's own logic.
+Synthesis gives 23,731 cells a partition and 20,857 for the top's own logic.
 The partition's growth is mostly hold buffers: at its ports, where the south
 inputs arrive too early at FF for a positive minimum input delay and the
 budgets keep a 20 ps margin on either side, and on paths that meet hold as
